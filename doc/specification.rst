@@ -1,0 +1,515 @@
+Wave Packer Design Specification
+================================
+
+The wave packer sits in the geometry front end of each shader engine. It
+takes an indexed triangle-list stream and packs it into waves of at most 64
+unique vertices and 64 triangles, never splitting a triangle between two
+waves. Each engine's rasterizers accept 1.8 billion triangles per second. At
+two triangles per clock this sets the core clock to 900 MHz (1.111 ns). Two
+triangles are six indices a cycle, and a beat carries eight, so the packer
+must accept three beats in every four cycles.
+
+``wave_packer`` is one flat block on ASAP7 with about 48,000 standard cells
+and twelve ``fakeregfile_32x46`` two-port macros. The AHB-Lite control port
+runs on a 400 MHz clock that is asynchronous to the core. What you see at the
+ports and registers is defined in the Wave Packer Interface. This document
+describes how the block meets it.
+
+Pipeline
+--------
+
+The core is a five-stage pipeline. Stages I, L and A move one pair of
+triangles a cycle and stall together. Stages W and D never stall from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Stage
+     - Unit
+     - Work in one ``core_clk`` cycle
+   * - I
+     - ``wpk_ingress``
+     - Pushes a whole beat into an 18-entry index queue and pops up to two
+       triangles of one draw (six lanes) into register R1.
+   * - L
+     - ``wpk_reuse_lookup``
+     - Compares the six lanes of R1 with the tag array, with each other
+       (15 compares) and with the six lanes of the pair in R2 (36 forward
+       compares). Hit flags, hit slots and match masks go to R2.
+   * - A
+     - ``wpk_allocate``
+     - Resolves every lane to a hit or a new slot, runs the fit test at both
+       triangle boundaries, closes waves, writes the tags and fills R3 with
+       the memory writes and the descriptors of closed waves.
+   * - W
+     - ``wpk_wave_buffer``
+     - Writes up to six index words and two records into the macros and
+       pushes up to two descriptors into a four-entry descriptor queue.
+   * - D
+     - ``wpk_drain``
+     - Two independent readers, one per output channel, each read one beat a
+       cycle, rotate it into lane order and load a three-entry output buffer
+       that drives the ports from flops.
+
+Ingress
+~~~~~~~
+
+``idx_ready`` comes from a flop. It is set for the next cycle when the queue
+will hold at most 10 entries at that cycle's start and the input is not
+blocked. On a long draw the occupancy then runs 6, 8, 10, 12, and the queue
+takes three beats in four cycles. When the pipeline stalls, the queue holds at
+most 10 + 8 = 18 entries, so it never overflows.
+
+The pop logic looks at the first eight entries and their end-of-draw flags. It
+sends both triangles when six entries of one draw are present, a single
+triangle when only three are, and a lone draw-end mark when only one or two
+indices of an ending draw are left. A pair never spans two draws. Because a
+lone triangle or mark leaves without waiting for more beats, a gap in the
+input never delays a wave close. ENABLE = 0, a waiting memory test or a
+missing CONTROL capture block the input only at a draw boundary.
+
+Lookup
+~~~~~~
+
+The tag array holds ``TAG_DEPTH`` entries of 32 bits. Slot s of the open
+wave is kept in entry s mod ``TAG_DEPTH``. The entries in use follow from the
+wave's vertex count, so the array is never cleared. Each group of eight
+entries has its own clock gate, enabled by a write into the group.
+
+The tag compare sees every vertex written before the pair now in stage A. The
+forward compares find the vertices of that pair, and the same-pair compares
+find a repeat within the pair in R1. Every 32-bit compare is done in stage L,
+so stage A only works on one-bit match flags and 6-bit slots.
+
+Fit loop
+~~~~~~~~
+
+Stage A resolves each lane with this priority: an earlier lane of the same
+pair in the same wave, a forward hit on a lane of the previous pair that went
+into the open wave, and a tag hit. Tag hits are void when the previous pair
+closed the wave. Lanes that find nothing take new slots. Stage A forms the
+new-vertex count of triangle 0, the count of triangle 1 if triangle 0 fits,
+and the count of triangle 1 if triangle 0 closes the wave, all in parallel.
+The fit test is vertex count + new <= VLIMIT and triangle count + 1 <=
+TLIMIT.
+
+The loop from the vertex count back to itself closes in one cycle, because
+its only serial work is the merge of the forward hits with the previous pair's
+registered outcome, two 7-bit additions against the limits and the select of
+the next count. These steps are small enough for the 12 to 16 gate levels that
+a 1.111 ns cycle allows at the slow corner.
+
+A pair closes at most two waves. Because the limits are at least 6 vertices
+and 2 triangles, the second triangle of a pair always fits into a wave that
+the first one has just opened, so only one close can come from the fit test.
+The other comes from the end of a draw.
+
+Stall rule and wave count
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage A counts closed waves that the drain has not yet freed, from 0 to 3,
+and adds a close in the cycle in which it decides it. It stalls stages I, L
+and A when three waves wait and R2 holds a triangle or a draw end, or when two
+wait and R2 holds a draw end together with a triangle. Both tests use
+registers only, so the stall never waits for the late fit decision. The count
+of waiting waves therefore never exceeds three, and at most four waves live
+in the memories: three closed and one being filled.
+
+Drain
+~~~~~
+
+The vertex reader reads one beat of eight positions from all eight index
+banks in a cycle, and the triangle reader reads four consecutive map words.
+Each reader issues a read when its held entries plus the read in flight are
+below three. The occupancy is registered, so the ready inputs only enable
+registers. With two entries a reader would manage only two beats in three
+cycles. With three it sustains one beat a cycle, so an all-unique wave of 63
+vertices drains in 8 cycles while the next one fills in 10.5.
+
+Memories
+--------
+
+Every macro is a ``fakeregfile_32x46`` of 6.08 x 16.8 um with its pins on the
+west edge in M4, wrapped in ``wpk_sram_32x46``. Both clock pins take
+``core_clk``. A read issued at one edge is consumed at the next. The Liberty
+model is typical only and gives 218 ps from clock to read data, so this figure
+is an estimate.
+
+Index ring
+~~~~~~~~~~
+
+The eight index banks form a ring of 256 positions. Position p is in index
+bank p mod 8 at address floor(p/8). A wave that starts at position p keeps slot s
+at position (p + s) mod 256, and the next wave starts at p + V. Each word
+holds the index in bits 31:0, with bits 45:32 written as zero.
+
+The new vertices of one cycle occupy consecutive positions, even when a wave
+closes between the two triangles, because the new wave starts right after the
+closed one. At most six consecutive positions always fall into six different
+banks, so every write of a cycle has a bank of its own. The drain reads eight
+consecutive positions, one from each bank.
+
+Map ring
+~~~~~~~~
+
+The four map banks form a ring of 128 words. Word q is in map bank q mod 4 at
+address floor(q/4) and holds two records, half 0 in bits 22:0 and half 1 in bits
+45:23, with a write mask for each half. Record t of a wave that starts at word
+w is in word (w + floor(t/2)) mod 128, half t mod 2, and the next wave starts at
+w + ceil(T/2). Because every wave starts on a word boundary, the two records
+of one cycle land either in the two halves of one word or in two consecutive
+words, which are in different banks. The drain reads four consecutive words,
+one from each bank, and zeroes the records at or beyond the wave's triangle
+count, so a stale half word never reaches the channel.
+
+Depth
+~~~~~
+
+A wave needs at most 64 positions and 32 words. The rings hold 256 positions
+and 128 words, which is exactly four waves, and the stall rule keeps at most
+four waves alive. A wave therefore never overwrites one that is still
+draining.
+
+Reuse window
+------------
+
+With ``TAG_DEPTH`` below 64 the tag array is a ring over the most recent
+slots, and an entry is overwritten ``TAG_DEPTH`` allocations after it was
+written. The window rule of the Wave Packer Interface (slot s is reusable only
+if s >= V - ``TAG_DEPTH``) is exactly the condition that the entry still holds
+the vertex. Stage L passes, with each tag hit, the number of allocations left
+before the entry is overwritten, and stage A applies the same rule to forward
+and same-pair hits. Without that, a vertex of the previous pair could be
+reused after its entry was overwritten, and the output would depend on gaps in
+the input.
+
+``TAG_DEPTH`` sets the size more than anything else. At 64 the lookup makes
+6 x 64 x 32 = 12,288 bit compares a cycle, and at 32 half as many. Throughput
+is the same at every legal depth, and only the reuse changes.
+
+Clocking
+--------
+
+The block has two asynchronous clock domains, ``core_clk`` at 900 MHz and
+``ahb_clk`` at 400 MHz. The AHB registers, the register side of every crossing
+and the AHB reset synchronizer run on ``ahb_clk``. Everything else runs on
+``core_clk``. Every one-bit crossing goes through a ``wpk_sync`` of two flops
+(``stage1``, ``stage2``) without reset. Data words never pass through a
+synchronizer. They are held stable while a handshake crosses and are sampled
+only after the synchronized request or acknowledge arrives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - CONTROL value and BIST start
+     - AHB to core
+     - Four-phase request and acknowledge. The value is held in a copy
+       without reset that is reloaded only while the request and the
+       synchronized acknowledge are both low. The core captures it on the
+       synchronized request and clamps the limits into their ranges. The BIST start
+       travels with it as an event.
+   * - Resend request
+     - core to AHB
+     - A level, set by a core reset until the next capture, through a
+       two-flop synchronizer.
+   * - STATUS and BIST_STATUS
+     - core to AHB
+     - A free-running four-phase loop that copies the status bits into the
+       AHB domain, so STATUS is a few cycles old.
+   * - Counter snapshot
+     - AHB to core and back
+     - Four-phase. The core copies all nine counters at one edge into held
+       registers and acknowledges. The AHB side copies them on the
+       synchronized acknowledge and clears BUSY.
+   * - ``core_rst_n``, ``ahb_rst_n``
+     - pin to domain
+     - ``wpk_reset_sync``, two flops with asynchronous assertion and
+       synchronous release, bypassed when ``test_mode`` is 1.
+
+Because the held CONTROL copy has no reset and never changes during a
+capture, a reset of either side can never give the core a mixture of an old
+and a new value. A four-phase handshake returns to idle from a reset of either
+side alone.
+
+Resets
+------
+
+Every flop has a synchronous reset from its domain's synchronized reset, or
+none, except the flops of the two reset synchronizers, because no ASAP7 scan flop
+has an asynchronous reset. Datapath flops (indices, tags and pipeline data) have
+no reset, because the valid bits and counts say what they hold.
+
+A core reset alone clears the queue, the pipeline, the descriptor queue, both
+output buffers, the counters and the memory test. The synchronized core reset
+asserts asynchronously and gates ``idx_ready``, ``vtx_valid`` and
+``tri_valid`` directly, so no transfer completes at the edge where the reset
+begins. The core then raises the resend request, and ``idx_ready`` stays low
+until the first CONTROL capture. The AHB registers are untouched.
+
+An AHB reset alone returns the registers to their reset values and starts a
+resend of CONTROL. The core keeps running with its captured values until the
+resend arrives, and a running memory test continues. While ``ahb_rst_n`` is
+low, ``ahb_hreadyout`` is high and transfers are ignored. The address phase of
+a transfer is recorded in flops without reset, so a transfer taken while the
+internal reset is still asserted after the pin rises is held with wait states
+and performed once the reset ends.
+
+The index source and both consumers must be reset together with the core,
+because the beats and waves in flight are lost (see the Wave Packer Interface,
+section Core reset).
+
+Test
+----
+
+Scan is inserted after the floorplan by the project's own script, which swaps
+every flop for an ``SDFHx*`` cell (whose only output is QN). The chains are
+stitched by location after global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Content
+   * - 0 to 6
+     - ``core_clk``
+     - Core flops.
+   * - 7
+     - ``ahb_clk``
+     - AHB domain flops.
+
+No chain ends on the first stage of a synchronizer. Shift runs at 100 MHz in
+the shift mode, with both clocks at 10 ns, ``scan_en`` = 1 and
+``test_mode`` = 1. Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind
+``wpk_clock_gate`` with its SE pin on ``scan_en``, so gated flops shift. There
+are gates for each group of eight tag entries, the descriptors, the snapshot
+registers, the AHB registers and the memory test. ``test_mode`` bypasses both
+reset synchronizers, so the resets are controlled from the pins, and blocks
+every macro write, so that shift and capture never disturb the macros.
+
+``wpk_mbist`` runs in the core domain. It drives the BIST ports of all twelve
+wrappers at once, runs March C- with a solid and a checkerboard background,
+and compares the read data of each macro. It starts only under the conditions
+given in the Wave Packer Interface, section Memory test, so it never
+overwrites a wave and pipeline writes never disturb it. The test must pass in
+simulation on the RTL and on the final netlist (``+test=bist``).
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as tall as wide, sized for 48% starting
+utilization. Utilization counts the cell area of the scan-inserted netlist
+(flops swapped to ``SDFHx*``, before taps, repair and the clock tree) plus the
+macros. The swap adds 0.073 um2 a flop, about 440 um2 for some 6,000 flops.
+Sized on the synthesized area, before the swap and the taps, the core would
+reach about 52% at placement. The
+outline is about 110 x 142 um, fixed by the trial synthesis.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - Outline
+     - about 110 x 142 um, 15,600 um2
+   * - Macros
+     - 12 x 6.08 x 16.8 = 1,225.7 um2
+   * - Cells at 48%
+     - about 7,500 - 1,226 = 6,270 um2
+   * - Macro column
+     - six macros, 6 x 16.8 = 100.8 um, five gaps of about 5 um, about 7 um
+       to the core edge north and south
+   * - Pin channel
+     - 10 um west of each column
+   * - East strip
+     - about 16 um
+   * - Logic west of the macros
+     - about 110 - 16 - 2 x (6.08 + 10) = 62 um wide
+
+The data flows from west to east. The index pins and the ingress queue lie
+along the middle of the west edge. The reuse lookup, the densest and most
+active logic, forms a block in the centre-west with R1 at its centre, and the
+allocator lies east of it beside R3. The AHB registers, counters and memory
+test sit in a band along the north edge under their pins, west of the macros.
+
+The twelve macros stand in two columns of six along the east side, all in R0
+so that their pins face the allocator. The index banks take the north two
+thirds and the map banks the south third. A column of six is 100.8 um tall,
+and the core height of about 140 um leaves about 39 um. This is spread as five
+gaps of about 5 um between the macros, which give horizontal M2 and M4 tracks
+through the column, and about 7 um above and below.
+
+A macro has 152 signal pins on its west edge. A 10 um channel west of each
+column, held by soft blockages, offers about 200 vertical M5 tracks and 270
+M3 tracks, enough to fan out one macro's pins and to hold the hold buffers of
+the write paths. Nothing else is placed there.
+
+The drain's rotators and output buffers fill a strip along the east edge.
+The output buffers hold 3 x 304 + 3 x 185 = 1,467 flops (about 540 um2), and
+the rotators and lane zeroing add about 700 um2. At about 55% local density
+these 1,230 um2 need a strip about 16 um wide. Only the raw read data of the
+macros crosses the columns, on M5 to M7.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 12 38 10 40
+
+   * - Edge
+     - Ports
+     - Pins
+     - Spacing
+   * - West
+     - index port
+     - 263
+     - one pin per 0.54 um
+   * - East
+     - vertex channel on the north part, triangle channel on the south part
+     - 493
+     - one pin per 0.29 um, about 95 um of edge at 0.192 um (four M4 tracks)
+   * - North
+     - AHB-Lite, clocks, resets, test
+     - 108
+     - one pin per 1 um
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1
+and M2 rails along the rows, vertical straps on M5 and M7 and horizontal
+straps on M6, denser over the lookup. The macros' M4 rails connect to the M5
+straps above them. M8 carries horizontal straps alternating VDD and VSS. On
+M9 a pad under each bump is joined to the M8 straps of its own net.
+
+The bumps stand on a 50 um grid whose first bump is 25 um in from the
+south-west corner. A bump is VDD where its row and column numbers (from 0 at
+the south-west) add up to an even number and VSS elsewhere. The outline holds
+six bumps.
+
+.. list-table:: Bumps
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Column
+     - Row
+     - Centre (um)
+     - Net
+   * - 0
+     - 0
+     - 25, 25
+     - VDD
+   * - 1
+     - 0
+     - 75, 25
+     - VSS
+   * - 0
+     - 1
+     - 25, 75
+     - VSS
+   * - 1
+     - 1
+     - 75, 75
+     - VDD
+   * - 0
+     - 2
+     - 25, 125
+     - VDD
+   * - 1
+     - 2
+     - 75, 125
+     - VSS
+
+Static IR drop may reach 3% per rail at 1.25 times the peak power. Static drop
+is linear in current, so the limit at peak power is 3% / 1.25 = 2.4%. The peak
+workload is the all-unique random-index stream at full rate with the outputs
+always ready, and its activity comes from the testbench's workload run. The
+analysis runs at the TT corner and feeds each rail only at its bumps, at
+points on the M9 pad under each one.
+
+Each macro counts 1.2 mW, 14.4 mW for all twelve. The power run reads a
+copy of the macro Liberty without its power tables, so that 1.2 mW is each
+macro's whole power. The stock tables alone would add about 5 mW a macro at
+900 MHz. Both figures rest on an abstract model, so the IR result is an
+estimate.
+
+Timing
+------
+
+Timing closes at the SS corner (0.63 V, 100 C, maximum RC) for setup and
+hold, and at the FF corner for hold. TT is used for power and IR drop. Every
+corner applies 5% OCV, and the macros, whose Liberty is typical only, are
+timed with a 10% derate. Setup uncertainty is 33 ps and hold uncertainty
+8 ps. The functional mode times both clocks at their own period. The shift
+mode times both at 10 ns. The two clocks are asynchronous, and every path
+between them goes through one of the crossings in `Clocking`_.
+
+Each port budget applies in both directions of its interface, because the
+neighbour spends the same share of its cycle on the return signal. Every port
+is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF, which stands for
+the neighbour's input and about 20 um of wire.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 24 14 14 18 30
+
+   * - Interface
+     - Clock
+     - Period
+     - External delay
+     - Left inside, after uncertainty
+   * - Index port
+     - ``core_clk``
+     - 1,111 ps
+     - 440 ps
+     - 638 ps
+   * - Vertex and triangle channels
+     - ``core_clk``
+     - 1,111 ps
+     - 560 ps
+     - 518 ps
+   * - AHB-Lite
+     - ``ahb_clk``
+     - 2,500 ps
+     - 1,100 ps
+     - 1,367 ps
+
+The output channels leave only 518 ps, so every output and ready signal comes
+straight from a flop, and the ready inputs only enable registers.
+
+Close latency
+-------------
+
+The close latency limit of the Wave Packer Interface is ten cycles. The
+budget counts from the edge at which the closing beat is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - Queue (the closing triangle lies in the first 18 entries)
+     - 3 at most
+   * - Stage L
+     - 1
+   * - Stage A, close and descriptor into R3
+     - 1
+   * - Stage W, macro writes and descriptor push
+     - 1
+   * - Macro read
+     - 1
+   * - Output register
+     - 1
+   * - Transfer
+     - 1
+   * - Total
+     - 9
+
+The read cannot share the write's edge, because a macro read returns the word
+as it was before a write at the same edge.
