@@ -1,0 +1,36 @@
+// Register file macro model, 32 words of 46 bits
+
+module fakeregfile_32x46 (
+    rdata_out,
+    raddr_in,
+    ren_in,
+    wdata_in,
+    waddr_in,
+    wen_in,
+    wmask_in,
+    rclk,
+    wclk
+);
+    output reg [45:0] rdata_out;
+    input      [4:0]  raddr_in;
+    input             ren_in;
+    input      [45:0] wdata_in;
+    input      [4:0]  waddr_in;
+    input             wen_in;
+    input      [45:0] wmask_in;
+    input             rclk;
+    input             wclk;
+
+    reg [45:0] mem [0:31];
+
+    // Write only the masked bits
+    always @(posedge wclk)
+        if (wen_in)
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
+    // Read the word held before any write at the same edge, hold when idle
+    always @(posedge rclk)
+        if (ren_in)
+            rdata_out <= mem[raddr_in];
+
+endmodule

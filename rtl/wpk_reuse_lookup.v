@@ -1,0 +1,224 @@
+// Reuse lookup and tag array
+
+module wpk_reuse_lookup #(
+    parameter TAG_DEPTH = 64
+) (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_en,
+    input  wire         stall,
+    input  wire         r1_valid,
+    input  wire [1:0]   r1_tri_valid,
+    input  wire [191:0] r1_index,
+    input  wire         r1_draw_end,
+    input  wire [1:0]   r1_dropped,
+    input  wire [6:0]   wave_count,
+    input  wire [5:0]   tag_we,
+    input  wire [35:0]  tag_entry,
+    input  wire [191:0] tag_data,
+    input  wire [5:0]   tag_restart_we,
+    input  wire [191:0] tag_restart_data,
+    output reg          r2_valid,
+    output reg  [1:0]   r2_tri_valid,
+    output reg  [191:0] r2_index,
+    output reg          r2_draw_end,
+    output reg  [1:0]   r2_dropped,
+    output reg          r2_end_after_tri,
+    output reg  [5:0]   r2_tag_hit,
+    output reg  [35:0]  r2_tag_slot,
+    output reg  [35:0]  r2_fwd_match,
+    output reg  [14:0]  r2_same_match
+);
+
+    localparam GROUPS = TAG_DEPTH / 8;
+
+    wire [5:0] r1_lane_valid = {{3{r1_tri_valid[1]}}, {3{r1_tri_valid[0]}}};
+    wire [5:0] r2_lane_valid = {{3{r2_tri_valid[1]}}, {3{r2_tri_valid[0]}}};
+
+    genvar g;
+    genvar e;
+    genvar l;
+    genvar m;
+    genvar b;
+
+    // Decode the open-wave writes
+    wire [TAG_DEPTH-1:0] lane_write [0:5];
+    wire [TAG_DEPTH-1:0] entry_we;
+
+    generate
+        for (l = 0; l < 6; l = l + 1) begin : write_lane
+            for (e = 0; e < TAG_DEPTH; e = e + 1) begin : entry
+                localparam [5:0] ENTRY = e;
+                assign lane_write[l][e] = tag_we[l] & (tag_entry[6*l +: 6] == ENTRY);
+            end
+        end
+    endgenerate
+
+    // Steer each written lane to the bank of its entry
+    // Writes of one cycle are consecutive entries, so at most one lane lands in a bank.
+    reg [31:0] bank_data [0:7];
+    integer bank;
+    integer lane;
+
+    always @* begin
+        for (bank = 0; bank < 8; bank = bank + 1) begin
+            bank_data[bank] = 32'd0;
+            for (lane = 0; lane < 6; lane = lane + 1) begin
+                if (tag_we[lane] && tag_entry[6*lane +: 3] == bank[2:0]) begin
+                    bank_data[bank] = bank_data[bank] | tag_data[32*lane +: 32];
+                end
+            end
+        end
+    end
+
+    // Hold the tag array in clock-gated groups of eight entries
+    wire [31:0] tag_value [0:TAG_DEPTH-1];
+
+    generate
+        for (e = 0; e < TAG_DEPTH; e = e + 1) begin : entry_write
+            assign entry_we[e] = lane_write[0][e] | lane_write[1][e] | lane_write[2][e]
+                               | lane_write[3][e] | lane_write[4][e] | lane_write[5][e];
+        end
+
+        for (g = 0; g < GROUPS; g = g + 1) begin : group
+            wire [7:0] write;
+            wire [31:0] next [0:7];
+            wire gated_clk;
+
+            for (e = 0; e < 8; e = e + 1) begin : entry
+                reg [31:0] value;
+
+                // Let writes for a newly started wave override entries 0 to 5
+                if (g == 0 && e < 6) begin : restart
+                    assign write[e] = entry_we[e] | tag_restart_we[e];
+                    assign next[e] = tag_restart_we[e] ? tag_restart_data[32*e +: 32] : bank_data[e];
+                end else begin : plain
+                    assign write[e] = entry_we[8*g+e];
+                    assign next[e] = bank_data[e];
+                end
+
+                always @(posedge gated_clk) begin
+                    if (write[e]) begin
+                        value <= next[e];
+                    end
+                end
+
+                assign tag_value[8*g+e] = value;
+            end
+
+            wpk_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (|write),
+                .scan_en   (scan_en),
+                .gated_clk (gated_clk)
+            );
+        end
+    endgenerate
+
+    // Decode the entries in use from the wave count
+    wire [TAG_DEPTH-1:0] in_use;
+
+    generate
+        for (e = 0; e < TAG_DEPTH; e = e + 1) begin : use_mask
+            localparam [6:0] ENTRY = e;
+            assign in_use[e] = wave_count > ENTRY;
+        end
+    endgenerate
+
+    // Compare every lane with every entry in use
+    wire [TAG_DEPTH-1:0] tag_match [0:5];
+    wire [5:0]           tag_hit;
+    wire [35:0]          tag_slot;
+
+    generate
+        for (l = 0; l < 6; l = l + 1) begin : compare
+            for (e = 0; e < TAG_DEPTH; e = e + 1) begin : entry
+                assign tag_match[l][e] = (tag_value[e] == r1_index[32*l +: 32]) & in_use[e];
+            end
+            assign tag_hit[l] = (|tag_match[l]) & r1_lane_valid[l];
+        end
+    endgenerate
+
+    // Encode the hit entry as a slot
+    // In-use entries never hold the same index twice, so the hits are ORed.
+    generate
+        if (TAG_DEPTH < 64) begin : window
+            // Entries below wave_count - TAG_DEPTH hold the slot one tag depth higher
+            localparam [7:0] DEPTH = TAG_DEPTH[7:0];
+            wire [7:0] wrap_count = {1'b0, wave_count} - DEPTH;
+            wire [TAG_DEPTH-1:0] wrapped;
+
+            for (e = 0; e < TAG_DEPTH; e = e + 1) begin : wrap
+                localparam [7:0] ENTRY = e;
+                assign wrapped[e] = ~wrap_count[7] & (wrap_count > ENTRY);
+            end
+
+            for (l = 0; l < 6; l = l + 1) begin : encode
+                for (b = 0; b < 6; b = b + 1) begin : slot_bit
+                    wire [TAG_DEPTH-1:0] terms;
+                    for (e = 0; e < TAG_DEPTH; e = e + 1) begin : entry
+                        localparam [6:0] LOW = e;
+                        localparam [6:0] HIGH = LOW + DEPTH[6:0];
+                        assign terms[e] = tag_match[l][e] & (wrapped[e] ? HIGH[b] : LOW[b]);
+                    end
+                    assign tag_slot[6*l+b] = |terms;
+                end
+            end
+        end else begin : full
+            for (l = 0; l < 6; l = l + 1) begin : encode
+                for (b = 0; b < 6; b = b + 1) begin : slot_bit
+                    wire [TAG_DEPTH-1:0] terms;
+                    for (e = 0; e < TAG_DEPTH; e = e + 1) begin : entry
+                        localparam [5:0] ENTRY = e;
+                        assign terms[e] = tag_match[l][e] & ENTRY[b];
+                    end
+                    assign tag_slot[6*l+b] = |terms;
+                end
+            end
+        end
+    endgenerate
+
+    // Compare with the pair ahead (R2) and within the pair
+    // Same-pair bit l*(l-1)/2+j compares lane l with an earlier lane j.
+    wire [35:0] fwd_match;
+    wire [14:0] same_match;
+
+    generate
+        for (l = 0; l < 6; l = l + 1) begin : forward
+            for (m = 0; m < 6; m = m + 1) begin : ahead
+                assign fwd_match[6*l+m] = (r1_index[32*l +: 32] == r2_index[32*m +: 32])
+                                        & r1_lane_valid[l] & r2_lane_valid[m];
+            end
+            for (m = 0; m < l; m = m + 1) begin : earlier
+                assign same_match[l*(l-1)/2+m] = r1_index[32*l +: 32] == r1_index[32*m +: 32];
+            end
+        end
+    endgenerate
+
+    // Load R2
+    always @(posedge clk) begin
+        if (reset) begin
+            r2_valid <= 1'b0;
+            r2_tri_valid <= 2'b00;
+            r2_draw_end <= 1'b0;
+            r2_end_after_tri <= 1'b0;
+        end else if (~stall) begin
+            r2_valid <= r1_valid;
+            r2_tri_valid <= r1_tri_valid;
+            r2_draw_end <= r1_draw_end;
+            r2_end_after_tri <= r1_draw_end & r1_tri_valid[0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (~stall) begin
+            r2_index <= r1_index;
+            r2_dropped <= r1_dropped;
+            r2_tag_hit <= tag_hit;
+            r2_tag_slot <= tag_slot;
+            r2_fwd_match <= fwd_match;
+            r2_same_match <= same_match;
+        end
+    end
+
+endmodule
