@@ -78,21 +78,21 @@ module wpk_ingress (
     // Mark entries that keep a queued index after the pop
     reg [DEPTH-1:0] keep;
     reg [10:0]      base;
-    integer i;
-    integer p;
+    integer keep_entry;
+    integer keep_pop;
 
     always @* begin
-        for (i = 0; i < DEPTH; i = i + 1) begin
-            keep[i] = 1'b0;
-            for (p = 0; p < 7; p = p + 1) begin
-                if (i + p < DEPTH) begin
-                    keep[i] = keep[i] | (pop[p] & queue_valid[i+p]);
+        for (keep_entry = 0; keep_entry < DEPTH; keep_entry = keep_entry + 1) begin
+            keep[keep_entry] = 1'b0;
+            for (keep_pop = 0; keep_pop < 7; keep_pop = keep_pop + 1) begin
+                if (keep_entry + keep_pop < DEPTH) begin
+                    keep[keep_entry] = keep[keep_entry] | (pop[keep_pop] & queue_valid[keep_entry+keep_pop]);
                 end
             end
         end
         base[0] = ~keep[0];
-        for (i = 1; i < 11; i = i + 1) begin
-            base[i] = keep[i-1] & ~keep[i];
+        for (keep_entry = 1; keep_entry < 11; keep_entry = keep_entry + 1) begin
+            base[keep_entry] = keep[keep_entry-1] & ~keep[keep_entry];
         end
     end
 
@@ -101,37 +101,41 @@ module wpk_ingress (
     reg [DEPTH-1:0] next_end;
     reg [DEPTH-1:0] next_valid;
     reg             write_lane;
-    integer j;
+    integer entry;
+    integer source;
+    integer beat_lane;
 
     always @* begin
-        for (i = 0; i < DEPTH; i = i + 1) begin
-            next_index[i] = 32'd0;
-            next_end[i] = 1'b0;
-            next_valid[i] = keep[i];
-            for (p = 0; p < 7; p = p + 1) begin
-                if (i + p < DEPTH) begin
-                    if (pop[p] & queue_valid[i+p]) begin
-                        next_index[i] = next_index[i] | queue_index[i+p];
-                        next_end[i] = next_end[i] | queue_end[i+p];
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+            next_index[entry] = 32'd0;
+            next_end[entry] = 1'b0;
+            next_valid[entry] = keep[entry];
+            for (source = 0; source < 7; source = source + 1) begin
+                if (entry + source < DEPTH) begin
+                    if (pop[source] & queue_valid[entry+source]) begin
+                        next_index[entry] = next_index[entry] | queue_index[entry+source];
+                        next_end[entry] = next_end[entry] | queue_end[entry+source];
                     end
                 end
             end
-            for (j = 0; j < 8; j = j + 1) begin
-                if (i - j >= 0 && i - j < 11) begin
-                    write_lane = push & lane_valid[j] & base[i-j];
+            for (beat_lane = 0; beat_lane < 8; beat_lane = beat_lane + 1) begin
+                if (entry - beat_lane >= 0 && entry - beat_lane < 11) begin
+                    write_lane = push & lane_valid[beat_lane] & base[entry-beat_lane];
                     if (write_lane) begin
-                        next_index[i] = next_index[i] | idx_data[32*j +: 32];
-                        next_end[i] = next_end[i] | lane_end[j];
-                        next_valid[i] = 1'b1;
+                        next_index[entry] = next_index[entry] | idx_data[32*beat_lane +: 32];
+                        next_end[entry] = next_end[entry] | lane_end[beat_lane];
+                        next_valid[entry] = 1'b1;
                     end
                 end
             end
         end
     end
 
+    integer slot;
+
     always @(posedge clk) begin
-        for (i = 0; i < DEPTH; i = i + 1) begin
-            queue_index[i] <= next_index[i];
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+            queue_index[slot] <= next_index[slot];
         end
         queue_end <= next_end;
     end
