@@ -1,0 +1,1874 @@
+// Wave packer testbench
+`timescale 1ns/1ps
+
+module wave_packer_tb;
+
+  localparam int TagDepth = 64;
+
+  localparam bit [11:0] AddressId = 12'h000;
+  localparam bit [11:0] AddressControl = 12'h004;
+  localparam bit [11:0] AddressStatus = 12'h008;
+  localparam bit [11:0] AddressBistControl = 12'h00C;
+  localparam bit [11:0] AddressBistStatus = 12'h010;
+  localparam bit [11:0] AddressSnapshot = 12'h014;
+  localparam bit [11:0] AddressCounters = 12'h020;
+  localparam bit [31:0] ControlReset = 32'h0040_4001;
+  localparam bit [31:0] IdValue = 32'h5750_0001;
+
+  // Index patterns
+  localparam int PatternUnique = 0;
+  localparam int PatternPool = 1;
+  localparam int PatternStrip = 2;
+  localparam int PatternFan = 3;
+  localparam int PatternDegenerate = 4;
+  localparam int PatternMixed = 5;
+
+  // Beat partitions
+  localparam int PartitionFull = 0;
+  localparam int PartitionRandom = 1;
+  localparam int PartitionWide = 2;
+
+  // Consumer ready modes
+  localparam int ReadyAlways = 0;
+  localparam int ReadyRandom = 1;
+  localparam int ReadyBursts = 2;
+  localparam int ReadyHeld = 3;
+
+  class Draw;
+    int number;
+    bit [31:0] index[$];
+    int count[$];
+    int first[$];
+    int gap[$];
+    longint taken[$];
+  endclass
+
+  class Wave;
+    Draw draw;
+    int vert_count;
+    int tri_count;
+    int first_tri;
+    bit draw_end;
+    int close_position;
+    int limit_position;
+    bit [31:0] vertex[64];
+    bit [22:0] record[64];
+  endclass
+
+  class Slot;
+    Wave candidate[$];
+    Wave chosen;
+    bit vertex_seen;
+    bit triangle_seen;
+    longint vertex_first_cycle;
+    longint vertex_done_cycle;
+    longint triangle_done_cycle;
+  endclass
+
+  class BusOp;
+    bit write;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    bit [1:0] trans;
+    bit select;
+    bit [2:0] size;
+    bit pipelined;
+    int hold_low;
+    bit done;
+    bit [31:0] rdata;
+    bit response;
+    bit first_response;
+    int waits;
+  endclass
+
+  // Clocks and resets
+  real period_ns;
+  real core_high_ns;
+  real core_low_ns;
+  logic core_clk = 1'b0;
+  logic ahb_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ahb_rst_n = 1'b1;
+
+  // Index port
+  logic idx_valid = 1'b0;
+  wire idx_ready;
+  logic [255:0] idx_data = '0;
+  logic [3:0] idx_count = 4'd1;
+  logic idx_last = 1'b0;
+
+  // Vertex port
+  wire vtx_valid;
+  logic vtx_ready = 1'b0;
+  wire [255:0] vtx_data;
+  wire vtx_last;
+  wire [6:0] vtx_vert_count;
+  wire [6:0] vtx_tri_count;
+  wire [31:0] vtx_first_tri;
+  wire vtx_draw_end;
+
+  // Triangle port
+  wire tri_valid;
+  logic tri_ready = 1'b0;
+  wire [183:0] tri_data;
+  wire tri_last;
+
+  // AHB-Lite
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  logic hready_low = 1'b0;
+  wire [7:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout & ~hready_low;
+
+  wave_packer dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ahb_clk(ahb_clk),
+    .ahb_rst_n(ahb_rst_n),
+    .idx_valid(idx_valid),
+    .idx_ready(idx_ready),
+    .idx_data(idx_data),
+    .idx_count(idx_count),
+    .idx_last(idx_last),
+    .vtx_valid(vtx_valid),
+    .vtx_ready(vtx_ready),
+    .vtx_data(vtx_data),
+    .vtx_last(vtx_last),
+    .vtx_vert_count(vtx_vert_count),
+    .vtx_tri_count(vtx_tri_count),
+    .vtx_first_tri(vtx_first_tri),
+    .vtx_draw_end(vtx_draw_end),
+    .tri_valid(tri_valid),
+    .tri_ready(tri_ready),
+    .tri_data(tri_data),
+    .tri_last(tri_last),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  string test_name = "workload";
+  int seed = 1;
+  bit checks_on = 1'b0;
+  longint core_cycle = 0;
+  real deadline_ns = 40000.0;
+
+  // Source state
+  Draw source_queue[$];
+  Draw source_draw = null;
+  int source_beat = 0;
+  int source_gap = 0;
+  bit source_pushed = 1'b0;
+  bit source_pause = 1'b0;
+  int draw_serial = 0;
+  int draws_sent = 0;
+  longint beats_taken = 0;
+  bit block_input = 1'b0;
+  string block_reason = "";
+  longint no_take_until = -1;
+
+  // Consumer state
+  int ready_mode[2] = '{0, 0};
+  int ready_percent[2] = '{100, 100};
+  int burst_left[2] = '{0, 0};
+  bit burst_on[2] = '{1'b0, 1'b0};
+  int burst_on_max[2] = '{4, 4};
+  int burst_off_max[2] = '{8, 8};
+
+  // Reference model state
+  Draw model_draws[$];
+  int model_tri = 0;
+  Slot waves[$];
+  int vertex_pointer = 0;
+  int triangle_pointer = 0;
+  int limit_v[$];
+  int limit_t[$];
+  bit [31:0] control_value = ControlReset;
+
+  // Wave collection
+  int vertex_beats = 0;
+  bit [31:0] vertex_lane[64];
+  int collect_v = 0;
+  int collect_t = 0;
+  bit [31:0] collect_first = 0;
+  bit collect_end = 1'b0;
+  longint collect_cycle = 0;
+  int triangle_beats = 0;
+  bit [22:0] triangle_record[64];
+  longint waves_checked = 0;
+
+  // Output hold checks
+  bit vertex_holding = 1'b0;
+  bit triangle_holding = 1'b0;
+  bit [303:0] vertex_previous = '0;
+  bit [184:0] triangle_previous = '0;
+
+  // Expected counters
+  longint expect_triangles = 0;
+  longint expect_waves = 0;
+  longint expect_vertices = 0;
+  longint expect_reuse = 0;
+  longint expect_draws = 0;
+  longint expect_dropped = 0;
+  longint expect_input_stall = 0;
+  longint expect_output_stall = 0;
+  int input_stall_slack = 0;
+
+  // Throughput and latency figures
+  bit window_on = 1'b0;
+  bit [7:0] window_history = '0;
+  int window_valid_run = 0;
+  longint window_beats = 0;
+  bit latency_on = 1'b0;
+  longint latency_worst = 0;
+  int latency_measured = 0;
+
+  // Transfer log for the memory test
+  bit io_log_on = 1'b0;
+  longint io_cycles[$];
+
+  longint bist_first_running = -1;
+  longint bist_last_running = -1;
+
+  // Bus master state
+  BusOp bus_queue[$];
+  BusOp bus_address = null;
+  BusOp bus_data = null;
+  int hready_low_left = 0;
+  bit ahb_reset_seen = 1'b0;
+  longint ahb_cycle = 0;
+  bit trace_bus = 1'b0;
+
+  // Report only the first failure, because the time step still completes after $finish
+  bit failed = 1'b0;
+
+  function automatic void fail(string reason);
+    if (failed) return;
+    failed = 1'b1;
+    $display("BENCH FAIL %s (test %s, core cycle %0d, time %0t)", reason, test_name, core_cycle, $time);
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("[core cycle %0d] %s: %s", core_cycle, test_name, message);
+  endfunction
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    core_high_ns = $floor(period_ns * 1000.0 / 2.0) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+    forever begin
+      #(core_low_ns) core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever begin
+      #1.25 ahb_clk = ~ahb_clk;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    forever begin
+      #500;
+      if ($realtime > deadline_ns) fail($sformatf("watchdog: run still going at %0.0f ns", $realtime));
+    end
+  end
+
+  // Index values
+  int unsigned unique_counter = 0;
+  bit [31:0] index_salt = 32'h5A17_0C3D;
+  bit [31:0] pool[$];
+
+  function automatic bit [31:0] fresh_index();
+    unique_counter++;
+    return (unique_counter * 32'h9E37_79B1) ^ index_salt;
+  endfunction
+
+  function automatic void make_pool(int size);
+    pool.delete();
+    for (int i = 0; i < size; i++) begin
+      if (i > 0 && $urandom_range(0, 3) == 0) pool.push_back(pool[$urandom_range(0, i - 1)] ^ (32'h1 << $urandom_range(0, 31)));
+      else pool.push_back(fresh_index());
+    end
+  endfunction
+
+  function automatic bit [31:0] pool_index();
+    return pool[$urandom_range(0, pool.size() - 1)];
+  endfunction
+
+  // Draw building
+  function automatic Draw new_draw();
+    Draw d = new;
+    d.number = draw_serial;
+    draw_serial++;
+    return d;
+  endfunction
+
+  function automatic void add_triangle(Draw d, bit [31:0] a, bit [31:0] b, bit [31:0] c);
+    d.index.push_back(a);
+    d.index.push_back(b);
+    d.index.push_back(c);
+  endfunction
+
+  function automatic void partition(Draw d, int kind, int gap_percent, int gap_max);
+    int left = d.index.size();
+    int count;
+    d.count.delete();
+    d.first.delete();
+    d.gap.delete();
+    d.taken.delete();
+    while (left > 0) begin
+      if (kind == PartitionFull) count = 8;
+      else if (kind == PartitionRandom) count = $urandom_range(1, 8);
+      else count = $urandom_range(5, 8);
+      if (count > left) count = left;
+      d.first.push_back(d.index.size() - left);
+      d.count.push_back(count);
+      d.gap.push_back(($urandom_range(0, 99) < gap_percent) ? $urandom_range(1, gap_max) : 0);
+      d.taken.push_back(-1);
+      left -= count;
+    end
+  endfunction
+
+  function automatic void fill_indices(Draw d, int n, int pattern);
+    bit [31:0] a;
+    bit [31:0] b;
+    bit [31:0] c;
+    bit [31:0] center;
+    bit [31:0] previous[$];
+    int shape;
+    center = fresh_index();
+    a = fresh_index();
+    b = fresh_index();
+    for (int j = 0; j < n / 3; j++) begin
+      shape = pattern;
+      if (pattern == PatternMixed) shape = $urandom_range(0, 9);
+      case (shape)
+        PatternUnique: add_triangle(d, fresh_index(), fresh_index(), fresh_index());
+        PatternPool: add_triangle(d, pool_index(), pool_index(), pool_index());
+        PatternStrip: begin
+          c = ($urandom_range(0, 7) == 0) ? pool_index() : fresh_index();
+          if (j % 2 == 0) add_triangle(d, a, b, c);
+          else add_triangle(d, b, a, c);
+          a = b;
+          b = c;
+        end
+        PatternFan: begin
+          c = fresh_index();
+          add_triangle(d, center, b, c);
+          b = c;
+        end
+        PatternDegenerate: begin
+          a = ($urandom_range(0, 1) == 0) ? pool_index() : fresh_index();
+          b = ($urandom_range(0, 1) == 0) ? pool_index() : fresh_index();
+          case ($urandom_range(0, 4))
+            0: add_triangle(d, a, a, b);
+            1: add_triangle(d, a, b, a);
+            2: add_triangle(d, b, a, a);
+            3: add_triangle(d, a, a, a);
+            default: add_triangle(d, a, b, pool_index());
+          endcase
+        end
+        6: begin
+          if (previous.size() >= 6) add_triangle(d, previous[$urandom_range(0, 5)], previous[$urandom_range(0, 5)], fresh_index());
+          else add_triangle(d, pool_index(), fresh_index(), fresh_index());
+        end
+        7: begin
+          if (previous.size() >= 6) add_triangle(d, previous[0], previous[1], previous[2]);
+          else add_triangle(d, fresh_index(), pool_index(), pool_index());
+        end
+        8: begin
+          if (previous.size() >= 6) add_triangle(d, previous[4], pool_index(), previous[$urandom_range(0, 2)]);
+          else add_triangle(d, pool_index(), pool_index(), fresh_index());
+        end
+        default: begin
+          c = fresh_index();
+          add_triangle(d, center, b, c);
+          b = c;
+        end
+      endcase
+      previous.delete();
+      for (int k = d.index.size() - 6; k < d.index.size(); k++) if (k >= 0) previous.push_back(d.index[k]);
+    end
+    for (int k = 0; k < n % 3; k++) d.index.push_back(($urandom_range(0, 1) == 0) ? pool_index() : fresh_index());
+  endfunction
+
+  function automatic Draw make_draw(int n, int pattern, int kind, int gap_percent, int gap_max);
+    Draw d = new_draw();
+    fill_indices(d, n, pattern);
+    partition(d, kind, gap_percent, gap_max);
+    return d;
+  endfunction
+
+  function automatic int beat_of(Draw d, int position);
+    for (int b = 0; b < d.count.size(); b++) if (position < d.first[b] + d.count[b]) return b;
+    return d.count.size() - 1;
+  endfunction
+
+  // Reference packer
+  function automatic int find_vertex(Wave w, bit [31:0] value, int earlier_count);
+    int low = (earlier_count > TagDepth) ? earlier_count - TagDepth : 0;
+    for (int s = earlier_count - 1; s >= low; s--) if (w.vertex[s] == value) return s;
+    return -1;
+  endfunction
+
+  function automatic Wave pack_wave(Draw d, int start, int vlimit, int tlimit);
+    Wave w = new;
+    int n = d.index.size();
+    int triangles = n / 3;
+    bit [31:0] corner[3];
+    int slot[3];
+    bit first_use[3];
+    int fresh;
+    int base;
+    int hit;
+    bit earlier;
+    bit degenerate;
+    w.draw = d;
+    w.first_tri = start;
+    w.vert_count = 0;
+    w.tri_count = 0;
+    w.draw_end = 1'b1;
+    w.close_position = n - 1;
+    w.limit_position = 0;
+    for (int s = 0; s < 64; s++) begin
+      w.vertex[s] = '0;
+      w.record[s] = '0;
+    end
+    if (triangles == 0) begin
+      w.first_tri = 0;
+      return w;
+    end
+    for (int j = start; j < triangles; j++) begin
+      for (int k = 0; k < 3; k++) corner[k] = d.index[3 * j + k];
+      base = w.vert_count;
+      fresh = 0;
+      for (int k = 0; k < 3; k++) begin
+        earlier = (k >= 1 && corner[k] == corner[0]) || (k == 2 && corner[2] == corner[1]);
+        if (!earlier && find_vertex(w, corner[k], base) < 0) fresh++;
+      end
+      if (w.vert_count + fresh > vlimit || w.tri_count + 1 > tlimit) begin
+        w.draw_end = 1'b0;
+        w.close_position = 3 * j + 2;
+        return w;
+      end
+      for (int k = 0; k < 3; k++) begin
+        hit = find_vertex(w, corner[k], base);
+        first_use[k] = 1'b0;
+        if (hit >= 0) slot[k] = hit;
+        else if (k >= 1 && corner[k] == corner[0]) slot[k] = slot[0];
+        else if (k == 2 && corner[2] == corner[1]) slot[k] = slot[1];
+        else begin
+          slot[k] = w.vert_count;
+          w.vertex[w.vert_count] = corner[k];
+          w.vert_count++;
+          first_use[k] = 1'b1;
+        end
+      end
+      degenerate = (corner[0] == corner[1]) || (corner[1] == corner[2]) || (corner[0] == corner[2]);
+      w.record[w.tri_count] = {1'b1, degenerate, first_use[2], first_use[1], first_use[0],
+                               6'(slot[2]), 6'(slot[1]), 6'(slot[0])};
+      w.tri_count++;
+    end
+    return w;
+  endfunction
+
+  function automatic string describe(Wave w);
+    return $sformatf("draw %0d first_tri %0d vert_count %0d tri_count %0d draw_end %0d",
+                     w.draw.number, w.first_tri, w.vert_count, w.tri_count, w.draw_end);
+  endfunction
+
+  // A CONTROL write reaches the core at a wave start that the bench cannot see, so every limit
+  // set written since the last settled one stays a candidate until a wave proves a later one.
+  function automatic void limits_written(int v, int t);
+    if (limit_v.size() == 0 || limit_v[$] != v || limit_t[$] != t) begin
+      limit_v.push_back(v);
+      limit_t.push_back(t);
+    end
+  endfunction
+
+  function automatic void limits_settled();
+    while (limit_v.size() > 1) begin
+      void'(limit_v.pop_front());
+      void'(limit_t.pop_front());
+    end
+  endfunction
+
+  function automatic void resolve(Slot s, Wave w);
+    s.chosen = w;
+    for (int i = 0; i < w.limit_position; i++) begin
+      void'(limit_v.pop_front());
+      void'(limit_t.pop_front());
+    end
+    model_tri += w.tri_count;
+    expect_triangles += w.tri_count;
+    expect_reuse += 3 * w.tri_count - w.vert_count;
+    if (w.draw_end) begin
+      expect_draws++;
+      expect_dropped += w.draw.index.size() % 3;
+      void'(model_draws.pop_front());
+      model_tri = 0;
+    end
+  endfunction
+
+  function automatic void next_wave();
+    Slot s = new;
+    Wave w;
+    bit known;
+    if (waves.size() > 0 && waves[$].chosen == null) fail("bench: next wave asked before the previous one was resolved");
+    if (model_draws.size() == 0) fail("an output wave appeared that no taken index beat accounts for");
+    for (int i = 0; i < limit_v.size(); i++) begin
+      w = pack_wave(model_draws[0], model_tri, limit_v[i], limit_t[i]);
+      w.limit_position = i;
+      known = 1'b0;
+      foreach (s.candidate[j]) if (s.candidate[j].tri_count == w.tri_count) known = 1'b1;
+      if (!known) s.candidate.push_back(w);
+    end
+    waves.push_back(s);
+    if (s.candidate.size() == 1) resolve(s, s.candidate[0]);
+  endfunction
+
+  function automatic bit model_drained();
+    if (model_draws.size() > 0) return 1'b0;
+    if (vertex_pointer != waves.size()) return 1'b0;
+    for (int k = triangle_pointer; k < waves.size(); k++)
+      if (waves[k].chosen == null || waves[k].chosen.tri_count != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void model_reset();
+    waves.delete();
+    model_draws.delete();
+    model_tri = 0;
+    vertex_pointer = 0;
+    triangle_pointer = 0;
+    vertex_beats = 0;
+    triangle_beats = 0;
+    vertex_holding = 1'b0;
+    triangle_holding = 1'b0;
+    expect_triangles = 0;
+    expect_waves = 0;
+    expect_vertices = 0;
+    expect_reuse = 0;
+    expect_draws = 0;
+    expect_dropped = 0;
+    expect_input_stall = 0;
+    expect_output_stall = 0;
+    limits_settled();
+    if (source_draw != null) begin
+      source_beat = 0;
+      source_gap = 0;
+      source_pushed = 1'b0;
+      foreach (source_draw.taken[b]) source_draw.taken[b] = -1;
+    end
+  endfunction
+
+  // Count from the edge that took the closing beat, which for a fit close is the beat holding the
+  // last corner of the triangle that did not fit. Waves behind a draining wave are skipped.
+  function automatic void measure_latency(int k);
+    Slot s = waves[k];
+    Wave w = s.chosen;
+    longint closed;
+    longint latency;
+    closed = w.draw.taken[beat_of(w.draw, w.close_position)];
+    if (closed < 0) return;
+    for (int j = k - 1; j >= 0; j--) begin
+      if (!waves[j].vertex_seen || waves[j].vertex_done_cycle > closed) return;
+      if (waves[j].chosen.tri_count > 0 && (!waves[j].triangle_seen || waves[j].triangle_done_cycle > closed)) return;
+    end
+    latency = s.vertex_first_cycle - closed;
+    latency_measured++;
+    if (latency > latency_worst) latency_worst = latency;
+    if (latency > 10) note($sformatf("close latency %0d cycles for wave %0d (%s)", latency, k, describe(w)));
+  endfunction
+
+  // Vertex channel checks
+  function automatic void finish_vertex_wave();
+    Slot s;
+    Wave w = null;
+    int beats;
+    bit [31:0] expected;
+    if (vertex_pointer == waves.size()) next_wave();
+    s = waves[vertex_pointer];
+    w = s.chosen;
+    if (w == null) begin
+      foreach (s.candidate[j]) if (s.candidate[j].vert_count == collect_v && s.candidate[j].tri_count == collect_t) w = s.candidate[j];
+      if (w == null) w = s.candidate[0];
+    end
+    if (collect_v != w.vert_count || collect_t != w.tri_count || collect_first != w.first_tri || collect_end != w.draw_end)
+      fail($sformatf("vertex wave %0d header: got vert_count %0d tri_count %0d first_tri %0d draw_end %0d, expected %s",
+                     vertex_pointer, collect_v, collect_t, collect_first, collect_end, describe(w)));
+    beats = (w.vert_count == 0) ? 1 : (w.vert_count + 7) / 8;
+    if (vertex_beats != beats)
+      fail($sformatf("vertex wave %0d has %0d beats, expected %0d (%s)", vertex_pointer, vertex_beats, beats, describe(w)));
+    for (int i = 0; i < 8 * beats; i++) begin
+      expected = (i < w.vert_count) ? w.vertex[i] : 32'h0;
+      if (vertex_lane[i] != expected)
+        fail($sformatf("vertex wave %0d slot %0d: got %08h, expected %08h (%s)", vertex_pointer, i, vertex_lane[i], expected, describe(w)));
+    end
+    if (s.chosen == null) resolve(s, w);
+    s.vertex_seen = 1'b1;
+    s.vertex_first_cycle = collect_cycle;
+    s.vertex_done_cycle = core_cycle;
+    if (w.vert_count > 0) begin
+      expect_waves++;
+      expect_vertices += w.vert_count;
+    end
+    if (latency_on) measure_latency(vertex_pointer);
+    vertex_pointer++;
+    waves_checked++;
+  endfunction
+
+  function automatic void vertex_beat();
+    if (vertex_beats == 0) begin
+      collect_v = vtx_vert_count;
+      collect_t = vtx_tri_count;
+      collect_first = vtx_first_tri;
+      collect_end = vtx_draw_end;
+      collect_cycle = core_cycle;
+    end else if (collect_v != vtx_vert_count || collect_t != vtx_tri_count || collect_first != vtx_first_tri || collect_end != vtx_draw_end)
+      fail($sformatf("vertex header changed within wave %0d at beat %0d", vertex_pointer, vertex_beats));
+    if (vertex_beats >= 8) fail($sformatf("vertex wave %0d runs past eight beats", vertex_pointer));
+    for (int n = 0; n < 8; n++) vertex_lane[8 * vertex_beats + n] = vtx_data[32 * n +: 32];
+    vertex_beats++;
+    if (vtx_last) begin
+      finish_vertex_wave();
+      vertex_beats = 0;
+    end
+  endfunction
+
+  // Triangle channel checks
+  function automatic void finish_triangle_wave();
+    Slot s;
+    Wave w = null;
+    int seen = 0;
+    int beats;
+    bit [22:0] expected;
+    for (int i = 0; i < 8 * triangle_beats; i++) if (triangle_record[i][22]) seen = i + 1;
+    forever begin
+      if (triangle_pointer == waves.size()) next_wave();
+      s = waves[triangle_pointer];
+      if (s.chosen != null && s.chosen.tri_count == 0) triangle_pointer++;
+      else break;
+    end
+    w = s.chosen;
+    if (w == null) begin
+      foreach (s.candidate[j]) if (s.candidate[j].tri_count == seen) w = s.candidate[j];
+      if (w == null) w = s.candidate[0];
+    end
+    beats = (w.tri_count + 7) / 8;
+    if (triangle_beats != beats)
+      fail($sformatf("triangle wave %0d has %0d beats, expected %0d (%s)", triangle_pointer, triangle_beats, beats, describe(w)));
+    for (int i = 0; i < 8 * beats; i++) begin
+      expected = (i < w.tri_count) ? w.record[i] : 23'h0;
+      if (triangle_record[i] != expected)
+        fail($sformatf("triangle wave %0d record %0d: got %06h, expected %06h (%s)", triangle_pointer, i, triangle_record[i], expected, describe(w)));
+    end
+    if (s.chosen == null) resolve(s, w);
+    s.triangle_seen = 1'b1;
+    s.triangle_done_cycle = core_cycle;
+    triangle_pointer++;
+  endfunction
+
+  function automatic void triangle_beat();
+    if (triangle_beats >= 8) fail($sformatf("triangle wave %0d runs past eight beats", triangle_pointer));
+    for (int r = 0; r < 8; r++) triangle_record[8 * triangle_beats + r] = tri_data[23 * r +: 23];
+    triangle_beats++;
+    if (tri_last) begin
+      finish_triangle_wave();
+      triangle_beats = 0;
+    end
+  endfunction
+
+  // Source
+  function automatic void source_taken();
+    source_draw.taken[source_beat] = core_cycle;
+    beats_taken++;
+    source_beat++;
+    if (source_beat == source_draw.count.size()) begin
+      source_draw = null;
+      draws_sent++;
+    end else source_gap = source_draw.gap[source_beat];
+  endfunction
+
+  function automatic void source_edge();
+    logic [255:0] data;
+    if (idx_valid && !idx_ready) return;
+    if (source_draw == null && source_queue.size() > 0 && !source_pause) begin
+      source_draw = source_queue.pop_front();
+      source_beat = 0;
+      source_gap = source_draw.gap[0];
+      source_pushed = 1'b0;
+    end
+    if (source_draw != null && source_gap == 0) begin
+      if (!source_pushed) begin
+        model_draws.push_back(source_draw);
+        source_pushed = 1'b1;
+      end
+      for (int n = 0; n < 8; n++)
+        data[32 * n +: 32] = (n < source_draw.count[source_beat]) ? source_draw.index[source_draw.first[source_beat] + n] : $urandom;
+      idx_valid <= 1'b1;
+      idx_data <= data;
+      idx_count <= 4'(source_draw.count[source_beat]);
+      idx_last <= (source_beat == source_draw.count.size() - 1);
+    end else begin
+      if (source_draw != null) source_gap--;
+      for (int n = 0; n < 8; n++) data[32 * n +: 32] = $urandom;
+      idx_valid <= 1'b0;
+      idx_data <= data;
+      idx_count <= 4'($urandom_range(0, 15));
+      idx_last <= 1'($urandom);
+    end
+  endfunction
+
+  // Consumers
+  function automatic bit next_ready(int c);
+    case (ready_mode[c])
+      ReadyAlways: return 1'b1;
+      ReadyRandom: return $urandom_range(0, 99) < ready_percent[c];
+      ReadyBursts: begin
+        if (burst_left[c] == 0) begin
+          burst_on[c] = !burst_on[c];
+          burst_left[c] = burst_on[c] ? $urandom_range(1, burst_on_max[c]) : $urandom_range(1, burst_off_max[c]);
+        end
+        burst_left[c]--;
+        return burst_on[c];
+      end
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Core domain monitor, source and consumers
+  always @(posedge core_clk) begin
+    bit in_take;
+    bit vertex_take;
+    bit triangle_take;
+    core_cycle++;
+    if (!core_rst_n) begin
+      if (checks_on && (idx_ready || vtx_valid || tri_valid))
+        fail($sformatf("idx_ready %0d vtx_valid %0d tri_valid %0d during core reset", idx_ready, vtx_valid, tri_valid));
+      idx_valid <= 1'b0;
+      vertex_beats = 0;
+      triangle_beats = 0;
+      vertex_holding = 1'b0;
+      triangle_holding = 1'b0;
+      if (source_draw != null) begin
+        source_beat = 0;
+        source_gap = 0;
+        source_pushed = 1'b0;
+      end
+      vtx_ready <= 1'($urandom);
+      tri_ready <= 1'($urandom);
+    end else begin
+      in_take = idx_valid && idx_ready;
+      vertex_take = vtx_valid && vtx_ready;
+      triangle_take = tri_valid && tri_ready;
+
+      // Check held outputs
+      if (checks_on && vertex_holding && (!vtx_valid ||
+          vertex_previous != {vtx_data, vtx_last, vtx_vert_count, vtx_tri_count, vtx_first_tri, vtx_draw_end}))
+        fail("vertex beat changed or withdrawn before its transfer");
+      if (checks_on && triangle_holding && (!tri_valid || triangle_previous != {tri_data, tri_last}))
+        fail("triangle beat changed or withdrawn before its transfer");
+      vertex_holding = vtx_valid && !vtx_ready;
+      triangle_holding = tri_valid && !tri_ready;
+      vertex_previous = {vtx_data, vtx_last, vtx_vert_count, vtx_tri_count, vtx_first_tri, vtx_draw_end};
+      triangle_previous = {tri_data, tri_last};
+
+      // Count stall cycles
+      if (idx_valid && !idx_ready) expect_input_stall++;
+      if ((vtx_valid && !vtx_ready) || (tri_valid && !tri_ready)) expect_output_stall++;
+
+      // Take beats
+      if (in_take) begin
+        if (block_input) fail($sformatf("index beat taken while input must be stopped (%s)", block_reason));
+        if (core_cycle <= no_take_until) fail("index beat taken within two edges of the core reset release");
+        source_taken();
+      end
+      if (vertex_take) vertex_beat();
+      if (triangle_take) triangle_beat();
+      if (io_log_on && (in_take || vertex_take || triangle_take)) io_cycles.push_back(core_cycle);
+
+      // Check three beats in four cycles
+      if (window_on) begin
+        window_history = {window_history[6:0], in_take};
+        window_valid_run = idx_valid ? window_valid_run + 1 : 0;
+        if (in_take) window_beats++;
+        if (window_beats >= 16 && window_valid_run >= 8 && $countones(window_history) < 6)
+          fail($sformatf("only %0d beats taken in the last 8 cycles while idx_valid was high", $countones(window_history)));
+      end
+
+      source_edge();
+      vtx_ready <= next_ready(0);
+      tri_ready <= next_ready(1);
+    end
+  end
+
+  // AHB master
+  always @(posedge ahb_clk) begin
+    bit bus_ready;
+    bit reset_waits_ok;
+    ahb_cycle++;
+    bus_ready = ahb_hready;
+    if (trace_bus)
+      $display("[ahb cycle %0d] rst_n %0d hsel %0d htrans %0d haddr %03h hwrite %0d hready %0d hreadyout %0d hresp %0d hrdata %08h",
+               ahb_cycle, ahb_rst_n, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite, ahb_hready, ahb_hreadyout, ahb_hresp, ahb_hrdata);
+    // A transfer issued while ahb_rst_n is low breaks the AHB-Lite reset rule, and the
+    // slave may give it up to two wait states before it is ignored.
+    reset_waits_ok = 1'b0;
+    if (bus_data != null)
+      reset_waits_ok = bus_data.waits < 2;
+    if (checks_on && !ahb_rst_n && ahb_reset_seen && !ahb_hreadyout && !reset_waits_ok)
+      fail($sformatf("ahb_hreadyout low while the AHB reset is asserted (%s)",
+                     bus_data != null ? $sformatf("data phase of a transfer to %03h in wait state %0d", bus_data.address, bus_data.waits) : "no data phase"));
+    ahb_reset_seen = !ahb_rst_n;
+    if (bus_data != null) begin
+      if (bus_ready) begin
+        bus_data.rdata = ahb_hrdata;
+        bus_data.response = ahb_hresp;
+        bus_data.done = 1'b1;
+        bus_data = null;
+      end else begin
+        if (bus_data.waits == 0) bus_data.first_response = ahb_hresp;
+        bus_data.waits++;
+        if (bus_data.waits > 100) fail("AHB wait states do not end");
+      end
+    end else if (checks_on && ahb_rst_n && (!ahb_hreadyout || ahb_hresp))
+      fail($sformatf("no data phase in progress but hreadyout %0d hresp %0d", ahb_hreadyout, ahb_hresp));
+    if (bus_address != null && bus_ready) begin
+      if (bus_address.select && bus_address.trans[1]) bus_data = bus_address;
+      else bus_address.done = 1'b1;
+      bus_address = null;
+    end
+    if (bus_address == null && bus_queue.size() > 0 && (bus_data == null || bus_queue[0].pipelined)) begin
+      bus_address = bus_queue.pop_front();
+      ahb_hsel <= bus_address.select;
+      ahb_haddr <= bus_address.address;
+      ahb_htrans <= bus_address.trans;
+      ahb_hwrite <= bus_address.write;
+      ahb_hsize <= bus_address.size;
+      hready_low_left = bus_address.hold_low;
+    end else if (bus_address == null) begin
+      ahb_hsel <= 1'($urandom);
+      ahb_haddr <= 12'($urandom);
+      ahb_htrans <= 2'b00;
+      ahb_hwrite <= 1'($urandom);
+      ahb_hsize <= 3'($urandom_range(0, 2));
+    end
+    if (bus_data != null) ahb_hwdata <= bus_data.wdata;
+    else ahb_hwdata <= $urandom;
+    hready_low <= (hready_low_left > 0);
+    if (hready_low_left > 0) hready_low_left--;
+  end
+
+  // Bus access tasks
+  function automatic BusOp bus_issue(bit write, bit [11:0] address, bit [31:0] wdata, bit [2:0] size = 3'd2,
+                                     bit [1:0] trans = 2'b10, bit select = 1'b1, int hold_low = 0, bit pipelined = 1'b0);
+    BusOp op = new;
+    op.write = write;
+    op.address = address;
+    op.wdata = wdata;
+    op.size = size;
+    op.trans = trans;
+    op.select = select;
+    op.hold_low = hold_low;
+    op.pipelined = pipelined;
+    op.done = 1'b0;
+    op.waits = 0;
+    bus_queue.push_back(op);
+    return op;
+  endfunction
+
+  task automatic bus_wait(BusOp op);
+    int guard = 0;
+    while (!op.done) begin
+      @(negedge ahb_clk);
+      guard++;
+      if (guard > 400) fail("AHB transfer never completes");
+    end
+  endtask
+
+  task automatic bus_write(bit [11:0] address, bit [31:0] wdata);
+    BusOp op = bus_issue(1'b1, address, wdata);
+    bus_wait(op);
+    if (op.response || op.waits != 0)
+      fail($sformatf("write of %08h to %03h: response %0d after %0d wait states, expected OKAY with none", wdata, address, op.response, op.waits));
+  endtask
+
+  task automatic bus_read(bit [11:0] address, output bit [31:0] rdata);
+    BusOp op = bus_issue(1'b0, address, 32'h0);
+    bus_wait(op);
+    if (op.response || op.waits != 0)
+      fail($sformatf("read of %03h: response %0d after %0d wait states, expected OKAY with none", address, op.response, op.waits));
+    rdata = op.rdata;
+  endtask
+
+  task automatic bus_expect(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    bus_read(address, value);
+    if (value != expected) fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  task automatic bus_write_error(bit [11:0] address, bit [31:0] wdata);
+    BusOp op = bus_issue(1'b1, address, wdata);
+    bus_wait(op);
+    if (op.waits != 1 || !op.first_response || !op.response)
+      fail($sformatf("write of %08h to %03h: %0d wait states, responses %0d then %0d, expected a two-cycle ERROR",
+                     wdata, address, op.waits, op.first_response, op.response));
+  endtask
+
+  // Control register helpers
+  function automatic bit [31:0] control_word(int v, int t, bit enable);
+    return {9'h0, 7'(t), 1'b0, 7'(v), 7'h0, enable};
+  endfunction
+
+  task automatic control_write(int v, int t, bit enable = 1'b1);
+    bus_write(AddressControl, control_word(v, t, enable));
+    control_value = control_word(v, t, enable);
+    limits_written(v, t);
+  endtask
+
+  task automatic control_write_bad(int v, int t);
+    bus_write_error(AddressControl, control_word(v, t, 1'b1) | 32'hFF80_80FE);
+    bus_expect(AddressControl, control_value, $sformatf("CONTROL after a discarded write of VLIMIT %0d TLIMIT %0d", v, t));
+  endtask
+
+  task automatic core_cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic wait_applied();
+    bit [31:0] value;
+    int guard = 0;
+    repeat (16) @(negedge ahb_clk);
+    forever begin
+      bus_read(AddressStatus, value);
+      if (value[1]) break;
+      guard++;
+      if (guard > 200) fail("STATUS.CONTROL_APPLIED never reads 1");
+    end
+  endtask
+
+  task automatic wait_drained(string what);
+    longint start = core_cycle;
+    while (!(source_queue.size() == 0 && source_draw == null && model_drained() && vertex_beats == 0 && triangle_beats == 0)) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 20000)
+        fail($sformatf("%s: traffic does not drain (%0d draws queued, %0d waves expected, vertex wave %0d, triangle wave %0d)",
+                       what, source_queue.size(), waves.size(), vertex_pointer, triangle_pointer));
+    end
+  endtask
+
+  task automatic wait_idle(string what);
+    bit [31:0] value;
+    int guard = 0;
+    wait_drained(what);
+    forever begin
+      bus_read(AddressStatus, value);
+      if (value[0] && !value[2]) break;
+      guard++;
+      if (guard > 200) fail($sformatf("%s: STATUS reads %08h, IDLE never rises", what, value));
+    end
+    core_cycles(4);
+    if (vtx_valid || tri_valid) fail($sformatf("%s: output valid while the packer is idle", what));
+    note($sformatf("%s: drained, %0d waves checked", what, waves_checked));
+  endtask
+
+  task automatic settle_limits();
+    wait_applied();
+    wait_idle("limits settle");
+    limits_settled();
+  endtask
+
+  task automatic set_limits(int v, int t);
+    control_write(v, t);
+    settle_limits();
+    note($sformatf("limits VLIMIT %0d TLIMIT %0d", v, t));
+  endtask
+
+  // Snapshot
+  task automatic snapshot_read(output bit [31:0] value[9]);
+    bit [31:0] status;
+    int guard = 0;
+    bus_write(AddressSnapshot, $urandom);
+    bus_read(AddressSnapshot, status);
+    if (!status[0]) fail("SNAPSHOT.BUSY does not read 1 right after the request");
+    forever begin
+      bus_read(AddressSnapshot, status);
+      if (!status[0]) break;
+      guard++;
+      if (guard > 200) fail("SNAPSHOT.BUSY never clears");
+    end
+    for (int i = 0; i < 9; i++) bus_read(AddressCounters + 12'(4 * i), value[i]);
+  endtask
+
+  // Check BUFFER_WAIT_CYCLES by rule: -1 any value, 0 zero, 1 nonzero
+  task automatic snapshot_check(int wait_rule);
+    bit [31:0] value[9];
+    longint expected[9];
+    string name[9] = '{"TRIANGLES_IN", "WAVES_OUT", "VERTICES_OUT", "REUSE_HITS", "DRAWS", "DROPPED_INDICES",
+                       "INPUT_STALL_CYCLES", "OUTPUT_STALL_CYCLES", "BUFFER_WAIT_CYCLES"};
+    snapshot_read(value);
+    expected = '{expect_triangles, expect_waves, expect_vertices, expect_reuse, expect_draws, expect_dropped,
+                 expect_input_stall, expect_output_stall, 0};
+    for (int i = 0; i < 8; i++) begin
+      if (i == 6) begin
+        if (value[i] > 32'(expected[i]) || value[i] + 32'(input_stall_slack) < 32'(expected[i]))
+          fail($sformatf("%s reads %0d, expected %0d (less at most %0d)", name[i], value[i], expected[i], input_stall_slack));
+      end else if (value[i] != 32'(expected[i]))
+        fail($sformatf("%s reads %0d, expected %0d", name[i], value[i], expected[i]));
+    end
+    if (wait_rule == 0 && value[8] != 0) fail($sformatf("BUFFER_WAIT_CYCLES reads %0d with ready outputs and long waves", value[8]));
+    if (wait_rule == 1 && value[8] == 0) fail("BUFFER_WAIT_CYCLES reads 0 although packing had to wait for buffers");
+    if (value[8] > 32'(core_cycle)) fail($sformatf("BUFFER_WAIT_CYCLES reads %0d, more than the cycles run", value[8]));
+    note($sformatf("snapshot: triangles %0d waves %0d vertices %0d reuse %0d draws %0d dropped %0d input stall %0d output stall %0d buffer wait %0d",
+                   value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8]));
+  endtask
+
+  // Resets
+  task automatic core_reset_pulse(int hold, real fraction);
+    @(posedge core_clk);
+    #(period_ns * fraction);
+    core_rst_n = 1'b0;
+    model_reset();
+
+    // Allow for the counters leaving reset a few edges after the pin
+    input_stall_slack = 4;
+    #0.1;
+    if (idx_ready || vtx_valid || tri_valid)
+      fail($sformatf("idx_ready %0d vtx_valid %0d tri_valid %0d just after core_rst_n fell", idx_ready, vtx_valid, tri_valid));
+    repeat (hold) @(negedge core_clk);
+    #(core_high_ns * 0.5);
+    core_rst_n = 1'b1;
+    no_take_until = core_cycle + 2;
+    note($sformatf("core reset released after %0d cycles", hold));
+    fork
+      begin
+        longint released = core_cycle;
+        longint taken = beats_taken;
+        for (int guard = 0; beats_taken == taken && guard < 5000; guard++) @(negedge core_clk);
+        if (beats_taken != taken) note($sformatf("first index beat taken %0d cycles after the release", core_cycle - released));
+      end
+    join_none
+  endtask
+
+  task automatic ahb_reset_assert();
+    @(posedge ahb_clk);
+    #0.7;
+    ahb_rst_n = 1'b0;
+    control_value = ControlReset;
+    limits_written(64, 64);
+  endtask
+
+  task automatic ahb_reset_release();
+    @(negedge ahb_clk);
+    #0.5;
+    ahb_rst_n = 1'b1;
+  endtask
+
+  // Memory test status
+  task automatic bist_wait_done(output bit [31:0] status, input bit cleared);
+    int guard = 0;
+    forever begin
+      bus_read(AddressBistStatus, status);
+      if (!status[2]) cleared = 1'b1;
+      if (status[2] && cleared) break;
+      guard++;
+      if (guard > 2000) fail($sformatf("BIST_STATUS reads %08h, DONE never rises", status));
+    end
+  endtask
+
+  task automatic bist_expect_pass(bit [31:0] status, string what);
+    if (status[3:0] != 4'b1100 || status[27:16] != 12'h0 || status[31:28] != 4'h0 || status[15:4] != 12'h0)
+      fail($sformatf("%s: BIST_STATUS reads %08h, expected DONE and PASS with no failing memory", what, status));
+  endtask
+
+  task automatic poll_until(bit [11:0] address, int position, bit level, output bit [31:0] value, input string what);
+    int guard = 0;
+    forever begin
+      bus_read(address, value);
+      if (value[position] == level) break;
+      guard++;
+      if (guard > 2000) fail($sformatf("%s: register %03h reads %08h, bit %0d never reads %0d", what, address, value, position, level));
+    end
+  endtask
+
+  task automatic wait_source_at(Draw d, int beat);
+    longint start = core_cycle;
+    while (!(source_draw == d && source_beat == beat)) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 20000) fail($sformatf("source never reaches beat %0d of draw %0d", beat, d.number));
+    end
+  endtask
+
+  task automatic wait_source_done(Draw d);
+    longint start = core_cycle;
+    while (source_draw == d || d.taken[d.taken.size() - 1] < 0) begin
+      @(negedge core_clk);
+      if (core_cycle - start > 20000) fail($sformatf("draw %0d is never taken to its end", d.number));
+    end
+  endtask
+
+  // Traffic helpers
+  function automatic void queue_draw(Draw d);
+    source_queue.push_back(d);
+  endfunction
+
+  function automatic void set_ready(int c, int mode, int percent = 100, int on_max = 4, int off_max = 8);
+    ready_mode[c] = mode;
+    ready_percent[c] = percent;
+    burst_on_max[c] = on_max;
+    burst_off_max[c] = off_max;
+    burst_left[c] = 0;
+  endfunction
+
+  function automatic void random_traffic(int draws, int shortest, int longest);
+    int pattern;
+    int kind;
+    for (int i = 0; i < draws; i++) begin
+      pattern = $urandom_range(0, 5);
+      kind = $urandom_range(0, 2);
+      queue_draw(make_draw($urandom_range(shortest, longest), pattern, kind, $urandom_range(0, 30), $urandom_range(1, 12)));
+    end
+  endfunction
+
+  function automatic void pause_after_closes(Draw d, int vlimit, int tlimit, int pause);
+    int start = 0;
+    int b;
+    Wave w;
+    forever begin
+      w = pack_wave(d, start, vlimit, tlimit);
+      b = beat_of(d, w.close_position);
+      if (b + 1 < d.count.size()) d.gap[b + 1] = pause;
+      if (w.draw_end) break;
+      start += w.tri_count;
+    end
+  endfunction
+
+  // Start-up
+  task automatic start_up();
+    model_reset();
+    limit_v.delete();
+    limit_t.delete();
+    limits_written(64, 64);
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    #0.2;
+    core_rst_n = 1'b0;
+    ahb_rst_n = 1'b0;
+    #20;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge ahb_clk);
+    ahb_rst_n = 1'b1;
+    core_cycles(4);
+    checks_on = 1'b1;
+    wait_applied();
+    note("reset done");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    Draw d;
+    longint cycles;
+    real rate;
+    int triangles;
+    d = make_draw(14400, PatternUnique, PartitionFull, 0, 0);
+    triangles = d.index.size() / 3;
+    window_on = 1'b1;
+    latency_on = 1'b1;
+    note($sformatf("one draw of %0d unique indices at full rate", d.index.size()));
+    queue_draw(d);
+    wait_drained("workload");
+    window_on = 1'b0;
+    cycles = d.taken[d.taken.size() - 1] - d.taken[0] + 1;
+    rate = real'(triangles) / real'(cycles);
+    note($sformatf("%0d beats, %0d triangles in %0d cycles, worst close latency %0d over %0d waves",
+                   d.count.size(), triangles, cycles, latency_worst, latency_measured));
+    $display("FIGURE triangles_per_cycle %0.3f", rate);
+    $display("FIGURE cycles %0d", cycles);
+    if (rate < 2.0) fail($sformatf("throughput %0.3f triangles per cycle, below 2.0", rate));
+    if (latency_worst > 10) fail($sformatf("close latency %0d cycles, above 10", latency_worst));
+    wait_idle("workload");
+    snapshot_check(-1);
+  endtask
+
+  task automatic test_latency();
+    Draw d;
+    int pause;
+    latency_on = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) set_limits(20, 7);
+      // Waves closed by a triangle that does not fit and by draw ends
+      for (int i = 0; i < 10; i++) begin
+        d = make_draw($urandom_range(64, 200), (i % 2 == 0) ? PatternUnique : PatternMixed, $urandom_range(0, 2), 0, 1);
+        pause = $urandom_range(25, 45);
+        pause_after_closes(d, limit_v[$], limit_t[$], pause);
+        d.gap[0] = $urandom_range(25, 45);
+        queue_draw(d);
+      end
+      // Last beat with dropped indices only
+      for (int r = 1; r <= 2; r++) begin
+        d = new_draw();
+        fill_indices(d, 24 + r, PatternMixed);
+        partition(d, PartitionFull, 0, 1);
+        d.gap[0] = 40;
+        queue_draw(d);
+        d = new_draw();
+        fill_indices(d, 9 + r, PatternUnique);
+        d.count = '{3, 3, 3, r};
+        d.first = '{0, 3, 6, 9};
+        d.gap = '{40, 0, 0, 0};
+        d.taken = '{-1, -1, -1, -1};
+        queue_draw(d);
+      end
+      // Draws of one and two indices
+      for (int n = 1; n <= 2; n++) begin
+        d = make_draw(n, PatternUnique, PartitionFull, 0, 1);
+        d.gap[0] = 40;
+        queue_draw(d);
+      end
+      wait_idle($sformatf("latency round %0d", round));
+    end
+    note($sformatf("close latency measured on %0d waves", latency_measured));
+    $display("FIGURE close_latency_cycles %0d", latency_worst);
+    if (latency_measured < 20) fail($sformatf("close latency measured on only %0d waves", latency_measured));
+    if (latency_worst > 10) fail($sformatf("close latency %0d cycles, above 10", latency_worst));
+    snapshot_check(0);
+  endtask
+
+  task automatic test_reuse();
+    int limits[6][2] = '{'{64, 64}, '{12, 5}, '{9, 3}, '{30, 7}, '{64, 3}, '{7, 64}};
+    set_ready(0, ReadyRandom, 90);
+    set_ready(1, ReadyRandom, 90);
+    for (int i = 0; i < 6; i++) begin
+      if (i > 0) set_limits(limits[i][0], limits[i][1]);
+      make_pool(10 + 6 * i);
+      queue_draw(make_draw($urandom_range(60, 160), PatternStrip, PartitionRandom, 10, 4));
+      queue_draw(make_draw($urandom_range(60, 160), PatternFan, PartitionWide, 10, 4));
+      queue_draw(make_draw($urandom_range(30, 120), PatternPool, PartitionFull, 10, 4));
+      queue_draw(make_draw($urandom_range(30, 120), PatternDegenerate, PartitionRandom, 10, 4));
+      queue_draw(make_draw($urandom_range(60, 200), PatternMixed, PartitionRandom, 20, 6));
+      queue_draw(make_draw($urandom_range(60, 200), PatternMixed, PartitionFull, 0, 1));
+      wait_idle($sformatf("reuse set %0d", i));
+    end
+    snapshot_check(-1);
+  endtask
+
+  task automatic test_backpressure();
+    longint earlier_count;
+    make_pool(40);
+
+    note("random vertex stalls");
+    set_ready(0, ReadyBursts, 100, 6, 20);
+    set_ready(1, ReadyAlways);
+    random_traffic(10, 30, 200);
+    wait_idle("vertex stalls");
+
+    note("random triangle stalls");
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyBursts, 100, 3, 25);
+    random_traffic(10, 30, 200);
+    wait_idle("triangle stalls");
+
+    note("both channels stall");
+    set_ready(0, ReadyRandom, 40);
+    set_ready(1, ReadyRandom, 30);
+    random_traffic(8, 30, 200);
+    wait_idle("both stall");
+
+    note("draws end on full waves while waves wait");
+    set_limits(64, 4);
+    for (int round = 0; round < 3; round++) begin
+      set_ready(0, ReadyHeld);
+      set_ready(1, ReadyHeld);
+      for (int i = 0; i < 8; i++)
+        queue_draw(make_draw(3 * (4 * $urandom_range(1, 3) + (i % 2)), (i % 3 == 0) ? PatternMixed : PatternUnique,
+                             $urandom_range(0, 2), 0, 1));
+      core_cycles(100);
+      earlier_count = beats_taken;
+      core_cycles(60);
+      if (beats_taken != earlier_count) fail("input still taken after 100 cycles with both outputs stopped");
+      if (round == 2) set_ready(0, ReadyBursts, 100, 2, 6);
+      else set_ready(0, ReadyAlways);
+      set_ready(1, ReadyRandom, 50);
+      wait_idle($sformatf("full waves round %0d", round));
+    end
+    set_limits(12, 64);
+    set_ready(0, ReadyHeld);
+    set_ready(1, ReadyHeld);
+    for (int i = 0; i < 8; i++) queue_draw(make_draw(12 * $urandom_range(1, 3) + 3 * (i % 2), PatternUnique, PartitionRandom, 0, 1));
+    core_cycles(150);
+    set_ready(0, ReadyRandom, 60);
+    set_ready(1, ReadyRandom, 60);
+    wait_idle("full vertex waves");
+    snapshot_check(1);
+  endtask
+
+  task automatic test_small_limits();
+    int limits[9][2] = '{'{6, 2}, '{6, 64}, '{64, 2}, '{7, 3}, '{17, 5}, '{33, 9}, '{63, 63}, '{8, 2}, '{64, 64}};
+    int v;
+    int t;
+    make_pool(24);
+    set_ready(0, ReadyRandom, 80);
+    set_ready(1, ReadyRandom, 80);
+    for (int i = 0; i < 9; i++) begin
+      set_limits(limits[i][0], limits[i][1]);
+      random_traffic(3, 20, 120);
+      wait_idle($sformatf("limit set %0d", i));
+    end
+
+    note("discarded CONTROL writes");
+    control_write_bad(5, 10);
+    control_write_bad(65, 10);
+    control_write_bad(0, 10);
+    control_write_bad(127, 10);
+    control_write_bad(20, 1);
+    control_write_bad(20, 0);
+    control_write_bad(20, 65);
+    control_write_bad(127, 127);
+
+    note("CONTROL writes while draws are open");
+    for (int i = 0; i < 8; i++) begin
+      random_traffic(2, 60, 200);
+      core_cycles($urandom_range(5, 60));
+      v = (i % 2 == 0) ? $urandom_range(6, 16) : $urandom_range(17, 64);
+      t = (i % 3 == 0) ? $urandom_range(2, 5) : $urandom_range(6, 64);
+      control_write(v, t);
+      core_cycles($urandom_range(5, 40));
+      if (i % 3 == 1) control_write_bad($urandom_range(0, 5), $urandom_range(2, 64));
+    end
+    settle_limits();
+    random_traffic(3, 40, 120);
+    wait_idle("limits changed mid draw");
+    snapshot_check(-1);
+  endtask
+
+  task automatic test_short_draws();
+    Draw d;
+    make_pool(12);
+    set_ready(0, ReadyRandom, 80);
+    set_ready(1, ReadyRandom, 80);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) set_limits(6, 2);
+      for (int n = 1; n <= 20; n++) begin
+        d = make_draw(n, (n % 2 == 0) ? PatternMixed : PatternPool, PartitionRandom, 20, 3);
+        if (n % 3 == 0) d.gap[0] = 0;
+        queue_draw(d);
+      end
+      for (int i = 0; i < 12; i++) begin
+        d = make_draw($urandom_range(1, 2), PatternPool, PartitionRandom, 0, 1);
+        queue_draw(d);
+      end
+      for (int n = 1; n <= 20; n++) queue_draw(make_draw(21 - n, PatternMixed, PartitionRandom, 0, 1));
+      wait_idle($sformatf("short draws round %0d", round));
+    end
+    snapshot_check(-1);
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] value;
+    Draw d;
+    make_pool(30);
+    set_limits(40, 12);
+    set_ready(0, ReadyRandom, 70);
+    set_ready(1, ReadyRandom, 70);
+
+    note("core reset in mid traffic");
+    random_traffic(8, 60, 200);
+    core_cycles(20);
+    for (int guard = 0; !(source_draw != null && source_beat > 1 && (vertex_beats > 0 || triangle_beats > 0)); guard++) begin
+      if (guard > 20000) fail("no edge with a draw and a wave both in progress");
+      @(negedge core_clk);
+    end
+    core_reset_pulse(6, 0.3);
+    wait_idle("after core reset");
+    bus_expect(AddressControl, control_word(40, 12, 1'b1), "CONTROL after a core reset");
+    snapshot_check(-1);
+
+    note("core reset at an edge that would transfer");
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    random_traffic(6, 100, 200);
+    for (int guard = 0; !(vtx_valid && idx_valid && idx_ready); guard++) begin
+      if (guard > 20000) fail("no edge with both an index and a vertex transfer");
+      @(negedge core_clk);
+    end
+    #(core_high_ns * 0.5);
+    core_rst_n = 1'b0;
+    model_reset();
+    #0.05;
+    if (idx_ready || vtx_valid || tri_valid) fail("outputs not low at once after core_rst_n fell");
+    core_cycles(3);
+    #(core_high_ns * 0.3);
+    core_rst_n = 1'b1;
+    no_take_until = core_cycle + 2;
+    set_ready(0, ReadyRandom, 70);
+    set_ready(1, ReadyRandom, 70);
+    wait_idle("after reset at a transfer edge");
+
+    note("CONTROL write racing a core reset");
+    random_traffic(6, 60, 200);
+    core_cycles(100);
+    control_write(24, 7);
+    core_reset_pulse(4, 0.6);
+    limits_settled();
+    wait_idle("after racing write");
+    random_traffic(4, 60, 150);
+    wait_idle("traffic with the raced limits");
+
+    note("core reset aborts a waiting memory test");
+    set_ready(0, ReadyHeld);
+    set_ready(1, ReadyHeld);
+    d = make_draw(200, PatternUnique, PartitionFull, 0, 1);
+    d.gap[3] = 400;
+    queue_draw(d);
+    random_traffic(2, 30, 60);
+    wait_source_at(d, 3);
+    bus_write(AddressBistControl, 32'h1);
+    poll_until(AddressBistStatus, 0, 1'b1, value, "memory test request");
+    core_reset_pulse(5, 0.4);
+    set_ready(0, ReadyRandom, 80);
+    set_ready(1, ReadyRandom, 80);
+    core_cycles(60);
+    bus_expect(AddressBistStatus, 32'h0, "BIST_STATUS after a core reset during the request");
+    wait_idle("after aborted request");
+    bus_expect(AddressBistStatus, 32'h0, "BIST_STATUS after traffic following an aborted request");
+
+    note("core reset aborts a running memory test");
+    bus_write(AddressBistControl, 32'h1);
+    poll_until(AddressBistStatus, 1, 1'b1, value, "memory test start");
+    core_reset_pulse(3, 0.5);
+    core_cycles(60);
+    bus_expect(AddressBistStatus, 32'h0, "BIST_STATUS after a core reset during the test");
+    random_traffic(4, 40, 120);
+    wait_idle("after aborted test");
+
+    note("core reset during a snapshot");
+    bus_write(AddressSnapshot, 32'h0);
+    core_reset_pulse(4, 0.2);
+    poll_until(AddressSnapshot, 0, 1'b0, value, "snapshot across a core reset");
+    random_traffic(4, 40, 120);
+    wait_idle("after snapshot with reset");
+    snapshot_check(-1);
+  endtask
+
+  task automatic test_reset_ahb();
+    bit [31:0] value;
+    BusOp op;
+    longint earlier_count;
+    make_pool(30);
+    set_limits(48, 16);
+    set_ready(0, ReadyRandom, 80);
+    set_ready(1, ReadyRandom, 80);
+    random_traffic(4, 40, 100);
+    wait_idle("before the AHB reset");
+    snapshot_check(-1);
+
+    note("AHB reset in mid traffic with a write in the first cycle after it");
+    random_traffic(10, 80, 200);
+    core_cycles(150);
+    earlier_count = beats_taken + waves_checked;
+    ahb_reset_assert();
+    @(negedge ahb_clk);
+    op = bus_issue(1'b1, AddressControl, control_word(20, 6, 1'b1));
+    bus_wait(op);
+    repeat (6) @(negedge ahb_clk);
+    op = bus_issue(1'b1, AddressControl, control_word(32, 10, 1'b1));
+    @(posedge ahb_clk);
+    #1.0;
+    ahb_rst_n = 1'b1;
+    bus_wait(op);
+    if (op.response) fail("write in the first cycle after the AHB reset got ERROR");
+    note($sformatf("write in the first cycle after release took %0d wait states", op.waits));
+    control_value = control_word(32, 10, 1'b1);
+    limits_written(32, 10);
+    if (beats_taken + waves_checked == earlier_count) fail("index and output traffic stopped during the AHB reset");
+    bus_expect(AddressControl, control_value, "CONTROL written in the first cycle after the AHB reset");
+    bus_expect(AddressSnapshot, 32'h0, "SNAPSHOT after an AHB reset");
+    for (int i = 0; i < 9; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter register after an AHB reset");
+    bus_expect(AddressId, IdValue, "ID after an AHB reset");
+    settle_limits();
+    random_traffic(4, 60, 150);
+    wait_idle("traffic after the first AHB reset");
+
+    note("AHB reset alone ignores transfers and restores CONTROL");
+    set_limits(40, 30);
+    random_traffic(6, 80, 200);
+    core_cycles(100);
+    ahb_reset_assert();
+    @(negedge ahb_clk);
+    op = bus_issue(1'b1, AddressControl, control_word(10, 4, 1'b1));
+    bus_wait(op);
+    repeat (4) @(negedge ahb_clk);
+    ahb_reset_release();
+    repeat (8) @(negedge ahb_clk);
+    bus_expect(AddressControl, ControlReset, "CONTROL after an AHB reset with a write during it");
+    settle_limits();
+    random_traffic(4, 80, 200);
+    wait_idle("traffic with the reset limits");
+
+    note("AHB reset during a CONTROL update");
+    set_limits(30, 9);
+    random_traffic(6, 80, 200);
+    core_cycles(120);
+    op = bus_issue(1'b1, AddressControl, control_word(20, 6, 1'b1));
+    bus_wait(op);
+    limits_written(20, 6);
+    #0.2;
+    ahb_rst_n = 1'b0;
+    control_value = ControlReset;
+    limits_written(64, 64);
+    repeat (3) @(negedge ahb_clk);
+    ahb_reset_release();
+    repeat (8) @(negedge ahb_clk);
+    bus_expect(AddressControl, ControlReset, "CONTROL after an AHB reset racing a write");
+    settle_limits();
+    random_traffic(4, 80, 200);
+    wait_idle("traffic after the raced write");
+
+    note("AHB reset abandons a snapshot");
+    bus_write(AddressSnapshot, 32'h1);
+    ahb_reset_assert();
+    repeat (3) @(negedge ahb_clk);
+    ahb_reset_release();
+    repeat (40) @(negedge ahb_clk);
+    bus_expect(AddressSnapshot, 32'h0, "SNAPSHOT after an abandoned request");
+    for (int i = 0; i < 9; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter register after an abandoned snapshot");
+    settle_limits();
+    snapshot_check(-1);
+
+    note("AHB reset during a memory test");
+    bus_write(AddressBistControl, 32'h1);
+    poll_until(AddressBistStatus, 1, 1'b1, value, "memory test start");
+    ahb_reset_assert();
+    repeat (3) @(negedge ahb_clk);
+    ahb_reset_release();
+    repeat (4) @(negedge ahb_clk);
+    bist_wait_done(value, 1'b1);
+    bist_expect_pass(value, "memory test across an AHB reset");
+    settle_limits();
+    random_traffic(4, 60, 160);
+    wait_idle("traffic after the memory test");
+    snapshot_check(-1);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] earlier_count[9];
+    bit [31:0] after[9];
+    BusOp op;
+    BusOp second;
+    Draw first_draw;
+    Draw next_draw;
+    bit [11:0] unmapped[7] = '{12'h018, 12'h01C, 12'h044, 12'h048, 12'h100, 12'h7FC, 12'hFFC};
+
+    note("reset values");
+    bus_expect(AddressId, IdValue, "ID");
+    bus_expect(AddressControl, ControlReset, "CONTROL at reset");
+    bus_read(AddressStatus, value);
+    if (value[2:0] != 3'b011 || value[31:3] != 0) fail($sformatf("STATUS at reset reads %08h, expected IDLE and CONTROL_APPLIED", value));
+    bus_expect(AddressBistControl, 32'h0, "BIST_CONTROL");
+    bus_expect(AddressBistStatus, 32'h0, "BIST_STATUS at reset");
+    bus_expect(AddressSnapshot, 32'h0, "SNAPSHOT at reset");
+    for (int i = 0; i < 9; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter at reset");
+    for (int i = 0; i < 7; i++) bus_expect(unmapped[i], 32'h0, "unmapped address");
+
+    note("address and size decoding");
+    bus_expect(12'h001, IdValue, "ID at byte offset 1");
+    bus_expect(12'h003, IdValue, "ID at byte offset 3");
+    op = bus_issue(1'b0, AddressId, 0, 3'd0);
+    bus_wait(op);
+    if (op.rdata != IdValue || op.response) fail("byte-sized read of ID");
+    bus_write(AddressId, 32'hFFFF_FFFF);
+    bus_expect(AddressId, IdValue, "ID after a write");
+    for (int i = 0; i < 7; i++) bus_write(unmapped[i], 32'hFFFF_FFFF);
+    for (int i = 0; i < 7; i++) bus_expect(unmapped[i], 32'h0, "unmapped address after a write");
+    bus_expect(AddressControl, ControlReset, "CONTROL after unmapped writes");
+    bus_write(AddressBistControl, 32'h0);
+    bus_write(AddressStatus, 32'hFFFF_FFFF);
+    bus_write(AddressBistStatus, 32'hFFFF_FFFF);
+    for (int i = 0; i < 9; i++) bus_write(AddressCounters + 12'(4 * i), 32'hFFFF_FFFF);
+    repeat (20) @(negedge ahb_clk);
+    bus_expect(AddressBistStatus, 32'h0, "BIST_STATUS after writes of 0 to BIST_CONTROL");
+    for (int i = 0; i < 9; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter after a write");
+
+    note("CONTROL fields");
+    bus_write(AddressControl, 32'hFFA0_B0FF);
+    control_value = 32'h0020_3001;
+    limits_written(48, 32);
+    bus_expect(AddressControl, control_value, "CONTROL with unused bits set");
+    op = bus_issue(1'b1, AddressControl, control_word(50, 40, 1'b1), 3'd0);
+    bus_wait(op);
+    if (op.response) fail("byte-sized CONTROL write got ERROR");
+    control_value = control_word(50, 40, 1'b1);
+    limits_written(50, 40);
+    bus_expect(AddressControl, control_value, "CONTROL after a byte-sized write");
+    control_write_bad(5, 40);
+    control_write_bad(50, 1);
+    control_write_bad(65, 65);
+
+    note("transfers that are not taken");
+    op = bus_issue(1'b1, AddressControl, control_word(30, 30, 1'b1), 3'd2, 2'b00, 1'b1);
+    bus_wait(op);
+    op = bus_issue(1'b1, AddressControl, control_word(30, 30, 1'b1), 3'd2, 2'b01, 1'b1);
+    bus_wait(op);
+    op = bus_issue(1'b1, AddressControl, control_word(30, 30, 1'b1), 3'd2, 2'b10, 1'b0);
+    bus_wait(op);
+    bus_expect(AddressControl, control_value, "CONTROL after IDLE, BUSY and unselected writes");
+
+    note("sequential, stretched and pipelined transfers");
+    op = bus_issue(1'b1, AddressControl, control_word(44, 22, 1'b1), 3'd2, 2'b11);
+    bus_wait(op);
+    control_value = control_word(44, 22, 1'b1);
+    limits_written(44, 22);
+    bus_expect(AddressControl, control_value, "CONTROL after a SEQ write");
+    op = bus_issue(1'b1, AddressControl, control_word(46, 23, 1'b1), 3'd2, 2'b10, 1'b1, 3);
+    bus_wait(op);
+    if (op.response || op.waits != 0) fail("write held by a low HREADY");
+    control_value = control_word(46, 23, 1'b1);
+    limits_written(46, 23);
+    bus_expect(AddressControl, control_value, "CONTROL after a write held by a low HREADY");
+    op = bus_issue(1'b1, AddressControl, control_word(62, 31, 1'b1));
+    second = bus_issue(1'b0, AddressControl, 0, 3'd2, 2'b10, 1'b1, 0, 1'b1);
+    bus_wait(second);
+    control_value = control_word(62, 31, 1'b1);
+    limits_written(62, 31);
+    if (second.rdata != control_value) fail($sformatf("read right behind a CONTROL write returns %08h, expected %08h", second.rdata, control_value));
+    op = bus_issue(1'b0, AddressId, 0);
+    second = bus_issue(1'b0, AddressControl, 0, 3'd2, 2'b10, 1'b1, 0, 1'b1);
+    bus_wait(second);
+    if (op.rdata != IdValue || second.rdata != control_value) fail("back-to-back reads of ID and CONTROL");
+    settle_limits();
+
+    note("STATUS while a draw is open");
+    make_pool(20);
+    set_ready(0, ReadyRandom, 70);
+    set_ready(1, ReadyRandom, 70);
+    first_draw = make_draw(120, PatternMixed, PartitionFull, 0, 1);
+    first_draw.gap[2] = 150;
+    next_draw = make_draw(90, PatternMixed, PartitionRandom, 0, 1);
+    next_draw.gap[0] = 0;
+    queue_draw(first_draw);
+    queue_draw(next_draw);
+    wait_source_at(first_draw, 2);
+    core_cycles(50);
+    bus_read(AddressStatus, value);
+    if (value[2:0] != 3'b110) fail($sformatf("STATUS reads %08h with a draw open, expected DRAW_OPEN and CONTROL_APPLIED only", value));
+
+    note("ENABLE cleared while a draw is open");
+    control_write(62, 31, 1'b0);
+    wait_source_done(first_draw);
+    block_input = 1'b1;
+    block_reason = "ENABLE is 0";
+    core_cycles(200);
+    bus_read(AddressStatus, value);
+    if (value[2]) fail($sformatf("STATUS reads %08h with input stopped, DRAW_OPEN is set", value));
+    if (source_draw != next_draw || next_draw.taken[0] >= 0) fail("the next draw did not wait for ENABLE");
+    op = bus_issue(1'b1, AddressControl, control_word(62, 31, 1'b1));
+    bus_wait(op);
+    block_input = 1'b0;
+    control_value = control_word(62, 31, 1'b1);
+    wait_idle("after ENABLE returns");
+
+    note("ENABLE cleared while no draw is open");
+    control_write(62, 31, 1'b0);
+    wait_applied();
+    block_input = 1'b1;
+    block_reason = "ENABLE is 0";
+    next_draw = make_draw(40, PatternMixed, PartitionRandom, 0, 1);
+    queue_draw(next_draw);
+    core_cycles(100);
+    if (next_draw.taken[0] >= 0) fail("a draw started while ENABLE is 0");
+    op = bus_issue(1'b1, AddressControl, control_word(62, 31, 1'b1));
+    bus_wait(op);
+    block_input = 1'b0;
+    control_value = control_word(62, 31, 1'b1);
+    wait_idle("after ENABLE returns");
+
+    note("counters");
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    for (int i = 0; i < 6; i++) begin
+      first_draw = make_draw($urandom_range(150, 300), (i % 2 == 0) ? PatternUnique : PatternMixed, PartitionFull, 0, 1);
+      first_draw.gap[0] = $urandom_range(20, 40);
+      queue_draw(first_draw);
+    end
+    wait_idle("counter traffic");
+    snapshot_check(-1);
+    for (int i = 0; i < 9; i++) bus_read(AddressCounters + 12'(4 * i), earlier_count[i]);
+    set_ready(0, ReadyRandom, 60);
+    set_ready(1, ReadyRandom, 60);
+    random_traffic(3, 40, 100);
+    wait_idle("more traffic");
+    for (int i = 0; i < 9; i++) begin
+      bus_read(AddressCounters + 12'(4 * i), after[i]);
+      if (after[i] != earlier_count[i]) fail("counter registers changed without a new snapshot");
+    end
+    snapshot_check(-1);
+  endtask
+
+  task automatic test_bist();
+    bit [31:0] value;
+    Draw open_draw;
+    Draw later_draw;
+    set_limits(64, 8);
+    make_pool(20);
+
+    note("memory test requested while waves wait and a draw is open");
+    set_ready(0, ReadyHeld);
+    set_ready(1, ReadyHeld);
+    random_traffic(1, 10, 20);
+    open_draw = make_draw(240, PatternMixed, PartitionFull, 0, 1);
+    open_draw.gap[6] = 120;
+    later_draw = make_draw(120, PatternMixed, PartitionRandom, 0, 1);
+    later_draw.gap[0] = 0;
+    queue_draw(open_draw);
+    queue_draw(later_draw);
+    wait_source_at(open_draw, 6);
+    core_cycles(20);
+    bus_write(AddressBistControl, 32'h1);
+    bus_expect(AddressBistControl, 32'h0, "BIST_CONTROL read");
+    repeat (10) @(negedge ahb_clk);
+    bus_read(AddressBistStatus, value);
+    if (value[2:0] != 3'b001) fail($sformatf("BIST_STATUS reads %08h during the request, expected WAITING", value));
+    core_cycles(200);
+    set_ready(0, ReadyRandom, 70);
+    set_ready(1, ReadyRandom, 70);
+    wait_source_done(open_draw);
+    block_input = 1'b1;
+    block_reason = "memory test requested";
+    io_log_on = 1'b1;
+    io_cycles.delete();
+    bist_first_running = -1;
+    forever begin
+      bus_read(AddressBistStatus, value);
+      if (value[1]) begin
+        if (bist_first_running < 0) bist_first_running = core_cycle;
+        bist_last_running = core_cycle;
+        block_input = 1'b0;
+      end
+      if (value[2]) break;
+      if (core_cycle - open_draw.taken[open_draw.taken.size() - 1] > 20000) fail("memory test never finishes");
+    end
+    bist_expect_pass(value, "memory test after waves drained");
+    if (bist_first_running < 0) fail("BIST_STATUS.RUNNING never read 1");
+    foreach (io_cycles[i])
+      if (io_cycles[i] >= bist_first_running && io_cycles[i] <= bist_last_running - 30)
+        fail($sformatf("transfer at core cycle %0d while the memory test ran (RUNNING read at %0d and %0d)",
+                       io_cycles[i], bist_first_running, bist_last_running));
+    io_log_on = 1'b0;
+    block_input = 1'b0;
+    note($sformatf("memory test passed, RUNNING seen from cycle %0d to %0d", bist_first_running, bist_last_running));
+    wait_idle("traffic after the memory test");
+
+    note("memory test while idle");
+    bus_write(AddressBistControl, 32'hFFFF_FFFF);
+    bist_wait_done(value, 1'b0);
+    bist_expect_pass(value, "memory test while idle");
+
+    note("memory test requested between back-to-back draws");
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    for (int i = 0; i < 6; i++) queue_draw(make_draw($urandom_range(30, 90), PatternMixed, PartitionFull, 0, 1));
+    core_cycles(30);
+    bus_write(AddressBistControl, 32'h1);
+    bist_wait_done(value, 1'b0);
+    bist_expect_pass(value, "memory test between draws");
+    wait_idle("draws around the memory test");
+    snapshot_check(-1);
+  endtask
+
+  task automatic test_random();
+    int v;
+    int t;
+    bit [31:0] value[9];
+    for (int phase = 0; phase < 8; phase++) begin
+      v = ($urandom_range(0, 2) == 0) ? 64 : $urandom_range(6, 64);
+      t = ($urandom_range(0, 2) == 0) ? 64 : $urandom_range(2, 64);
+      set_limits(v, t);
+      make_pool($urandom_range(8, 60));
+      set_ready(0, $urandom_range(0, 2), $urandom_range(30, 100), $urandom_range(1, 8), $urandom_range(1, 20));
+      set_ready(1, $urandom_range(0, 2), $urandom_range(30, 100), $urandom_range(1, 8), $urandom_range(1, 20));
+      random_traffic(5, 1, 160);
+      core_cycles($urandom_range(20, 200));
+      if (phase % 2 == 1) control_write($urandom_range(6, 64), $urandom_range(2, 64));
+      if (phase % 3 == 2) snapshot_read(value);
+      random_traffic(3, 1, 100);
+      wait_idle($sformatf("random phase %0d", phase));
+    end
+    snapshot_check(-1);
+  endtask
+
+  // Test sequence
+  initial begin
+    int default_seed;
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload": default_seed = 11;
+      "latency": default_seed = 12;
+      "reuse": default_seed = 13;
+      "backpressure": default_seed = 14;
+      "small_limits": default_seed = 15;
+      "short_draws": default_seed = 16;
+      "reset_core": default_seed = 17;
+      "reset_ahb": default_seed = 18;
+      "registers": default_seed = 19;
+      "bist": default_seed = 20;
+      default: default_seed = 21;
+    endcase
+    if (!$value$plusargs("seed=%d", seed)) seed = default_seed;
+    trace_bus = $test$plusargs("trace_bus");
+    void'($urandom(seed));
+    index_salt = $urandom;
+    $display("wave_packer_tb: test %s, seed %0d", test_name, seed);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reuse": test_reuse();
+      "backpressure": test_backpressure();
+      "small_limits": test_small_limits();
+      "short_draws": test_short_draws();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "registers": test_registers();
+      "bist": test_bist();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle("end");
+    note($sformatf("%0d waves, %0d index beats, %0d draws checked", waves_checked, beats_taken, draws_sent));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
