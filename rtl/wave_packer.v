@@ -1,7 +1,7 @@
 // Wave packer
 
 module wave_packer #(
-    parameter TAG_DEPTH = 64
+    parameter TAG_DEPTH = 32
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,
@@ -608,7 +608,9 @@ module wave_packer #(
     );
 
     // Registers and clock crossings
-    wpk_ahb_regs u_ahb_regs (
+    wpk_ahb_regs #(
+        .TAG_DEPTH (TAG_DEPTH)
+    ) u_ahb_regs (
         .ahb_clk         (ahb_clk),
         .ahb_rst_sync_n  (ahb_rst_sync_n),
         .ahb_hsel        (ahb_hsel),

@@ -1,6 +1,8 @@
 // AHB registers and clock crossings
 
-module wpk_ahb_regs (
+module wpk_ahb_regs #(
+    parameter TAG_DEPTH = 64
+) (
     input  wire         ahb_clk,
     input  wire         ahb_rst_sync_n,
     input  wire         ahb_hsel,
@@ -44,7 +46,8 @@ module wpk_ahb_regs (
     localparam [9:0] WORD_COUNTER_FIRST = 10'h008;
     localparam [9:0] WORD_COUNTER_LAST  = 10'h010;
 
-    localparam [31:0] ID_VALUE = 32'h5750_0001;
+    localparam [7:0]  DEPTH = TAG_DEPTH;
+    localparam [31:0] ID_VALUE = {16'h5750, DEPTH, 8'h01};
 
     // Handshake flops
     reg  control_request;

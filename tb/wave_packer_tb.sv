@@ -3,8 +3,6 @@
 
 module wave_packer_tb;
 
-  localparam int TagDepth = 64;
-
   localparam bit [11:0] AddressId = 12'h000;
   localparam bit [11:0] AddressControl = 12'h004;
   localparam bit [11:0] AddressStatus = 12'h008;
@@ -13,7 +11,8 @@ module wave_packer_tb;
   localparam bit [11:0] AddressSnapshot = 12'h014;
   localparam bit [11:0] AddressCounters = 12'h020;
   localparam bit [31:0] ControlReset = 32'h0040_4001;
-  localparam bit [31:0] IdValue = 32'h5750_0001;
+  localparam bit [15:0] IdMark = 16'h5750;
+  localparam bit [7:0] IdVersion = 8'h01;
 
   // Index patterns
   localparam int PatternUnique = 0;
@@ -22,6 +21,12 @@ module wave_packer_tb;
   localparam int PatternFan = 3;
   localparam int PatternDegenerate = 4;
   localparam int PatternMixed = 5;
+
+  // Reuse window streams
+  localparam int WindowStrip = 0;
+  localparam int WindowFan = 1;
+  localparam int WindowEdge = 2;
+  localparam int WindowRandom = 3;
 
   // Beat partitions
   localparam int PartitionFull = 0;
@@ -174,6 +179,10 @@ module wave_packer_tb;
   longint core_cycle = 0;
   real deadline_ns = 40000.0;
 
+  // Build options read from ID
+  int tag_depth = 64;
+  bit [31:0] id_value = 32'h5750_4001;
+
   // Source state
   Draw source_queue[$];
   Draw source_draw = null;
@@ -243,6 +252,14 @@ module wave_packer_tb;
   bit latency_on = 1'b0;
   longint latency_worst = 0;
   int latency_measured = 0;
+
+  // Window statistics and output recording
+  bit window_stats_on = 1'b0;
+  int window_edge_hits = 0;
+  int window_refusals = 0;
+  bit record_on = 1'b0;
+  bit [303:0] record_vertex[$];
+  bit [184:0] record_triangle[$];
 
   // Transfer log for the memory test
   bit io_log_on = 1'b0;
@@ -433,9 +450,15 @@ module wave_packer_tb;
 
   // Reference packer
   function automatic int find_vertex(Wave w, bit [31:0] value, int earlier_count);
-    int low = (earlier_count > TagDepth) ? earlier_count - TagDepth : 0;
+    int low = (earlier_count > tag_depth) ? earlier_count - tag_depth : 0;
     for (int s = earlier_count - 1; s >= low; s--) if (w.vertex[s] == value) return s;
     return -1;
+  endfunction
+
+  function automatic bit outside_window(Wave w, bit [31:0] value, int earlier_count);
+    int low = (earlier_count > tag_depth) ? earlier_count - tag_depth : 0;
+    for (int s = 0; s < low; s++) if (w.vertex[s] == value) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic Wave pack_wave(Draw d, int start, int vlimit, int tlimit);
@@ -481,6 +504,8 @@ module wave_packer_tb;
       for (int k = 0; k < 3; k++) begin
         hit = find_vertex(w, corner[k], base);
         first_use[k] = 1'b0;
+        if (window_stats_on && hit >= 0 && hit == base - tag_depth) window_edge_hits++;
+        if (window_stats_on && hit < 0 && outside_window(w, corner[k], base)) window_refusals++;
         if (hit >= 0) slot[k] = hit;
         else if (k >= 1 && corner[k] == corner[0]) slot[k] = slot[0];
         else if (k == 2 && corner[2] == corner[1]) slot[k] = slot[1];
@@ -813,6 +838,8 @@ module wave_packer_tb;
       end
       if (vertex_take) vertex_beat();
       if (triangle_take) triangle_beat();
+      if (record_on && vertex_take) record_vertex.push_back({vtx_data, vtx_last, vtx_vert_count, vtx_tri_count, vtx_first_tri, vtx_draw_end});
+      if (record_on && triangle_take) record_triangle.push_back({tri_data, tri_last});
       if (io_log_on && (in_take || vertex_take || triangle_take)) io_cycles.push_back(core_cycle);
 
       // Check three beats in four cycles
@@ -1158,6 +1185,126 @@ module wave_packer_tb;
     end
   endfunction
 
+  // Window streams are built against the open wave of the draw so far, packed with limits 64 and 64
+  function automatic Wave open_wave(Draw d, ref int wave_start);
+    Wave w;
+    forever begin
+      w = pack_wave(d, wave_start, 64, 64);
+      if (w.draw_end) return w;
+      wave_start += w.tri_count;
+    end
+  endfunction
+
+  function automatic bit [31:0] window_corner(Wave w, int offset);
+    int s = w.vert_count - tag_depth + offset;
+    if (s < 0 || s >= w.vert_count) return fresh_index();
+    return w.vertex[s];
+  endfunction
+
+  function automatic bit [31:0] recent_corner(Draw d, int back);
+    if (d.index.size() < back) return fresh_index();
+    return d.index[d.index.size() - back];
+  endfunction
+
+  function automatic Draw window_draw(int shape, int triangles, int leftover);
+    Draw d = new_draw();
+    Wave w;
+    int wave_start = 0;
+    int offsets[5] = '{0, -1, 1, -2, 0};
+    int returns = 0;
+    int threshold = (tag_depth + 8 < 56) ? tag_depth + 8 : 56;
+    int rotate = $urandom_range(0, 2);
+    int filler = 0;
+    int probe = 0;
+    bit [31:0] a = fresh_index();
+    bit [31:0] b = fresh_index();
+    bit [31:0] c;
+    bit [31:0] hub = fresh_index();
+    bit [31:0] corner[3];
+    int pick;
+    for (int j = 0; j < triangles; j++) begin
+      w = open_wave(d, wave_start);
+      case (shape)
+        WindowStrip: begin
+          // Return to slot 0 once the wave holds enough vertices, then around the window edge
+          c = fresh_index();
+          if (returns == 0 && w.vert_count >= threshold) begin
+            c = w.vertex[0];
+            returns++;
+          end else if (returns > 0 && j % 7 == 0) begin
+            c = window_corner(w, offsets[returns % 5]);
+            returns++;
+          end
+          if (j % 2 == 0) add_triangle(d, a, b, c);
+          else add_triangle(d, b, a, c);
+          a = b;
+          b = c;
+        end
+        WindowFan: begin
+          c = fresh_index();
+          if (rotate == 0) add_triangle(d, hub, b, c);
+          else if (rotate == 1) add_triangle(d, c, hub, b);
+          else add_triangle(d, b, c, hub);
+          b = c;
+        end
+        WindowEdge: begin
+          if (w.vert_count < tag_depth + 2 || filler > 0) begin
+            add_triangle(d, fresh_index(), fresh_index(), fresh_index());
+            if (filler > 0) filler--;
+          end else begin
+            case (probe % 7)
+              0: add_triangle(d, window_corner(w, 0), window_corner(w, -1), fresh_index());
+              1: begin
+                c = window_corner(w, -1);
+                add_triangle(d, c, window_corner(w, 0), c);
+              end
+              2: begin
+                c = window_corner(w, 0);
+                add_triangle(d, fresh_index(), c, c);
+              end
+              3: add_triangle(d, window_corner(w, 1), fresh_index(), window_corner(w, -1));
+              4: add_triangle(d, window_corner(w, -1), fresh_index(), fresh_index());
+              5: add_triangle(d, window_corner(w, 0), recent_corner(d, 3), fresh_index());
+              default: add_triangle(d, recent_corner(d, 6), window_corner(w, 0), window_corner(w, -2));
+            endcase
+            probe++;
+            filler = $urandom_range(0, 2);
+          end
+        end
+        default: begin
+          for (int k = 0; k < 3; k++) begin
+            pick = $urandom_range(0, 99);
+            if (pick < 30) corner[k] = fresh_index();
+            else if (pick < 55) corner[k] = window_corner(w, int'($urandom_range(0, 5)) - 3);
+            else if (pick < 65) corner[k] = recent_corner(d, $urandom_range(1, 3));
+            else if (pick < 75) corner[k] = recent_corner(d, $urandom_range(4, 6));
+            else if (pick < 90 && w.vert_count > 0) corner[k] = w.vertex[$urandom_range(0, w.vert_count - 1)];
+            else corner[k] = pool_index();
+          end
+          add_triangle(d, corner[0], corner[1], corner[2]);
+        end
+      endcase
+    end
+    for (int k = 0; k < leftover; k++) d.index.push_back(fresh_index());
+    partition(d, PartitionFull, 0, 1);
+    return d;
+  endfunction
+
+  function automatic Draw copy_draw(Draw d, bit repartition, int gap_percent, int gap_max);
+    Draw copy = new_draw();
+    copy.index = d.index;
+    if (repartition) partition(copy, PartitionRandom, gap_percent, gap_max);
+    else begin
+      copy.count = d.count;
+      copy.first = d.first;
+      foreach (d.count[b]) begin
+        copy.gap.push_back(($urandom_range(0, 99) < gap_percent) ? $urandom_range(1, gap_max) : 0);
+        copy.taken.push_back(-1);
+      end
+    end
+    return copy;
+  endfunction
+
   function automatic void pause_after_closes(Draw d, int vlimit, int tlimit, int pause);
     int start = 0;
     int b;
@@ -1169,6 +1316,14 @@ module wave_packer_tb;
       if (w.draw_end) break;
       start += w.tri_count;
     end
+  endfunction
+
+  function automatic void check_id(bit [31:0] value, string what);
+    int depth = value[15:8];
+    if (value[31:16] != IdMark || value[7:0] != IdVersion)
+      fail($sformatf("%s reads %08h, expected %04h in bits 31:16 and %02h in bits 7:0", what, value, IdMark, IdVersion));
+    if (depth < 32 || depth > 64 || depth % 8 != 0)
+      fail($sformatf("%s reads %08h, TAG_DEPTH %0d is not one of 32, 40, 48, 56 and 64", what, value, depth));
   endfunction
 
   // Start-up
@@ -1191,6 +1346,12 @@ module wave_packer_tb;
     checks_on = 1'b1;
     wait_applied();
     note("reset done");
+
+    // Take the reuse window from ID
+    bus_read(AddressId, id_value);
+    check_id(id_value, "ID at start-up");
+    tag_depth = id_value[15:8];
+    note($sformatf("ID %08h, TAG_DEPTH %0d", id_value, tag_depth));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1280,7 +1441,87 @@ module wave_packer_tb;
       queue_draw(make_draw($urandom_range(60, 200), PatternMixed, PartitionFull, 0, 1));
       wait_idle($sformatf("reuse set %0d", i));
     end
+    test_reuse_window();
     snapshot_check(-1);
+  endtask
+
+  // Send each window stream at full rate, then again with input gaps and output stalls
+  task automatic test_reuse_window();
+    Draw stream[$];
+    Draw stalled[$];
+    bit [303:0] full_vertex[$];
+    bit [184:0] full_triangle[$];
+    set_limits(64, 64);
+    make_pool(40);
+    for (int round = 0; round < 2; round++) begin
+      stream.delete();
+      stalled.delete();
+      stream.push_back(window_draw(WindowStrip, $urandom_range(120, 160), round));
+      stream.push_back(window_draw(WindowFan, tag_depth + $urandom_range(2, 5), 0));
+      stream.push_back(window_draw(WindowFan, 2 * tag_depth + $urandom_range(4, 12), 2 - round));
+      stream.push_back(window_draw(WindowEdge, $urandom_range(140, 180), 0));
+      stream.push_back(window_draw(WindowFan, tag_depth + 1, 0));
+      stream.push_back(window_draw(WindowRandom, $urandom_range(160, 220), 1));
+      stream.push_back(window_draw(WindowEdge, $urandom_range(100, 140), 2));
+      stream.push_back(window_draw(WindowStrip, $urandom_range(80, 120), 0));
+      stream.push_back(window_draw(WindowRandom, $urandom_range(160, 220), 0));
+
+      // Count the window cases the streams reach
+      window_edge_hits = 0;
+      window_refusals = 0;
+      window_stats_on = 1'b1;
+      foreach (stream[i]) begin
+        int start = 0;
+        Wave w;
+        forever begin
+          w = pack_wave(stream[i], start, 64, 64);
+          if (w.draw_end) break;
+          start += w.tri_count;
+        end
+      end
+      window_stats_on = 1'b0;
+      note($sformatf("window round %0d: %0d draws, %0d corners reuse the oldest vertex in the window, %0d refused as older",
+                     round, stream.size(), window_edge_hits, window_refusals));
+      if (tag_depth < 64 && (window_edge_hits < 8 || window_refusals < 8))
+        fail($sformatf("window streams reach too few window cases (%0d edge reuses, %0d refusals)", window_edge_hits, window_refusals));
+
+      // Send at full rate
+      set_ready(0, ReadyAlways);
+      set_ready(1, ReadyAlways);
+      record_vertex.delete();
+      record_triangle.delete();
+      record_on = 1'b1;
+      foreach (stream[i]) queue_draw(stream[i]);
+      wait_idle($sformatf("window round %0d at full rate", round));
+      record_on = 1'b0;
+      full_vertex = record_vertex;
+      full_triangle = record_triangle;
+
+      // Send again with gaps and stalls, repartitioned in the second round
+      foreach (stream[i]) stalled.push_back(copy_draw(stream[i], round == 1, 40, 9));
+      set_ready(0, ReadyRandom, 55);
+      set_ready(1, ReadyBursts, 100, 4, 10);
+      if (round == 1) begin
+        set_ready(0, ReadyBursts, 100, 3, 12);
+        set_ready(1, ReadyRandom, 45);
+      end
+      record_vertex.delete();
+      record_triangle.delete();
+      record_on = 1'b1;
+      foreach (stalled[i]) queue_draw(stalled[i]);
+      wait_idle($sformatf("window round %0d with stalls", round));
+      record_on = 1'b0;
+
+      // Compare beat for beat
+      if (record_vertex.size() != full_vertex.size() || record_triangle.size() != full_triangle.size())
+        fail($sformatf("window round %0d: %0d vertex and %0d triangle beats with stalls, %0d and %0d at full rate",
+                       round, record_vertex.size(), record_triangle.size(), full_vertex.size(), full_triangle.size()));
+      foreach (full_vertex[k])
+        if (record_vertex[k] != full_vertex[k]) fail($sformatf("window round %0d: vertex beat %0d differs from the full-rate pass", round, k));
+      foreach (full_triangle[k])
+        if (record_triangle[k] != full_triangle[k]) fail($sformatf("window round %0d: triangle beat %0d differs from the full-rate pass", round, k));
+      note($sformatf("window round %0d: %0d vertex and %0d triangle beats equal in both passes", round, full_vertex.size(), full_triangle.size()));
+    end
   endtask
 
   task automatic test_backpressure();
@@ -1515,7 +1756,7 @@ module wave_packer_tb;
     bus_expect(AddressControl, control_value, "CONTROL written in the first cycle after the AHB reset");
     bus_expect(AddressSnapshot, 32'h0, "SNAPSHOT after an AHB reset");
     for (int i = 0; i < 9; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter register after an AHB reset");
-    bus_expect(AddressId, IdValue, "ID after an AHB reset");
+    bus_expect(AddressId, id_value, "ID after an AHB reset");
     settle_limits();
     random_traffic(4, 60, 150);
     wait_idle("traffic after the first AHB reset");
@@ -1592,7 +1833,9 @@ module wave_packer_tb;
     bit [11:0] unmapped[7] = '{12'h018, 12'h01C, 12'h044, 12'h048, 12'h100, 12'h7FC, 12'hFFC};
 
     note("reset values");
-    bus_expect(AddressId, IdValue, "ID");
+    bus_read(AddressId, value);
+    check_id(value, "ID");
+    if (value != id_value) fail($sformatf("ID reads %08h, at start-up %08h", value, id_value));
     bus_expect(AddressControl, ControlReset, "CONTROL at reset");
     bus_read(AddressStatus, value);
     if (value[2:0] != 3'b011 || value[31:3] != 0) fail($sformatf("STATUS at reset reads %08h, expected IDLE and CONTROL_APPLIED", value));
@@ -1603,13 +1846,13 @@ module wave_packer_tb;
     for (int i = 0; i < 7; i++) bus_expect(unmapped[i], 32'h0, "unmapped address");
 
     note("address and size decoding");
-    bus_expect(12'h001, IdValue, "ID at byte offset 1");
-    bus_expect(12'h003, IdValue, "ID at byte offset 3");
+    bus_expect(12'h001, id_value, "ID at byte offset 1");
+    bus_expect(12'h003, id_value, "ID at byte offset 3");
     op = bus_issue(1'b0, AddressId, 0, 3'd0);
     bus_wait(op);
-    if (op.rdata != IdValue || op.response) fail("byte-sized read of ID");
+    if (op.rdata != id_value || op.response) fail("byte-sized read of ID");
     bus_write(AddressId, 32'hFFFF_FFFF);
-    bus_expect(AddressId, IdValue, "ID after a write");
+    bus_expect(AddressId, id_value, "ID after a write");
     for (int i = 0; i < 7; i++) bus_write(unmapped[i], 32'hFFFF_FFFF);
     for (int i = 0; i < 7; i++) bus_expect(unmapped[i], 32'h0, "unmapped address after a write");
     bus_expect(AddressControl, ControlReset, "CONTROL after unmapped writes");
@@ -1666,7 +1909,7 @@ module wave_packer_tb;
     op = bus_issue(1'b0, AddressId, 0);
     second = bus_issue(1'b0, AddressControl, 0, 3'd2, 2'b10, 1'b1, 0, 1'b1);
     bus_wait(second);
-    if (op.rdata != IdValue || second.rdata != control_value) fail("back-to-back reads of ID and CONTROL");
+    if (op.rdata != id_value || second.rdata != control_value) fail("back-to-back reads of ID and CONTROL");
     settle_limits();
 
     note("STATUS while a draw is open");
