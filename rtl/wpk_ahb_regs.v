@@ -125,6 +125,8 @@ module wpk_ahb_regs #(
     reg         phase_write;
     reg  [9:0]  phase_word;
     reg  [1:0]  hold_cycles;
+    reg         control_checked;
+    reg         control_legal;
     reg         error_second;
 
     // Capture the address phase
@@ -162,20 +164,29 @@ module wpk_ahb_regs #(
     wire       limits_legal = (write_vlimit >= 7'd6) & (write_vlimit <= 7'd64) &
                               (write_tlimit >= 7'd2) & (write_tlimit <= 7'd64);
 
-    wire error_first      = control_write & ~error_second & ~limits_legal;
-    wire control_commit   = control_write & ~error_second & limits_legal;
+    // Check CONTROL in one wait state
+    // The range check runs from ahb_hwdata into a flop, because the port
+    // budgets leave no time for it between ahb_hwdata and ahb_hreadyout.
+    wire control_wait     = control_write & ~control_checked & ~error_second;
+    wire error_first      = control_write & control_checked & ~control_legal;
+    wire control_commit   = control_write & control_checked & control_legal;
     wire bist_commit      = write_access & (phase_word == WORD_BIST_CONTROL) & ahb_hwdata[0];
     wire snapshot_commit  = write_access & (phase_word == WORD_SNAPSHOT);
 
-    // Answer ERROR in two cycles
     always @(posedge ahb_clk) begin
-        if (!ahb_rst_sync_n)
-            error_second <= 1'b0;
-        else
-            error_second <= error_first;
+        if (!ahb_rst_sync_n) begin
+            control_checked <= 1'b0;
+            control_legal   <= 1'b0;
+            error_second    <= 1'b0;
+        end else begin
+            control_checked <= control_wait;
+            control_legal   <= limits_legal;
+            error_second    <= error_first;
+        end
     end
 
-    assign ahb_hreadyout = ~(reset_hold | error_first);
+    // Answer ERROR in two cycles
+    assign ahb_hreadyout = ~(reset_hold | control_wait | error_first);
     assign ahb_hresp     = error_first | error_second;
 
     // Gate the register bank clock

@@ -1,0 +1,103 @@
+# Wave packer build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW ?= build/flow
+export FLOW_DIR := $(FLOW)
+ORFS := build/flow/orfs
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(wildcard constraints/*.sdc)
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command
+# line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+OPENROAD := openroad -no_init -no_splash -exit -threads 4
+STAGE_DEPS := flow/setup.tcl flow/checks.tcl $(SDC)
+
+.PHONY: synth floorplan scan place dplace early check-floorplan check-floorplan-bad clean-flow \
+  ci test model-test fourstate fourstate-bad function
+
+synth: $(FLOW)/synth/wave_packer.v
+floorplan: $(FLOW)/floorplan/wave_packer.odb
+scan: $(FLOW)/scan/wave_packer.odb
+place: $(FLOW)/place/wave_packer.odb
+dplace: $(FLOW)/dplace/wave_packer.odb
+
+# Synthesis
+$(FLOW)/synth/wave_packer.v: $(RTL) $(SDC) flow/config.mk design.json
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=4 synth
+	mkdir -p $(@D)
+	cp $(ORFS)/results/asap7/wave_packer/base/1_2_yosys.v $@
+	cp $(ORFS)/reports/asap7/wave_packer/base/synth_stat.txt $(@D)/synth_stat.txt
+
+# Floorplan, taps and power grid
+$(FLOW)/floorplan/wave_packer.odb: $(FLOW)/synth/wave_packer.v flow/floorplan.tcl flow/power_grid.tcl $(STAGE_DEPS)
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl
+
+# Scan flops
+$(FLOW)/scan/wave_packer.odb: $(FLOW)/floorplan/wave_packer.odb flow/scan_insert.tcl $(STAGE_DEPS)
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/scan.log flow/scan_insert.tcl
+
+# Global placement and scan chains
+$(FLOW)/place/wave_packer.odb: $(FLOW)/scan/wave_packer.odb flow/place.tcl flow/scan_stitch.tcl $(STAGE_DEPS)
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/place.log flow/place.tcl
+
+# Detailed placement
+$(FLOW)/dplace/wave_packer.odb: $(FLOW)/place/wave_packer.odb flow/detail_place.tcl $(STAGE_DEPS)
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/dplace.log flow/detail_place.tcl
+
+# Early sign-off on the placed database
+early: $(FLOW)/dplace/wave_packer.odb
+	signoff run signoff/wave_packer.toml --early $< --out build/signoff_early
+
+# Floorplan and scan targets
+check-floorplan: $(FLOW)/dplace/wave_packer.odb $(FLOW)/scan/wave_packer.odb
+	DATABASE=$(FLOW)/dplace/wave_packer.odb SCAN_DATABASE=$(FLOW)/scan/wave_packer.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# Show the check failing on a copy with one memory mirrored
+check-floorplan-bad: $(FLOW)/dplace/wave_packer.odb $(FLOW)/scan/wave_packer.odb
+	rm -rf $(FLOW)/check_bad
+	mkdir -p $(FLOW)/check_bad
+	echo 'read_db $(FLOW)/dplace/wave_packer.odb; set bank [[ord::get_db_block] findInst u_index_bank_0.u_macro];' \
+	  '$$bank setPlacementStatus PLACED; $$bank setOrient MY; $$bank setPlacementStatus FIRM;' \
+	  'write_db $(FLOW)/check_bad/wave_packer.odb' | openroad -no_init -no_splash -exit
+	! DATABASE=$(FLOW)/check_bad/wave_packer.odb SCAN_DATABASE=$(FLOW)/scan/wave_packer.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(FLOW)/check_bad/check.log
+	grep -q '^FAIL macro orientation' $(FLOW)/check_bad/check.log
+	@echo "check-floorplan-bad: the mirrored memory was caught"
+
+clean-flow:
+	rm -rf $(FLOW)
+
+# Reference model tests
+model-test:
+	python3 -m pytest -q tests
+
+# Four-state reset simulation, and the same check failing without a core reset
+fourstate:
+	scripts/check_fourstate.sh
+
+fourstate-bad:
+	! scripts/check_fourstate.sh +skip_core_reset > build/fourstate_bad.log 2>&1
+	grep -q '^fourstate: FAIL' build/fourstate_bad.log
+	@echo "fourstate-bad: the missing core reset was caught"
+
+# Bench, mutants and design checks of sign-off
+function:
+	signoff run signoff/wave_packer.toml --only lock,design,bench,mutants -j 6 --out build/signoff_function
+
+# Continuous integration
+ci: model-test fourstate fourstate-bad
+	$(MAKE) -j 2 function dplace
+	$(MAKE) early check-floorplan check-floorplan-bad
+
+test: ci

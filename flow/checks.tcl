@@ -1,0 +1,110 @@
+# Wave packer flow checks
+
+# Read the constraints and fail on any warning
+# The test controls stay free, so that shift paths get hold repair as well.
+proc read_constraints {} {
+  set ::test_controls_free 1
+  utl::teeStringBegin
+  set failed [catch {read_sdc constraints/wave_packer_func.sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 1 "constraints could not be read: $message"
+  }
+  set warnings [regexp -all -inline -line {^.*(WARNING|ERROR) STA-.*$} $log]
+  if {[llength $warnings]} {
+    utl::error FLW 2 "constraints name objects that do not exist or are not accepted:\n[join $warnings \n]"
+  }
+  puts "check constraints: read without warnings"
+}
+
+# Fail on unconstrained endpoints, unclocked registers and loops
+# Inputs without an input delay are left out, because the resets are bounded
+# by set_max_delay instead.
+proc check_constraints {} {
+  utl::teeStringBegin
+  set failed [catch {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks} message]
+  set log [string trim [utl::teeStringEnd]]
+  if {$failed} {
+    utl::error FLW 3 "check_setup could not run: $message"
+  }
+  if {$log ne ""} {
+    utl::error FLW 4 "check_setup found problems:\n$log"
+  }
+  puts "check constraints: every endpoint constrained, every register clocked"
+}
+
+# Fail on a macro that is unplaced, off the grid, outside the die or overlapping
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  if {[llength $macros] != 12} {
+    utl::error FLW 5 "found [llength $macros] macros, expected 12"
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      utl::error FLW 6 "macro $name is not placed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      utl::error FLW 7 "macro $name lies outside the die"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      utl::error FLW 8 "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set box2 [$other getBBox]
+      if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax] &&
+          [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+        utl::error FLW 9 "macro $name overlaps [$other getName]"
+      }
+    }
+  }
+  puts "check macros: [llength $macros] placed inside the die, on the grid, without overlap"
+}
+
+# Fail on a supply pin without a net or a grid that does not reach every cell
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        if {$open < 10} {
+          puts "  unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    utl::error FLW 10 "$open supply pins are not on a supply net"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      utl::error FLW 11 "check_power_grid failed on $net: $message"
+    }
+  }
+  puts "check supplies: every supply pin on its net, VDD and VSS grids connected"
+}
+
+# Fail on an illegal standard cell placement
+proc check_cells {} {
+  if {[catch {check_placement -verbose} message]} {
+    utl::error FLW 12 "check_placement failed: $message"
+  }
+  puts "check cells: placement legal"
+}

@@ -1,0 +1,32 @@
+# Wave packer detailed placement
+
+source flow/setup.tcl
+source flow/checks.tcl
+
+read_db $flow_dir/place/wave_packer.odb
+read_libraries
+set_cell_restrictions
+set_wires
+read_constraints
+
+detailed_placement
+optimize_mirroring
+global_connect
+
+check_cells
+check_macros
+check_supplies
+check_constraints
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -digits 1
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+puts "instances: [llength [[ord::get_db_block] getInsts]]"
+
+write_db $flow_dir/dplace/wave_packer.odb

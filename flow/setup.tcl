@@ -1,0 +1,47 @@
+# Wave packer tool setup
+
+set_thread_count 4
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir $::env(FLOW_DIR)
+}
+
+# Read the kit
+# LVT and RVT carry the logic. SLVT is read by the later repair stages only.
+proc read_kit {} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_lef $platform/lef/fakeregfile_32x46.lef
+  read_libraries
+}
+
+# Read the slow-corner Liberty
+proc read_libraries {} {
+  global platform
+  source $platform/liberty_suppressions.tcl
+  foreach vt {LVT RVT} {
+    foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
+                   OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
+                   SEQ_${vt}_SS_nldm_220123.lib} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
+}
+
+# Restrict the cells repair may use
+# The x1p and xp cells crowd pin access. DFFHQx4 has no scan twin.
+proc set_cell_restrictions {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+}
+
+# Set wire parasitics and layers
+proc set_wires {} {
+  global platform
+  source $platform/setRC.tcl
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
