@@ -101,3 +101,9 @@ ci: model-test fourstate fourstate-bad
 	$(MAKE) early check-floorplan check-floorplan-bad
 
 test: ci
+
+# Placement picture for the README
+picture: $(FLOW)/dplace/wave_packer.odb
+	mkdir -p build/picture
+	echo 'read_db $(FLOW)/dplace/wave_packer.odb; write_def build/picture/placed.def' | openroad -no_init -no_splash -exit
+	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/placed.def -rd png=build/picture/placement.png

@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is at the slow corner with the
+flow's constraints. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - TAG_DEPTH
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 6994cb5
+     - 64, 48, 40, 32
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,227 at 64, 7,441 at 32
+     - r01_synthesis_sizing.rst
+   * - r02
+     - 3e9df2d
+     - 64
+     - detailed placement
+     - -65.1
+     - -1,333.6
+     - +20.0
+     - 
+     - 
+     - 10,027
+     - r02_placement_d64.rst
+   * - r03
+     - 06ea85a
+     - 32
+     - detailed placement
+     - -325.8
+     - -374,881
+     - +17.6
+     - 
+     - 
+     - 8,282
+     - r03_placement_d32.rst
