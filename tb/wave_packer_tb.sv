@@ -82,8 +82,9 @@ module wave_packer_tb;
     bit done;
     bit [31:0] rdata;
     bit response;
-    bit first_response;
+    bit wait_response[$];
     int waits;
+    bit reset_case;
   endclass
 
   // Clocks and resets
@@ -274,6 +275,7 @@ module wave_packer_tb;
   BusOp bus_data = null;
   int hready_low_left = 0;
   bit ahb_reset_seen = 1'b0;
+  int ahb_release_edges = 0;
   longint ahb_cycle = 0;
   bit trace_bus = 1'b0;
 
@@ -875,22 +877,34 @@ module wave_packer_tb;
       fail($sformatf("ahb_hreadyout low while the AHB reset is asserted (%s)",
                      bus_data != null ? $sformatf("data phase of a transfer to %03h in wait state %0d", bus_data.address, bus_data.waits) : "no data phase"));
     ahb_reset_seen = !ahb_rst_n;
+    if (!ahb_rst_n) ahb_release_edges = 0;
+    else if (ahb_release_edges < 1000) ahb_release_edges++;
+
+    // Finish or stretch the data phase
     if (bus_data != null) begin
+      if (!ahb_rst_n) bus_data.reset_case = 1'b1;
       if (bus_ready) begin
         bus_data.rdata = ahb_hrdata;
         bus_data.response = ahb_hresp;
         bus_data.done = 1'b1;
+        if (checks_on && !bus_data.reset_case) bus_check(bus_data);
         bus_data = null;
       end else begin
-        if (bus_data.waits == 0) bus_data.first_response = ahb_hresp;
+        bus_data.wait_response.push_back(ahb_hresp);
         bus_data.waits++;
         if (bus_data.waits > 100) fail("AHB wait states do not end");
       end
     end else if (checks_on && ahb_rst_n && (!ahb_hreadyout || ahb_hresp))
       fail($sformatf("no data phase in progress but hreadyout %0d hresp %0d", ahb_hreadyout, ahb_hresp));
+
+    // Take the address phase
+    // An address phase taken while ahb_rst_n is low, or within three edges after it rises,
+    // meets the reset or its synchronizer, so its wait states are judged by the test instead.
     if (bus_address != null && bus_ready) begin
-      if (bus_address.select && bus_address.trans[1]) bus_data = bus_address;
-      else bus_address.done = 1'b1;
+      if (bus_address.select && bus_address.trans[1]) begin
+        bus_data = bus_address;
+        bus_data.reset_case = !ahb_rst_n || ahb_release_edges <= 3;
+      end else bus_address.done = 1'b1;
       bus_address = null;
     end
     if (bus_address == null && bus_queue.size() > 0 && (bus_data == null || bus_queue[0].pipelined)) begin
@@ -928,6 +942,7 @@ module wave_packer_tb;
     op.pipelined = pipelined;
     op.done = 1'b0;
     op.waits = 0;
+    op.reset_case = 1'b0;
     bus_queue.push_back(op);
     return op;
   endfunction
@@ -941,18 +956,47 @@ module wave_packer_tb;
     end
   endtask
 
+  function automatic bit control_legal(bit [31:0] value);
+    return value[14:8] >= 6 && value[14:8] <= 64 && value[22:16] >= 2 && value[22:16] <= 64;
+  endfunction
+
+  function automatic string bus_story(BusOp op);
+    string text = $sformatf("%0d wait states", op.waits);
+    if (op.waits > 0) begin
+      text = {text, " with hresp"};
+      foreach (op.wait_response[i]) text = {text, $sformatf(" %0d", op.wait_response[i])};
+    end
+    return {text, $sformatf(", then hresp %0d", op.response)};
+  endfunction
+
+  // Check the wait states and response of a finished transfer
+  function automatic void bus_check(BusOp op);
+    bit control = op.write && op.address[11:2] == AddressControl[11:2];
+    bit correct;
+    string expected;
+    if (!control) begin
+      correct = op.waits == 0 && !op.response;
+      expected = "OKAY with no wait state";
+    end else if (control_legal(op.wdata)) begin
+      correct = op.waits == 1 && !op.wait_response[0] && !op.response;
+      expected = "one wait state with hresp 0, then OKAY";
+    end else begin
+      correct = op.waits == 2 && !op.wait_response[0] && op.wait_response[1] && op.response;
+      expected = "one wait state with hresp 0, then the two-cycle ERROR";
+    end
+    if (!correct)
+      fail($sformatf("%s %03h%s: %s, expected %s", op.write ? "write to" : "read of", op.address,
+                     op.write ? $sformatf(" of %08h", op.wdata) : "", bus_story(op), expected));
+  endfunction
+
   task automatic bus_write(bit [11:0] address, bit [31:0] wdata);
     BusOp op = bus_issue(1'b1, address, wdata);
     bus_wait(op);
-    if (op.response || op.waits != 0)
-      fail($sformatf("write of %08h to %03h: response %0d after %0d wait states, expected OKAY with none", wdata, address, op.response, op.waits));
   endtask
 
   task automatic bus_read(bit [11:0] address, output bit [31:0] rdata);
     BusOp op = bus_issue(1'b0, address, 32'h0);
     bus_wait(op);
-    if (op.response || op.waits != 0)
-      fail($sformatf("read of %03h: response %0d after %0d wait states, expected OKAY with none", address, op.response, op.waits));
     rdata = op.rdata;
   endtask
 
@@ -965,9 +1009,7 @@ module wave_packer_tb;
   task automatic bus_write_error(bit [11:0] address, bit [31:0] wdata);
     BusOp op = bus_issue(1'b1, address, wdata);
     bus_wait(op);
-    if (op.waits != 1 || !op.first_response || !op.response)
-      fail($sformatf("write of %08h to %03h: %0d wait states, responses %0d then %0d, expected a two-cycle ERROR",
-                     wdata, address, op.waits, op.first_response, op.response));
+    if (!op.response) fail($sformatf("write of %08h to %03h completed OKAY, expected ERROR", wdata, address));
   endtask
 
   // Control register helpers
@@ -1748,7 +1790,11 @@ module wave_packer_tb;
     #1.0;
     ahb_rst_n = 1'b1;
     bus_wait(op);
-    if (op.response) fail("write in the first cycle after the AHB reset got ERROR");
+
+    // Expect the reset's own wait states, then the checking one, all with OKAY
+    if (op.waits < 2 || op.waits > 4 || op.response || op.wait_response.sum() with (int'(item)) != 0)
+      fail($sformatf("write in the first cycle after the AHB reset: %s, expected OKAY after one to three reset wait states and one checking wait state",
+                     bus_story(op)));
     note($sformatf("write in the first cycle after release took %0d wait states", op.waits));
     control_value = control_word(32, 10, 1'b1);
     limits_written(32, 10);
@@ -1896,7 +1942,6 @@ module wave_packer_tb;
     bus_expect(AddressControl, control_value, "CONTROL after a SEQ write");
     op = bus_issue(1'b1, AddressControl, control_word(46, 23, 1'b1), 3'd2, 2'b10, 1'b1, 3);
     bus_wait(op);
-    if (op.response || op.waits != 0) fail("write held by a low HREADY");
     control_value = control_word(46, 23, 1'b1);
     limits_written(46, 23);
     bus_expect(AddressControl, control_value, "CONTROL after a write held by a low HREADY");
