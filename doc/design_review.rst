@@ -2,7 +2,8 @@ Wave Packer Design Review
 =========================
 
 The design was worked through case by case against its targets before the
-RTL was written. Every fault found is listed below with a case that shows it,
+RTL was written, and the synthesis and placement runs found R12 and R13 in the
+built design. Every fault found is listed below with a case that shows it,
 and the design described in the Wave Packer Design Specification and the Wave
 Packer Interface already contains each fix. A serious fault breaks the
 function or a target, and a minor one costs margin. A later change to the
@@ -63,7 +64,8 @@ Testbench runs are named by their ``+test`` argument.
      - serious
      - ``idx_ready``, ``vtx_valid`` and ``tri_valid`` are gated by the
        synchronized core reset, which asserts asynchronously.
-       ``ahb_hreadyout`` is held high while the AHB domain is in reset.
+       ``ahb_hreadyout`` is 1 while ``ahb_rst_n`` is low and the master
+       drives IDLE.
      - ``+test=reset_core`` and ``+test=reset_ahb``, each reset asserted
        between edges in mid-traffic.
    * - R5
@@ -119,8 +121,8 @@ Testbench runs are named by their ``+test`` argument.
        registered occupancy.
      - ``+test=workload``, with ``FIGURE triangles_per_cycle`` at least 2.0.
    * - R10
-     - Sizing the core on the synthesized area, before the scan swap (about
-       6,000 flops at 0.073 um2 each) and before the taps, gives about 52%
+     - Sizing the core on the synthesized area, before the scan swap (5,619
+       flops at 0.073 um2 each) and before the taps, gives about 52%
        utilization at placement instead of 48%.
      - minor
      - Utilization is counted on the scan-inserted cell area plus the macros.
@@ -134,6 +136,27 @@ Testbench runs are named by their ``+test`` argument.
      - The rotators and output buffers sit in the east strip, and the
        channels hold only pin access and hold buffers.
      - The global-route congestion map of the first placement run.
+   * - R12
+     - In placement at ``TAG_DEPTH`` 32 (run r03), the window check compared
+       each tag hit's slot with the vertex count plus triangle 0's new count,
+       less the depth. That put an add on the count register in front of
+       every lane's new flag, the slots, the ring positions and the tag
+       writes, with a slack of -326 ps against the -55 ps allowed at placement.
+     - serious
+     - Stage L passes each hit's distance to the overwrite point, and stage A
+       compares it with the previous pair's new count, plus triangle 0's for
+       triangle 1.
+     - Run r04, placement after the fix, and ``+test=reuse``, with
+       window-edge cases and the same stream replayed with input gaps and
+       back-pressure.
+   * - R13
+     - In placement at ``TAG_DEPTH`` 64 (run r02), the CONTROL range check
+       ran from ``ahb_hwdata`` to ``ahb_hreadyout``, which the two 1,100 ps
+       port budgets leave 267 ps for, and missed it by 40 ps.
+     - minor
+     - A write to CONTROL takes one wait state, in which the check ends on a
+       flop.
+     - ``+test=registers`` and ``+test=small_limits``.
    * - S1
      - A memory test is requested in mid-draw. If input stops at once, the
        queue holds part of a triangle that no beat can complete, and the
@@ -148,8 +171,8 @@ Testbench runs are named by their ``+test`` argument.
        and is lost, because the internal reset is still asserted.
      - serious
      - The address phase is recorded in flops without reset. A transfer
-       taken during the internal reset gets wait states until the reset ends
-       and is then performed.
+       taken during the internal reset gets wait states until the reset ends,
+       at most two, and is then performed.
      - ``+test=reset_ahb``.
    * - S3
      - After a core reset in mid-draw the source resumes in mid-draw, so the
@@ -176,5 +199,5 @@ Testbench runs are named by their ``+test`` argument.
      - serious
      - A vertex in slot s is reusable only if s >= V - ``TAG_DEPTH``, and the
        rule applies equally to tag, previous-pair and same-pair hits.
-     - The reference model's tests at depths below 64. The RTL bench runs
-       at the configured ``TAG_DEPTH`` only.
+     - The reference model's tests at depths below 64, and ``+test=reuse``,
+       which runs the RTL at ``TAG_DEPTH`` 32 and checks the window.

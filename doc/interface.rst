@@ -25,10 +25,11 @@ Parameter
      - Legal values
      - Meaning
    * - ``TAG_DEPTH``
-     - 64
+     - 32
      - 32 to 64 in steps of 8
      - Number of the most recent vertices of a wave that a triangle can reuse
-       (see `Reuse window`_).
+       (see `Reuse window`_). This build uses 32, and the ID register reports
+       it.
 
 Ports
 -----
@@ -270,6 +271,11 @@ packer's ``idx_ready`` does not wait for ``idx_valid`` and can rise and fall in
 any cycle. The only exception to the holding rule is a core reset, which drops
 ``vtx_valid`` and ``tri_valid`` at once (see `Core reset`_).
 
+The data, header and last fields of an output channel are defined only while
+its valid is 1, and they can be unknown after reset. The handshake outputs
+(``idx_ready``, ``vtx_valid``, ``tri_valid``, ``ahb_hreadyout`` and
+``ahb_hresp``) are never unknown after reset.
+
 On the index port only the lanes below ``idx_count`` carry indices, and the
 other lanes are ignored. You must keep ``idx_count`` between 1 and 8.
 
@@ -319,8 +325,10 @@ two vertices of the wave carry the same index, the one with the higher slot is
 reused.
 
 With ``TAG_DEPTH`` = 64 every vertex of a wave can be reused, because VLIMIT
-is at most 64. With ``TAG_DEPTH`` = 32 and 40 vertices in the wave, for
-example, a vertex in slot 8 can be reused and one in slot 7 cannot.
+is at most 64. This build has ``TAG_DEPTH`` = 32, so the window limits reuse
+in every wave that grows beyond 32 vertices. With 40 vertices in the wave, for
+example, a vertex in slot 8 can be reused and one in slot 7 cannot. You can
+read the depth from the ID register.
 
 The output depends only on the index stream, the limits and ``TAG_DEPTH``. It
 never depends on gaps in ``idx_valid`` or on back-pressure.
@@ -424,9 +432,9 @@ Registers
 The registers are 32 bits wide at word addresses. ``ahb_haddr[11:2]`` is
 decoded and ``ahb_haddr[1:0]`` is ignored. ``ahb_hsize`` is not checked, so
 every access is a word access. Every transfer completes with zero wait states
-and OKAY, except for the CONTROL error response and for transfers just after
-an AHB reset (see `AHB reset`_). Addresses not in the map read 0 and ignore
-writes. Writes to the read-only registers are ignored.
+and OKAY, except a write to CONTROL (see `CONTROL and ENABLE`_) and the cases
+of `AHB reset`_. Addresses not in the map read 0 and ignore writes. Writes to
+the read-only registers are ignored.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -440,8 +448,8 @@ writes. Writes to the read-only registers are ignored.
    * - 0x000
      - ID
      - RO
-     - 0x5750_0001
-     - Identification.
+     - 0x5750_2001
+     - Identification and tag depth.
    * - 0x004
      - CONTROL
      - RW
@@ -528,9 +536,10 @@ Bits not listed in the field tables read 0 and ignore writes.
      - 0x5750
      - Block code.
    * - 15:8
-     -
-     - 0x00
-     - Reserved.
+     - TAG_DEPTH
+     - 0x20
+     - ``TAG_DEPTH`` of the build, 0x20 to 0x40. Software and the
+       testbench take the reuse window from this field.
    * - 7:0
      - VERSION
      - 0x01
@@ -660,20 +669,23 @@ its counter at the last completed snapshot.
 CONTROL and ENABLE
 ------------------
 
-A CONTROL write with VLIMIT outside 6 to 64 or TLIMIT outside 2 to 64 is
-discarded as a whole, the register keeps its value, and the transfer gets an
-ERROR response. The response takes two cycles, with ``ahb_hreadyout`` = 0
-and ``ahb_hresp`` = 1 in the first and ``ahb_hreadyout`` = 1 and
-``ahb_hresp`` = 1 in the second.
+A write to CONTROL always takes exactly one wait state, with
+``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 0, in which the limits are checked.
+A write with VLIMIT outside 6 to 64 or TLIMIT outside 2 to 64 is then
+discarded as a whole, the register keeps its value, and the transfer gets the
+two-cycle ERROR response after the wait state. The response drives
+``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1 in its first cycle, and
+``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 1 in its second.
 
-Any other CONTROL write takes effect in the register at once, and reads return
-the new value. The core applies it later. ENABLE takes effect within a few
-core cycles, and the limits at the next wave start, never inside a wave. Every
-wave uses the limits of one CONTROL value, and a wave never uses an older
-value than the wave before it. CONTROL_APPLIED reads 1 when the core has
-captured the latest value. To know exactly which wave first uses new limits, write CONTROL
-while STATUS.IDLE is 1 and no beat is offered, and wait for CONTROL_APPLIED
-before you send the next draw.
+Any other CONTROL write completes with OKAY after its wait state. It takes
+effect in the register at once, and reads return the new value. The core
+applies it later. ENABLE takes effect within a few core cycles, and the limits
+at the next wave start, never inside a wave. Every wave uses the limits of one
+CONTROL value, and a wave never uses an older value than the wave before it.
+CONTROL_APPLIED reads 1 when the core has captured the latest value. To know
+exactly which wave first uses new limits, write CONTROL while STATUS.IDLE is 1
+and no beat is offered, and wait for CONTROL_APPLIED before you send the next
+draw.
 
 ENABLE = 0 stops input at the next draw boundary. An open draw is accepted up
 to and including its ``idx_last`` beat, and then ``idx_ready`` stays 0 until
@@ -747,11 +759,15 @@ When ``ahb_rst_n`` falls while ``core_rst_n`` stays high:
 * The counter registers read 0.
 * STATUS and BIST_STATUS show the core state again once the status copy has
   been refreshed, so a test that has started reads as running.
-* While the pin is low, ``ahb_hreadyout`` is 1 and every transfer is ignored.
+* While the pin is low, you must drive ``ahb_htrans`` to IDLE, as the
+  AHB-Lite reset rule requires, and ``ahb_hreadyout`` is 1. A transfer issued
+  anyway gets at most two wait states and is ignored.
 * A transfer whose address phase is taken while the internal reset is still
   asserted, for example in the first cycle after ``ahb_rst_n`` rises, gets
-  wait states (``ahb_hreadyout`` = 0) until the internal reset ends. It is then
-  performed normally, so a write takes effect and a read returns the register.
+  wait states (``ahb_hreadyout`` = 0) until the internal reset ends, at most
+  two. It is then performed normally, so a write takes effect and a read
+  returns the register. A write to CONTROL then takes its own wait state as
+  well.
 * Traffic on the index port and the output channels continues undisturbed.
 
 Requests that meet
@@ -818,8 +834,12 @@ meet on one vertex, register or resource.
    * - BIST start during an AHB reset.
      - A request that has not yet crossed to the core is lost. A test that
        has started runs to its end.
+   * - AHB transfer issued while ``ahb_rst_n`` is low.
+     - Not allowed by the AHB-Lite reset rule. At most two wait states, then
+       ignored.
    * - AHB transfer in the first cycle after ``ahb_rst_n`` rises.
-     - Wait states until the internal reset ends, then performed.
+     - Wait states until the internal reset ends (at most two), then
+       performed.
    * - AHB transfer while ``core_rst_n`` is low or in the first cycle after
        it rises.
      - Performed normally by the AHB registers. A CONTROL write reaches the

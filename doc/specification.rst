@@ -9,11 +9,11 @@ two triangles per clock this sets the core clock to 900 MHz (1.111 ns). Two
 triangles are six indices a cycle, and a beat carries eight, so the packer
 must accept three beats in every four cycles.
 
-``wave_packer`` is one flat block on ASAP7 with about 48,000 standard cells
-and twelve ``fakeregfile_32x46`` two-port macros. The AHB-Lite control port
-runs on a 400 MHz clock that is asynchronous to the core. What you see at the
-ports and registers is defined in the Wave Packer Interface. This document
-describes how the block meets it.
+``wave_packer`` is one flat block on ASAP7 with 53,725 placed instances at a
+tag depth of 32 (see `Sizing`_) and twelve ``fakeregfile_32x46`` two-port
+macros. The AHB-Lite control port runs on a 400 MHz clock that is
+asynchronous to the core. What you see at the ports and registers is defined
+in the Wave Packer Interface. This document describes how the block meets it.
 
 Pipeline
 --------
@@ -39,9 +39,10 @@ triangles a cycle and stall together. Stages W and D never stall from them.
        compares). Hit flags, hit slots and match masks go to R2.
    * - A
      - ``wpk_allocate``
-     - Resolves every lane to a hit or a new slot, runs the fit test at both
-       triangle boundaries, closes waves, writes the tags and fills R3 with
-       the memory writes and the descriptors of closed waves.
+     - Resolves every lane to a hit or a new slot, applies the reuse window,
+       runs the fit test at both triangle boundaries, closes waves, writes the
+       tags and fills R3 with the memory writes and the descriptors of closed
+       waves.
    * - W
      - ``wpk_wave_buffer``
      - Writes up to six index words and two records into the macros and
@@ -72,15 +73,24 @@ missing CONTROL capture block the input only at a draw boundary.
 Lookup
 ~~~~~~
 
-The tag array holds ``TAG_DEPTH`` entries of 32 bits. Slot s of the open
-wave is kept in entry s mod ``TAG_DEPTH``. The entries in use follow from the
-wave's vertex count, so the array is never cleared. Each group of eight
-entries has its own clock gate, enabled by a write into the group.
+The tag array holds ``TAG_DEPTH`` entries of 32 bits, 32 in this build. Slot
+s of the open wave is kept in entry s mod ``TAG_DEPTH``. The entries in use
+follow from the wave's vertex count, so the array is never cleared. Each group
+of eight entries has its own clock gate, enabled by a write into the group.
 
-The tag compare sees every vertex written before the pair now in stage A. The
-forward compares find the vertices of that pair, and the same-pair compares
-find a repeat within the pair in R1. Every 32-bit compare is done in stage L,
-so stage A only works on one-bit match flags and 6-bit slots.
+Stage A writes the tags of its new vertices at the same edge at which it loads
+R3. The vertices of a wave that a close starts in the same cycle are written
+through a port of their own into entries 0 to 5, which takes priority there.
+The tag compare therefore sees every vertex written before the pair now in
+stage A. The forward compares find the vertices of that pair, and the
+same-pair compares find a repeat within the pair in R1. Every 32-bit compare
+is done in stage L, so stage A only works on one-bit match flags and 6-bit
+slots.
+
+With each tag hit in entry e, stage L also passes the distance
+d = (e - C) mod ``TAG_DEPTH``, where C is stage A's vertex count register in
+that cycle. The distance is the number of allocations left before the entry
+is overwritten, counted from C.
 
 Fit loop
 ~~~~~~~~
@@ -93,6 +103,13 @@ new-vertex count of triangle 0, the count of triangle 1 if triangle 0 fits,
 and the count of triangle 1 if triangle 0 closes the wave, all in parallel.
 The fit test is vertex count + new <= VLIMIT and triangle count + 1 <=
 TLIMIT.
+
+The reuse window is checked on the distances. Let n be the number of new
+vertices that the previous pair added to the open wave, and n0 the new count
+of triangle 0. Stage A accepts a tag hit for triangle 0 when d >= n, and for
+triangle 1 when d >= n + n0. Both compares work on small counts and never on
+the vertex count, so the window adds nothing to the loop through the count
+register. Forward and same-pair hits are held to the same rule.
 
 The loop from the vertex count back to itself closes in one cycle, because
 its only serial work is the merge of the forward hits with the previous pair's
@@ -178,15 +195,47 @@ With ``TAG_DEPTH`` below 64 the tag array is a ring over the most recent
 slots, and an entry is overwritten ``TAG_DEPTH`` allocations after it was
 written. The window rule of the Wave Packer Interface (slot s is reusable only
 if s >= V - ``TAG_DEPTH``) is exactly the condition that the entry still holds
-the vertex. Stage L passes, with each tag hit, the number of allocations left
-before the entry is overwritten, and stage A applies the same rule to forward
-and same-pair hits. Without that, a vertex of the previous pair could be
-reused after its entry was overwritten, and the output would depend on gaps in
-the input.
+the vertex. A hit in entry e at count C holds slot s = C - ``TAG_DEPTH`` + d,
+and V = C + n for triangle 0 and C + n + n0 for triangle 1, so the rule
+becomes the distance check of `Fit loop`_. Without the check, a vertex of the
+previous pair could be reused after its entry was overwritten, and the output
+would depend on gaps in the input.
 
-``TAG_DEPTH`` sets the size more than anything else. At 64 the lookup makes
-6 x 64 x 32 = 12,288 bit compares a cycle, and at 32 half as many. Throughput
-is the same at every legal depth, and only the reuse changes.
+This build has ``TAG_DEPTH`` = 32, so the window check is always built and
+limits reuse in every wave of more than 32 vertices.
+
+Sizing
+------
+
+``TAG_DEPTH`` sets the size more than anything else. At 64 the lookup holds
+2,048 tag flops and makes 6 x 64 x 32 = 12,288 bit compares a cycle, and at
+32 it has half of each. Throughput is the same at every legal depth, and only
+the reuse changes. This build uses 32, chosen by trial synthesis (run r01)
+and placement (runs r02 and r03) as the legal depth whose placed count comes
+nearest the planned 48,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``TAG_DEPTH``
+     - Synthesized cells (run r01)
+     - Placed instances
+   * - 64
+     - 62,428
+     - 64,733 (run r02)
+   * - 48
+     - 57,748
+     -
+   * - 40
+     - 53,727
+     - about 56,000, estimated
+   * - 32
+     - 49,942
+     - 53,725 (run r03)
+
+Placement adds about 2,200 instances at 64, mostly taps and repair buffers,
+which puts 40 at about 56,000.
 
 Clocking
 --------
@@ -254,10 +303,16 @@ until the first CONTROL capture. The AHB registers are untouched.
 An AHB reset alone returns the registers to their reset values and starts a
 resend of CONTROL. The core keeps running with its captured values until the
 resend arrives, and a running memory test continues. While ``ahb_rst_n`` is
-low, ``ahb_hreadyout`` is high and transfers are ignored. The address phase of
-a transfer is recorded in flops without reset, so a transfer taken while the
-internal reset is still asserted after the pin rises is held with wait states
-and performed once the reset ends.
+low the master drives IDLE and ``ahb_hreadyout`` is high. The address phase
+of a transfer is recorded in flops without reset, so a transfer taken while
+the internal reset is still asserted after the pin rises is held with wait
+states and performed once the reset ends. A two-bit counter ends the wait
+after two cycles, which is the longest the synchronizer takes to release, so
+a transfer issued while the pin is low is dropped after two wait states.
+
+Because the datapath flops have no reset, the data fields of both output
+channels can be unknown until their first beat. The four-state reset
+simulation checks that no handshake output is unknown after reset.
 
 The index source and both consumers must be reset together with the core,
 because the beats and waves in flight are lost (see the Wave Packer Interface,
@@ -279,10 +334,10 @@ stitched by location after global placement.
      - Content
    * - 0 to 6
      - ``core_clk``
-     - Core flops.
+     - Core flops, 749 or 750 a chain.
    * - 7
      - ``ahb_clk``
-     - AHB domain flops.
+     - AHB domain flops, 372.
 
 No chain ends on the first stage of a synchronizer. Shift runs at 100 MHz in
 the shift mode, with both clocks at 10 ns, ``scan_en`` = 1 and
@@ -306,10 +361,10 @@ Floorplan
 The outline is a rectangle 1.3 times as tall as wide, sized for 48% starting
 utilization. Utilization counts the cell area of the scan-inserted netlist
 (flops swapped to ``SDFHx*``, before taps, repair and the clock tree) plus the
-macros. The swap adds 0.073 um2 a flop, about 440 um2 for some 6,000 flops.
+macros. The swap adds 0.073 um2 a flop, about 410 um2 for the 5,619 flops.
 Sized on the synthesized area, before the swap and the taps, the core would
-reach about 52% at placement. The
-outline is about 110 x 142 um, fixed by the trial synthesis.
+reach about 52% at placement. The die is 117.87 x 153.23 um (ratio 1.300),
+and the core starts at 48.1% (run r03).
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -317,21 +372,25 @@ outline is about 110 x 142 um, fixed by the trial synthesis.
 
    * - Item
      - Size
-   * - Outline
-     - about 110 x 142 um, 15,600 um2
+   * - Die
+     - 117.87 x 153.23 um, 18,061 um2
+   * - Core
+     - about 113.5 x 148.8 um inside a 2.16 um margin, 16,890 um2
    * - Macros
      - 12 x 6.08 x 16.8 = 1,225.7 um2
-   * - Cells at 48%
-     - about 7,500 - 1,226 = 6,270 um2
+   * - Cells at 48.1%
+     - about 0.481 x 16,890 - 1,226 = 6,900 um2
    * - Macro column
-     - six macros, 6 x 16.8 = 100.8 um, five gaps of about 5 um, about 7 um
-       to the core edge north and south
+     - six macros, 6 x 16.8 = 100.8 um, gaps of 6.96 and 9.12 um, 2.16 um
+       to the core edge south and about 4.5 um north
+   * - Columns
+     - 9.90 um apart
    * - Pin channel
      - 10 um west of each column
    * - East strip
-     - about 16 um
+     - 12.39 um
    * - Logic west of the macros
-     - about 110 - 16 - 2 x (6.08 + 10) = 62 um wide
+     - about 113.5 - 12.4 - 2 x 6.08 - 9.9 - 10 = 69 um wide
 
 The data flows from west to east. The index pins and the ingress queue lie
 along the middle of the west edge. The reuse lookup, the densest and most
@@ -342,20 +401,24 @@ test sit in a band along the north edge under their pins, west of the macros.
 The twelve macros stand in two columns of six along the east side, all in R0
 so that their pins face the allocator. The index banks take the north two
 thirds and the map banks the south third. A column of six is 100.8 um tall,
-and the core height of about 140 um leaves about 39 um. This is spread as five
-gaps of about 5 um between the macros, which give horizontal M2 and M4 tracks
-through the column, and about 7 um above and below.
+and the core height of 148.8 um leaves 48.0 um. Each macro is centred in a
+sixth of the core height and snapped to the 2.16 um grid of rows and M4
+tracks. The gaps between the macros are 6.96 and 9.12 um and give horizontal
+M2 and M4 tracks through the column.
 
 A macro has 152 signal pins on its west edge. A 10 um channel west of each
 column, held by soft blockages, offers about 200 vertical M5 tracks and 270
 M3 tracks, enough to fan out one macro's pins and to hold the hold buffers of
-the write paths. Nothing else is placed there.
+the write paths. Nothing else is placed there. The channel of the east column
+fills the 9.90 um between the columns.
 
-The drain's rotators and output buffers fill a strip along the east edge.
+The drain's rotators and output buffers fill the strip along the east edge.
 The output buffers hold 3 x 304 + 3 x 185 = 1,467 flops (about 540 um2), and
-the rotators and lane zeroing add about 700 um2. At about 55% local density
-these 1,230 um2 need a strip about 16 um wide. Only the raw read data of the
-macros crosses the columns, on M5 to M7.
+the rotators and lane zeroing add about 700 um2. The 12.39 um strip offers
+12.39 x 148.8 = 1,840 um2, so these 1,230 um2 fill it to about 67%. Only the
+raw read data of the macros crosses the columns, on M5 to M7.
+
+Pins sit on M4 on the west and east edges and on M5 on the north edge.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -366,17 +429,21 @@ macros crosses the columns, on M5 to M7.
      - Pins
      - Spacing
    * - West
-     - index port
+     - index port, on the middle half of the edge
      - 263
-     - one pin per 0.54 um
-   * - East
-     - vertex channel on the north part, triangle channel on the south part
-     - 493
-     - one pin per 0.29 um, about 95 um of edge at 0.192 um (four M4 tracks)
+     - one pin per 0.29 um over 76.6 um
+   * - East, north half
+     - vertex channel
+     - 306
+     - one pin per 0.25 um over 76.6 um
+   * - East, south half
+     - triangle channel
+     - 187
+     - one pin per 0.41 um over 76.6 um
    * - North
      - AHB-Lite, clocks, resets, test
      - 108
-     - one pin per 1 um
+     - one pin per 1.09 um
 
 Power grid
 ~~~~~~~~~~
@@ -389,8 +456,9 @@ M9 a pad under each bump is joined to the M8 straps of its own net.
 
 The bumps stand on a 50 um grid whose first bump is 25 um in from the
 south-west corner. A bump is VDD where its row and column numbers (from 0 at
-the south-west) add up to an even number and VSS elsewhere. The outline holds
-six bumps.
+the south-west) add up to an even number and VSS elsewhere. The 117.87 x
+153.23 um outline holds two columns and three rows, six bumps with three of
+each net.
 
 .. list-table:: Bumps
    :header-rows: 1
@@ -481,6 +549,12 @@ the neighbour's input and about 20 um of wire.
 
 The output channels leave only 518 ps, so every output and ready signal comes
 straight from a flop, and the ready inputs only enable registers.
+
+A path from an AHB input port to an AHB output port has only 2,500 - 2 x
+1,100 - 33 = 267 ps. The CONTROL range check from ``ahb_hwdata`` to
+``ahb_hreadyout`` and ``ahb_hresp`` missed this by 40 ps (run r02), so a
+write to CONTROL takes one wait state, in which the check ends on a flop.
+Every AHB output then depends on flops only.
 
 Close latency
 -------------

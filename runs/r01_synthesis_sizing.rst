@@ -31,8 +31,8 @@ through ``VERILOG_TOP_PARAMS``. The RTL was that of commit 6994cb5.
      - 7,441
 
 The reuse lookup dominates. At 64 it holds 2,048 tag flops and 12,288 compare
-bits, and its tag compare alone maps to about 12,300 XOR and XNOR cells. Each
-step of 8 entries moves the design by about 4,000 cells.
+bits, and its tag compare alone maps to about 12,300 XOR and XNOR cells.
+Halving the depth from 64 to 32 removes 12,486 cells.
 
 Placement of the design at 64 (run r02) held 64,733 instances against 62,516
 synthesized cells, so placement adds about 2,200 instances, mostly taps and
