@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads 4
 STAGE_DEPS := flow/setup.tcl flow/checks.tcl $(SDC)
 
 .PHONY: synth floorplan scan place dplace early check-floorplan check-floorplan-bad clean-flow \
-  ci test model-test fourstate fourstate-bad function
+  ci test model-test fourstate fourstate-bad function views picture
 
 synth: $(FLOW)/synth/wave_packer.v
 floorplan: $(FLOW)/floorplan/wave_packer.odb
@@ -54,8 +54,14 @@ $(FLOW)/dplace/wave_packer.odb: $(FLOW)/place/wave_packer.odb flow/detail_place.
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/dplace.log flow/detail_place.tcl
 
+# Macro view for power, without its power tables
+views: build/views/fakeregfile_32x46.lib
+
+build/views/fakeregfile_32x46.lib: scripts/macro_liberty.py
+	python3 scripts/macro_liberty.py
+
 # Early sign-off on the placed database
-early: $(FLOW)/dplace/wave_packer.odb
+early: $(FLOW)/dplace/wave_packer.odb build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer.toml --early $< --out build/signoff_early
 
 # Floorplan and scan targets
@@ -92,7 +98,7 @@ fourstate-bad:
 	@echo "fourstate-bad: the missing core reset was caught"
 
 # Bench, mutants and design checks of sign-off
-function:
+function: build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer.toml --only lock,design,bench,mutants -j 6 --out build/signoff_function
 
 # Continuous integration

@@ -6,9 +6,12 @@ synth = "build/flow/synth/wave_packer.v"
 odb = "build/flow/final/wave_packer.odb"
 gds = "build/flow/final/wave_packer.gds"
 
+# The typical view without power tables, so that each macro counts its
+# specified 1.2 mW alone (scripts/macro_liberty.py, make views)
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
+lib = { typical = "build/views/fakeregfile_32x46.lib" }
 
 # Modes
 [[mode]]
