@@ -131,6 +131,9 @@ module wave_packer_tb;
   wire ahb_hreadyout;
   wire ahb_hresp;
   logic hready_low = 1'b0;
+
+  // Test pins
+  logic test_mode = 1'b0;
   wire [7:0] scan_out;
 
   assign ahb_hready = ahb_hreadyout & ~hready_low;
@@ -168,7 +171,7 @@ module wave_packer_tb;
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(8'h00),
     .scan_out(scan_out)
   );
@@ -1761,6 +1764,86 @@ module wave_packer_tb;
     poll_until(AddressSnapshot, 0, 1'b0, value, "snapshot across a core reset");
     random_traffic(4, 40, 120);
     wait_idle("after snapshot with reset");
+    snapshot_check(-1);
+
+    test_mode_resets();
+  endtask
+
+  // Test mode takes both resets straight from their pins. It also blocks the memory writes,
+  // so no index is sent until test_mode is 0 again.
+  task automatic test_mode_resets();
+    BusOp op;
+    longint released;
+    int waited;
+
+    note("test mode with both resets released");
+    if (source_queue.size() != 0 || source_draw != null) fail("bench: index source not idle before test mode");
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    for (waited = 0; !idx_ready && waited < 8; waited++) @(negedge core_clk);
+    if (!idx_ready) fail("idx_ready low while the packer is idle, before test mode");
+    test_mode = 1'b1;
+    for (waited = 0; !idx_ready && waited < 4; waited++) @(negedge core_clk);
+    if (!idx_ready) fail("idx_ready low 4 cycles after test_mode rose with core_rst_n high");
+    for (int i = 0; i < 16; i++) begin
+      @(negedge core_clk);
+      if (!idx_ready) fail("idx_ready fell with test_mode 1 and core_rst_n high");
+    end
+    op = bus_issue(1'b0, AddressId, 32'h0);
+    bus_wait(op);
+    if (op.waits != 0 || op.response || op.rdata != id_value)
+      fail($sformatf("read of ID with test_mode 1: %s, data %08h, expected OKAY with no wait state and %08h",
+                     bus_story(op), op.rdata, id_value));
+
+    // Hold the AHB reset pin low, then read in the first cycle after it rises
+    note("AHB reset in test mode");
+    ahb_reset_assert();
+    for (int i = 0; i < 4; i++) begin
+      @(negedge ahb_clk);
+      if (!ahb_hreadyout) fail("ahb_hreadyout low while idle with test_mode 1 and ahb_rst_n low");
+    end
+    op = bus_issue(1'b0, AddressId, 32'h0);
+    @(posedge ahb_clk);
+    #1.0;
+    ahb_rst_n = 1'b1;
+    bus_wait(op);
+    if (op.waits != 0 || op.response || op.rdata != id_value)
+      fail($sformatf("read of ID taken one cycle after ahb_rst_n rose with test_mode 1: %s, data %08h, expected OKAY with no wait state and %08h",
+                     bus_story(op), op.rdata, id_value));
+    bus_expect(AddressControl, ControlReset, "CONTROL after an AHB reset in test mode");
+
+    // Hold the core reset pin low
+    note("core reset in test mode");
+    @(posedge core_clk);
+    #(period_ns * 0.4);
+    core_rst_n = 1'b0;
+    model_reset();
+    input_stall_slack = 4;
+    #0.05;
+    if (idx_ready || vtx_valid || tri_valid)
+      fail($sformatf("idx_ready %0d vtx_valid %0d tri_valid %0d just after core_rst_n fell with test_mode 1", idx_ready, vtx_valid, tri_valid));
+    for (int i = 0; i < 6; i++) begin
+      @(negedge core_clk);
+      if (idx_ready) fail("idx_ready high while core_rst_n is low with test_mode 1");
+    end
+    #(core_high_ns * 0.5);
+    core_rst_n = 1'b1;
+    released = core_cycle;
+    for (waited = 0; !idx_ready && waited < 300; waited++) @(negedge core_clk);
+    if (idx_ready) note($sformatf("idx_ready rose %0d cycles after core_rst_n with test_mode 1", core_cycle - released));
+    else note("idx_ready still low 300 cycles after core_rst_n rose with test_mode 1");
+
+    // Return to functional use through a normal core reset
+    note("test mode off, normal core reset");
+    repeat (4) @(negedge ahb_clk);
+    test_mode = 1'b0;
+    core_cycles(4);
+    core_reset_pulse(4, 0.5);
+    set_limits(24, 8);
+    set_ready(0, ReadyRandom, 80);
+    set_ready(1, ReadyRandom, 80);
+    random_traffic(3, 40, 120);
+    wait_idle("after test mode");
     snapshot_check(-1);
   endtask
 
