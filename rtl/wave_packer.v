@@ -122,7 +122,6 @@ module wave_packer #(
     // Stage L
     wire [6:0]   wave_count;
     wire [5:0]   tag_we;
-    wire [35:0]  tag_entry;
     wire [191:0] tag_data;
     wire [5:0]   tag_restart_we;
     wire [191:0] tag_restart_data;
@@ -134,6 +133,7 @@ module wave_packer #(
     wire         r2_end_after_tri;
     wire [5:0]   r2_tag_hit;
     wire [35:0]  r2_tag_slot;
+    wire [53:0]  r2_tag_room;
     wire [35:0]  r2_fwd_match;
     wire [14:0]  r2_same_match;
 
@@ -151,7 +151,6 @@ module wave_packer #(
         .r1_dropped       (r1_dropped),
         .wave_count       (wave_count),
         .tag_we           (tag_we),
-        .tag_entry        (tag_entry),
         .tag_data         (tag_data),
         .tag_restart_we   (tag_restart_we),
         .tag_restart_data (tag_restart_data),
@@ -163,6 +162,7 @@ module wave_packer #(
         .r2_end_after_tri (r2_end_after_tri),
         .r2_tag_hit       (r2_tag_hit),
         .r2_tag_slot      (r2_tag_slot),
+        .r2_tag_room      (r2_tag_room),
         .r2_fwd_match     (r2_fwd_match),
         .r2_same_match    (r2_same_match)
     );
@@ -198,6 +198,7 @@ module wave_packer #(
         .r2_end_after_tri (r2_end_after_tri),
         .r2_tag_hit       (r2_tag_hit),
         .r2_tag_slot      (r2_tag_slot),
+        .r2_tag_room      (r2_tag_room),
         .r2_fwd_match     (r2_fwd_match),
         .r2_same_match    (r2_same_match),
         .vlimit           (control_vlimit),
@@ -206,7 +207,6 @@ module wave_packer #(
         .pack_stall       (pack_stall),
         .wave_count       (wave_count),
         .tag_we           (tag_we),
-        .tag_entry        (tag_entry),
         .tag_data         (tag_data),
         .tag_restart_we   (tag_restart_we),
         .tag_restart_data (tag_restart_data),

@@ -13,6 +13,7 @@ module wpk_allocate #(
     input  wire         r2_end_after_tri,
     input  wire [5:0]   r2_tag_hit,
     input  wire [35:0]  r2_tag_slot,
+    input  wire [53:0]  r2_tag_room,
     input  wire [35:0]  r2_fwd_match,
     input  wire [14:0]  r2_same_match,
     input  wire [6:0]   vlimit,
@@ -21,7 +22,6 @@ module wpk_allocate #(
     output wire         pack_stall,
     output wire [6:0]   wave_count,
     output wire [5:0]   tag_we,
-    output wire [35:0]  tag_entry,
     output wire [191:0] tag_data,
     output wire [5:0]   tag_restart_we,
     output wire [191:0] tag_restart_data,
@@ -77,6 +77,10 @@ module wpk_allocate #(
     assign buffer_wait = pack_stall;
 
     wire advance = ~pack_stall;
+    wire close_fit;
+    wire close_end = r2_draw_end;
+    wire close1;
+    wire [5:0] in_wave_next;
     wire first_valid = r2_tri_valid[0];
     wire second_valid = r2_tri_valid[1];
     wire [5:0] lane_valid = {{3{second_valid}}, {3{first_valid}}};
@@ -161,15 +165,84 @@ module wpk_allocate #(
 
     generate
         if (TAG_DEPTH < 64) begin : window
+            // Check the window for each possible new count k of triangle 0
+            // A vertex with slot s is reusable when s >= V + k - TAG_DEPTH, V being the count
+            // register. A tag hit has room d = s - W + TAG_DEPTH from the lookup count
+            // W = V - prev_new, so it passes when d >= prev_new + k. A forward hit passes when
+            // the previous lane's slot was registered as reaching that bound. An in-window hit
+            // always holds the highest slot of its index, so the two checks are ORed.
             localparam [7:0] DEPTH = TAG_DEPTH[7:0];
-            wire [7:0] limit_first = {1'b0, vert_count};
-            wire [7:0] limit_second = {1'b0, vert_count} + {5'd0, new_count0};
+            reg  [6:0]  prev_new;
+            reg  [23:0] prev_reach;
+            wire [3:0]  reach [0:5];
+
+            genvar n;
+            for (n = 0; n < 4; n = n + 1) begin : step
+                for (l = 0; l < 6; l = l + 1) begin : lane
+                    wire [9:0] room = {r2_tag_room[9*l +: 9], 1'b1};
+                    wire [6:0] room_pick;
+                    for (j = 0; j < 7; j = j + 1) begin : count
+                        if (j + n < 10) begin : held
+                            assign room_pick[j] = prev_new[j] & room[j+n];
+                        end else begin : over
+                            assign room_pick[j] = 1'b0;
+                        end
+                    end
+                    wire fwd_ok = |(r2_fwd_match[6*l +: 6] & prev_reach[6*n +: 6]);
+                    wire tag_ok = r2_tag_hit[l] & ~prev_closed & (|room_pick);
+                    assign reach[l][n] = fwd_ok | tag_ok;
+                end
+            end
 
             for (l = 0; l < 6; l = l + 1) begin : lane
-                wire [7:0] reach = {2'b00, candidate_slot[6*l +: 6]} + DEPTH;
-                assign hit_first[l] = candidate[l] & (reach >= limit_first);
+                assign hit_first[l] = reach[l][0];
                 if (l >= 3) begin : second
-                    assign hit_second[l] = candidate[l] & (reach >= limit_second);
+                    assign hit_second[l] = reach[l][new_count0[1:0]];
+                end
+            end
+
+            // Record which lanes stay in the window of the next pair
+            // A lane passes for offset k when its slot is at least V' + k - TAG_DEPTH, V'
+            // being the count after this pair. Only a slot taken from a hit can fall short,
+            // and after a close or a draw end the wave is small enough for every slot.
+            wire [7:0]  floor_step [0:9];
+            wire [23:0] reach_next;
+
+            for (n = 0; n < 10; n = n + 1) begin : offset
+                localparam [7:0] STEP = n;
+                assign floor_step[n] = {1'b0, vert_count} + STEP - DEPTH;
+            end
+
+            for (l = 0; l < 6; l = l + 1) begin : carry
+                wire [7:0] slot = {2'b00, candidate_slot[6*l +: 6]};
+                wire [9:0] above;
+                wire from_hit = ~new_open[l] & ~|(same[6*l +: 6] & new_open);
+
+                for (n = 0; n < 10; n = n + 1) begin : bound
+                    assign above[n] = floor_step[n][7] | (slot >= floor_step[n]);
+                end
+
+                for (n = 0; n < 4; n = n + 1) begin : step
+                    wire [6:0] choice;
+                    for (k = 0; k < 7; k = k + 1) begin : count
+                        if (k + n < 10) begin : held
+                            assign choice[k] = above[k+n];
+                        end else begin : over
+                            assign choice[k] = 1'b0;
+                        end
+                    end
+                    assign reach_next[6*n+l] = in_wave_next[l]
+                                             & (close_fit | close_end | ~from_hit | choice[new_count]);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    prev_new <= 7'd1;
+                    prev_reach <= 24'd0;
+                end else if (advance) begin
+                    prev_new <= 7'd1 << new_count;
+                    prev_reach <= reach_next;
                 end
             end
         end else begin : full
@@ -291,15 +364,14 @@ module wpk_allocate #(
     wire fit0 = wave_empty | (room_at_least[new_count0] & (|tri_room));
     wire fit1 = wave_empty | (room_at_least[new_count] & (tri_room > 7'd1));
     wire close0 = first_valid & ~fit0;
-    wire close1 = second_valid & fit0 & ~fit1;
-    wire close_fit = close0 | close1;
-    wire close_end = r2_draw_end;
+    assign close1 = second_valid & fit0 & ~fit1;
+    assign close_fit = close0 | close1;
+    assign in_wave_next = lane_valid & ~{6{close_end}} & ~{3'b000, {3{close1}}};
 
     // Select the outcome of each lane
     wire [5:0]  second_restart = {{3{close1}}, 3'b000};
     wire [5:0]  new_lane;
     wire [35:0] slot_lane;
-    wire [2:0]  rank_lane [0:5];
 
     generate
         for (l = 0; l < 6; l = l + 1) begin : outcome
@@ -309,9 +381,6 @@ module wpk_allocate #(
             assign slot_lane[6*l +: 6] = close0 ? slot_restart0[6*l +: 6]
                                        : second_restart[l] ? slot_restart1[6*l +: 6]
                                        : slot_open[6*l +: 6];
-            assign rank_lane[l] = close0 ? rank_restart0[l]
-                                : second_restart[l] ? new_count0 + rank_restart1[l]
-                                : rank_open[l];
         end
     endgenerate
 
@@ -319,21 +388,23 @@ module wpk_allocate #(
                          : close1 ? new_count0 + fresh_second
                          : new_count;
 
-    // Write tags for the open wave
+    // Write tags for the open wave in order of rank
     // On a close these writes may land in entries of the closed wave, which are no
     // longer in use, and the restart writes below take entries 0 to 5.
-    assign tag_we = {6{advance}} & new_open;
-    assign tag_data = r2_index;
+    wire [5:0] count_above = {new_count > 3'd5, new_count > 3'd4, new_count > 3'd3,
+                              new_count > 3'd2, new_count > 3'd1, new_count > 3'd0};
+
+    assign tag_we = {6{advance}} & count_above;
 
     generate
-        for (l = 0; l < 6; l = l + 1) begin : tag_write
-            if (TAG_DEPTH < 64) begin : wrap
-                localparam [6:0] DEPTH = TAG_DEPTH[6:0];
-                wire [6:0] slot = vert_plus[rank_open[l]];
-                assign tag_entry[6*l +: 6] = (slot >= DEPTH) ? slot[5:0] - DEPTH[5:0] : slot[5:0];
-            end else begin : direct
-                assign tag_entry[6*l +: 6] = vert_plus[rank_open[l]][5:0];
+        for (k = 0; k < 6; k = k + 1) begin : tag_write
+            wire [31:0] terms [0:5];
+
+            for (l = 0; l < 6; l = l + 1) begin : lane
+                assign terms[l] = {32{new_open[l] & (rank_open[l] == k)}} & r2_index[32*l +: 32];
             end
+
+            assign tag_data[32*k +: 32] = terms[0] | terms[1] | terms[2] | terms[3] | terms[4] | terms[5];
         end
     endgenerate
 
@@ -398,7 +469,9 @@ module wpk_allocate #(
     wire [31:0] first_after = close0 ? tri_number
                             : close1 ? tri_number + 32'd1
                             : first_tri;
-    wire [7:0]  ring_after = ring_plus[new_total];
+    wire [7:0]  ring_after = close0 ? ring_plus[fresh_pair]
+                           : close1 ? ring_plus[new_count0 + fresh_second]
+                           : ring_plus[new_count];
 
     // Build the descriptors
     wire [61:0] fit_desc = {wave_start,
@@ -442,7 +515,7 @@ module wpk_allocate #(
             ring_next <= ring_after;
             vert_room <= room_after;
             tri_room <= tri_room_after;
-            prev_in_wave <= lane_valid & ~{6{close_end}} & ~{3'b000, {3{close1}}};
+            prev_in_wave <= in_wave_next;
             prev_closed <= close_fit | close_end;
             if (close_end) begin
                 vert_count <= 7'd0;
@@ -503,7 +576,9 @@ module wpk_allocate #(
 
     always @(posedge clk) begin
         for (lane = 0; lane < 6; lane = lane + 1) begin
-            idx_pos[8*lane +: 8] <= ring_plus[rank_lane[lane]];
+            idx_pos[8*lane +: 8] <= close0 ? ring_plus[rank_restart0[lane]]
+                                  : (close1 && lane >= 3) ? ring_plus[new_count0 + rank_restart1[lane]]
+                                  : ring_plus[rank_open[lane]];
         end
         idx_data <= r2_index;
         rec_word <= {rec_pos1[7:1], rec_pos0[7:1]};

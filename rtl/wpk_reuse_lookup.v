@@ -14,7 +14,6 @@ module wpk_reuse_lookup #(
     input  wire [1:0]   r1_dropped,
     input  wire [6:0]   wave_count,
     input  wire [5:0]   tag_we,
-    input  wire [35:0]  tag_entry,
     input  wire [191:0] tag_data,
     input  wire [5:0]   tag_restart_we,
     input  wire [191:0] tag_restart_data,
@@ -26,6 +25,7 @@ module wpk_reuse_lookup #(
     output reg          r2_end_after_tri,
     output reg  [5:0]   r2_tag_hit,
     output reg  [35:0]  r2_tag_slot,
+    output wire [53:0]  r2_tag_room,
     output reg  [35:0]  r2_fwd_match,
     output reg  [14:0]  r2_same_match
 );
@@ -41,21 +41,40 @@ module wpk_reuse_lookup #(
     genvar m;
     genvar b;
 
-    // Decode the open-wave writes
-    wire [TAG_DEPTH-1:0] lane_write [0:5];
-    wire [TAG_DEPTH-1:0] entry_we;
+    // Reduce the wave count to an entry
+    wire [6:0] count_entry;
 
     generate
-        for (l = 0; l < 6; l = l + 1) begin : write_lane
-            for (e = 0; e < TAG_DEPTH; e = e + 1) begin : entry
-                localparam [5:0] ENTRY = e;
-                assign lane_write[l][e] = tag_we[l] & (tag_entry[6*l +: 6] == ENTRY);
-            end
+        if (TAG_DEPTH < 64) begin : count_wrap
+            localparam [6:0] DEPTH = TAG_DEPTH[6:0];
+            localparam [6:0] TWICE = {TAG_DEPTH[5:0], 1'b0};
+            assign count_entry = (wave_count >= TWICE) ? wave_count - TWICE
+                               : (wave_count >= DEPTH) ? wave_count - DEPTH
+                               : wave_count;
+        end else begin : count_low
+            assign count_entry = {1'b0, wave_count[5:0]};
         end
     endgenerate
 
-    // Steer each written lane to the bank of its entry
-    // Writes of one cycle are consecutive entries, so at most one lane lands in a bank.
+    // Decode the open-wave writes from the wave count
+    // Write r of a cycle goes to entry wave_count + r, which is known from registers, so
+    // the late write enables and data only meet the decode at the last gates.
+    wire [TAG_DEPTH-1:0] entry_we;
+    wire [5:0] entry_rank [0:TAG_DEPTH-1];
+
+    generate
+        for (e = 0; e < TAG_DEPTH; e = e + 1) begin : write_entry
+            for (l = 0; l < 6; l = l + 1) begin : rank
+                localparam integer AHEAD = (e - l + TAG_DEPTH) % TAG_DEPTH;
+                localparam [6:0] BASE = AHEAD[6:0];
+                assign entry_rank[e][l] = count_entry == BASE;
+            end
+            assign entry_we[e] = |(entry_rank[e] & tag_we);
+        end
+    endgenerate
+
+    // Steer each write to the bank of its entry
+    // Writes of one cycle are consecutive entries, so bank b takes write (b - wave_count) mod 8.
     reg [31:0] bank_data [0:7];
     integer bank;
     integer lane;
@@ -64,7 +83,7 @@ module wpk_reuse_lookup #(
         for (bank = 0; bank < 8; bank = bank + 1) begin
             bank_data[bank] = 32'd0;
             for (lane = 0; lane < 6; lane = lane + 1) begin
-                if (tag_we[lane] && tag_entry[6*lane +: 3] == bank[2:0]) begin
+                if (wave_count[2:0] + lane[2:0] == bank[2:0]) begin
                     bank_data[bank] = bank_data[bank] | tag_data[32*lane +: 32];
                 end
             end
@@ -75,11 +94,6 @@ module wpk_reuse_lookup #(
     wire [31:0] tag_value [0:TAG_DEPTH-1];
 
     generate
-        for (e = 0; e < TAG_DEPTH; e = e + 1) begin : entry_write
-            assign entry_we[e] = lane_write[0][e] | lane_write[1][e] | lane_write[2][e]
-                               | lane_write[3][e] | lane_write[4][e] | lane_write[5][e];
-        end
-
         for (g = 0; g < GROUPS; g = g + 1) begin : group
             wire [7:0] write;
             wire [31:0] next [0:7];
@@ -164,6 +178,42 @@ module wpk_reuse_lookup #(
                     assign tag_slot[6*l+b] = |terms;
                 end
             end
+
+            // Encode the room left before the hit entry is overwritten
+            // Entry e stays in the window for (e - wave_count) mod TAG_DEPTH more allocations.
+            // Room bit 9l+j-1 is set when that distance is at least j, for j = 1 to 9, which
+            // covers the largest allocation count that the next stage checks against.
+            wire [8:0]  entry_room [0:TAG_DEPTH-1];
+            wire [53:0] tag_room;
+            reg  [53:0] room;
+
+            for (e = 0; e < TAG_DEPTH; e = e + 1) begin : ahead
+                localparam [6:0] ENTRY = e;
+                wire [6:0] span = ENTRY + DEPTH[6:0] - count_entry;
+                wire [6:0] distance = (span >= DEPTH[6:0]) ? span - DEPTH[6:0] : span;
+                for (b = 0; b < 9; b = b + 1) begin : bound
+                    localparam [6:0] NEED = b + 1;
+                    assign entry_room[e][b] = distance >= NEED;
+                end
+            end
+
+            for (l = 0; l < 6; l = l + 1) begin : measure
+                for (b = 0; b < 9; b = b + 1) begin : room_bit
+                    wire [TAG_DEPTH-1:0] terms;
+                    for (e = 0; e < TAG_DEPTH; e = e + 1) begin : entry
+                        assign terms[e] = tag_match[l][e] & entry_room[e][b];
+                    end
+                    assign tag_room[9*l+b] = |terms;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (~stall) begin
+                    room <= tag_room;
+                end
+            end
+
+            assign r2_tag_room = room;
         end else begin : full
             for (l = 0; l < 6; l = l + 1) begin : encode
                 for (b = 0; b < 6; b = b + 1) begin : slot_bit
@@ -175,6 +225,9 @@ module wpk_reuse_lookup #(
                     assign tag_slot[6*l+b] = |terms;
                 end
             end
+
+            // Leave the room unused with the full window
+            assign r2_tag_room = 54'd0;
         end
     endgenerate
 
