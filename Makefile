@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 FLOW ?= build/flow
 export FLOW_DIR := $(FLOW)
-ORFS := build/flow/orfs
+ORFS := $(FLOW)/orfs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 
@@ -17,7 +17,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 OPENROAD := openroad -no_init -no_splash -exit -threads 4
 STAGE_DEPS := flow/setup.tcl flow/checks.tcl $(SDC)
 
-.PHONY: synth floorplan scan place dplace early check-floorplan check-floorplan-bad clean-flow \
+.PHONY: synth floorplan scan place dplace cts grt route fill gds final report early check-floorplan check-floorplan-bad clean-flow \
   ci test model-test fourstate fourstate-bad function views picture
 
 synth: $(FLOW)/synth/wave_packer.v
@@ -25,11 +25,17 @@ floorplan: $(FLOW)/floorplan/wave_packer.odb
 scan: $(FLOW)/scan/wave_packer.odb
 place: $(FLOW)/place/wave_packer.odb
 dplace: $(FLOW)/dplace/wave_packer.odb
+cts: $(FLOW)/cts/wave_packer.odb
+grt: $(FLOW)/grt/wave_packer.odb
+route: $(FLOW)/route/wave_packer.odb
+fill: $(FLOW)/final/wave_packer.odb
+gds: $(FLOW)/final/wave_packer.gds
+final: gds
 
 # Synthesis
 $(FLOW)/synth/wave_packer.v: $(RTL) $(SDC) flow/config.mk design.json
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=4 synth
+	  WORK_HOME=$(CURDIR)/$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=4 synth
 	mkdir -p $(@D)
 	cp $(ORFS)/results/asap7/wave_packer/base/1_2_yosys.v $@
 	cp $(ORFS)/reports/asap7/wave_packer/base/synth_stat.txt $(@D)/synth_stat.txt
@@ -53,6 +59,37 @@ $(FLOW)/place/wave_packer.odb: $(FLOW)/scan/wave_packer.odb flow/place.tcl flow/
 $(FLOW)/dplace/wave_packer.odb: $(FLOW)/place/wave_packer.odb flow/detail_place.tcl $(STAGE_DEPS)
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/dplace.log flow/detail_place.tcl
+
+# Clock tree and timing repair
+$(FLOW)/cts/wave_packer.odb: $(FLOW)/dplace/wave_packer.odb flow/clock_tree.tcl $(STAGE_DEPS)
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/cts.log flow/clock_tree.tcl
+
+# Global routing and repair
+$(FLOW)/grt/wave_packer.odb: $(FLOW)/cts/wave_packer.odb flow/global_route.tcl $(STAGE_DEPS)
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/grt.log flow/global_route.tcl
+
+# Detailed routing
+$(FLOW)/route/wave_packer.odb: $(FLOW)/grt/wave_packer.odb flow/detail_route.tcl flow/setup.tcl
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/route.log flow/detail_route.tcl
+
+# Fill, final database and DEF
+$(FLOW)/final/wave_packer.odb: $(FLOW)/route/wave_packer.odb flow/fill.tcl flow/setup.tcl flow/checks.tcl
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/fill.log flow/fill.tcl
+
+$(FLOW)/final/wave_packer.def: $(FLOW)/final/wave_packer.odb ;
+
+# Layout stream
+# The memories have no layout and stay empty cells.
+$(FLOW)/final/wave_packer.gds: $(FLOW)/final/wave_packer.def scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd gds=$@ | tee $(@D)/gds.log
+
+# Final figures, one corner a session
+report: $(FLOW)/final/wave_packer.odb
+	FLOW=$(FLOW) scripts/report_final.sh
 
 # Macro view for power, without its power tables
 views: build/views/fakeregfile_32x46.lib

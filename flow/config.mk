@@ -10,7 +10,7 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import 
 export SDC_FILE = $(PROJECT_ROOT)/constraints/wave_packer_func.sdc
 
 # Results under the build folder
-export WORK_HOME = $(PROJECT_ROOT)/build/flow/orfs
+export WORK_HOME ?= $(PROJECT_ROOT)/build/flow/orfs
 
 # Library
 # Synthesis maps at the slow corner. The platform's own default is the fast one.

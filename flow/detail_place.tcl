@@ -11,6 +11,12 @@ read_constraints
 
 detailed_placement
 optimize_mirroring
+
+# Repair setup on the placed netlist
+# Only LVT and RVT cells are loaded here, so no SLVT enters before the tree.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 global_connect
 
 check_cells
