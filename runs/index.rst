@@ -51,3 +51,14 @@ flow's constraints. A dash means the stage was not reached.
      - 
      - 8,282
      - r03_placement_d32.rst
+   * - r04
+     - 519ef8f
+     - 32
+     - detailed placement with setup repair
+     - -3.0
+     - -13.9
+     - +16.7
+     - 
+     - 
+     - 8,762
+     - r04_placement_fix.rst
