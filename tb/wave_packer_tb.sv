@@ -193,7 +193,6 @@ module wave_packer_tb;
   int source_beat = 0;
   int source_gap = 0;
   bit source_pushed = 1'b0;
-  bit source_pause = 1'b0;
   int draw_serial = 0;
   int draws_sent = 0;
   longint beats_taken = 0;
@@ -750,12 +749,20 @@ module wave_packer_tb;
   function automatic void source_edge();
     logic [255:0] data;
     if (idx_valid && !idx_ready) return;
-    if (source_draw == null && source_queue.size() > 0 && !source_pause) begin
-      source_draw = source_queue.pop_front();
-      source_beat = 0;
-      source_gap = source_draw.gap[0];
-      source_pushed = 1'b0;
+
+    // Start the next draw
+    // Keep the null handle test in a statement of its own, because a null test ANDed with a
+    // one-bit term is dropped by Verilator 5.046 (seen in the coverage build).
+    if (source_draw == null) begin
+      if (source_queue.size() > 0) begin
+        source_draw = source_queue.pop_front();
+        source_beat = 0;
+        source_gap = source_draw.gap[0];
+        source_pushed = 1'b0;
+      end
     end
+
+    // Offer a beat or idle data
     if (source_draw != null && source_gap == 0) begin
       if (!source_pushed) begin
         model_draws.push_back(source_draw);
