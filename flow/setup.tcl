@@ -45,3 +45,33 @@ proc set_wires {} {
   source $platform/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
+
+# Read the Liberty of the slow and fast corners
+# SLVT is read as well, but only setup repair may use it (set_slvt_use).
+proc read_corner_libraries {{corners {slow fast}}} {
+  global platform
+  source $platform/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
+    foreach vt {LVT RVT SLVT} {
+      foreach group {AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz
+                     OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+                     SEQ_${vt}_${process}_nldm_220123.lib} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+      }
+    }
+    # The memory has one view, which the constraints derate by 10%.
+    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_32x46.lib
+  }
+}
+
+# Allow or bar SLVT cells
+proc set_slvt_use {allowed} {
+  if {$allowed} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_cell_restrictions
+  } else {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  }
+}

@@ -62,3 +62,14 @@ flow's constraints. A dash means the stage was not reached.
      - 
      - 8,762
      - r04_placement_fix.rst
+   * - r05
+     - 06ea85a
+     - 32
+     - GDS (from r03's placement)
+     - -296.2
+     - -207,655
+     - +12.7 SS, +4.9 FF
+     - 0
+     - 0 router
+     - 
+     - r05_first_route.rst
