@@ -29,10 +29,11 @@ Nothing here is signed off yet.
 | outline | 1.3 times as tall as wide, 48% starting utilization | 121.10 x 157.43 um, 48% | r04 |
 | setup at SS, 5% OCV, 33 ps uncertainty | WNS at least -55 ps at placement, 0 at sign-off | -3.0 ps at placement, ideal clocks | r04 |
 | hold at SS and FF | 0 | +16.7 ps at SS, placement, ideal clocks; FF not run | r04 |
-| SLVT share | at most 32% | 0% (no SLVT loaded before the clock tree) | r04 |
+| SLVT share | at most 32% | 0% at placement (r04); 4.07% after the tree and routing (r05) | r04, r05 |
 | signal layers | M1 to M7, M8 and M9 power only | held by the floorplan check | r03 |
 | static IR drop | 3% at 1.25 times peak power | not run | |
-| clock tree, routing, GDS, DRC, LVS | sign-off clean | not run | |
+| clock tree, routing, GDS | sign-off clean | first pass on r03's placement: no overflow, 0 router violations, GDS written, SS WNS -296 ps, FF hold +4.9 ps; signoff not run on it | r05 |
+| DRC, LVS | no class of error beyond a stock block's | not run | |
 
 ## Status
 
@@ -48,10 +49,14 @@ Placed timing at SS is within 3 ps of the period with ideal clocks (run r04), an
 Open:
 - The placed design holds 58,344 instances against the planned 48,000 at the smallest
   allowed tag depth (runs r01, r04).
-- One mutant survives: the status copy loading without its synchronized acknowledge
+- Two mutants survive at commit 4a1d9b1. The status copy loading without its synchronized acknowledge
   changes only when a stable held word is copied, which a simulation without delays
-  does not show. The crossings check of the full sign-off judges that structure.
-- Clock tree, routing, GDS, power, IR drop and the whole sign-off run have not been run.
+  does not show; the crossings check of the full sign-off judges that structure. The other
+  is one bit of the window distance for lane 0 at tag entry 26, which the reuse run
+  did not reach; a systematic window-edge sweep in the bench answers it.
+- The clock tree, routing, fill and GDS stages ran once (run r05), on run r03's
+  placement from before the window fix. They have not run on the current RTL, and
+  the whole sign-off run, power and IR drop have not run at all.
 
 ## Tools
 
@@ -65,7 +70,8 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, four-state check, bench and mutants, the flow through placement, `signoff --early`, the floorplan check and its failing demonstration |
-| `make synth`, `floorplan`, `scan`, `place`, `dplace` | the flow stages, each saving its database under `build/flow/` |
+| `make synth`, `floorplan`, `scan`, `place`, `dplace` | the flow stages to detailed placement, each saving its database under `build/flow/` |
+| `make cts`, `grt`, `route`, `fill`, `gds` (`final`) and `report` | the clock tree, routing, fill and GDS stages, and the final timing report at SS and FF |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan target check on the placed database |
 | `make function` | sign-off's lock, design, bench and mutants checks |
