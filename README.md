@@ -53,7 +53,9 @@ Open:
   changes only when a stable held word is copied, which a simulation without delays
   does not show; the crossings check of the full sign-off judges that structure. The other
   is one bit of the window distance for lane 0 at tag entry 26, which the reuse run
-  did not reach; a systematic window-edge sweep in the bench answers it.
+  did not reach. It still needs a systematic window-edge sweep in the bench; a first
+  sweep was written but not kept, because signoff's -O1 build of it had not finished
+  compiling after 47 minutes.
 - The clock tree, routing, fill and GDS stages ran once (run r05), on run r03's
   placement from before the window fix. They have not run on the current RTL, and
   the whole sign-off run, power and IR drop have not run at all.
