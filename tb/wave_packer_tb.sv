@@ -264,6 +264,10 @@ module wave_packer_tb;
   bit [303:0] record_vertex[$];
   bit [184:0] record_triangle[$];
 
+  // Window sweep hits by tag entry, lane of the pair, distance to the edge plus one, new
+  // vertices of the pair's first triangle and new vertices of the pair before
+  int sweep_hits[64][6][10][4][7];
+
   // Transfer log for the memory test
   bit io_log_on = 1'b0;
   longint io_cycles[$];
@@ -1370,6 +1374,214 @@ module wave_packer_tb;
     end
   endfunction
 
+  // Count the corners of a wave packed with limits 64 and 64 that lie near the window edge. The
+  // triangle that closed the wave counts only its refusals, and only where a wrong hit would
+  // have let it fit.
+  function automatic void sweep_count(Wave w);
+    int base = 0;
+    int pair_base = -1;
+    int prior = -1;
+    int last = w.tri_count;
+    int fresh;
+    int j;
+    int s[3];
+    int distance;
+    bit closing;
+    bit [31:0] corner[3];
+    if (!w.draw_end && w.tri_count < 64) last++;
+    for (int i = 0; i < last; i++) begin
+      j = w.first_tri + i;
+      closing = i == w.tri_count;
+      if (j % 2 == 0) begin
+        prior = (i > 0) ? base - pair_base : -1;
+        pair_base = base;
+      end else if (i == 0) prior = -1;
+
+      // Find the newest earlier copy of each corner
+      fresh = 0;
+      for (int k = 0; k < 3; k++) begin
+        corner[k] = w.draw.index[3 * j + k];
+        s[k] = -1;
+        if ((k >= 1 && corner[k] == corner[0]) || (k == 2 && corner[2] == corner[1])) s[k] = -2;
+        else for (int v = base - 1; v >= 0 && s[k] < 0; v--) if (w.vertex[v] == corner[k]) s[k] = v;
+        if (s[k] == -1 || (s[k] >= 0 && s[k] + tag_depth < base)) fresh++;
+      end
+
+      // Count the lanes near the edge
+      if (prior >= 0 && !(closing && base + fresh - 1 > 64))
+        for (int k = 0; k < 3; k++) begin
+          distance = s[k] + tag_depth - base;
+          if (s[k] >= 0 && distance >= -1 && distance <= 8 && !(closing && distance >= 0))
+            sweep_hits[s[k] % tag_depth][3 * (j % 2) + k][distance + 1][(j % 2 == 1) ? base - pair_base : 0][prior]++;
+        end
+      if (!closing) base += w.record[i][18] + w.record[i][19] + w.record[i][20];
+    end
+  endfunction
+
+  // A sweep target is a tag entry, a lane of the pair, a distance to the window edge, the new
+  // vertices of the pair's first triangle and the new vertices of the pair before. Lanes 0 to 2
+  // take every growth of the pair before, and lanes 3 to 5 one growth in rotation.
+  function automatic bit sweep_wanted(int entry, int lane, int distance, int added, int prior);
+    int apex = entry + tag_depth - distance;
+    if (apex > 64 || apex - added < 6) return 1'b0;
+    if (lane < 3) return added == 0;
+    return prior == (entry + 3 * (distance + 1) + 5 * added) % 7;
+  endfunction
+
+  // Targets are coded as (((entry * 6 + lane) * 10 + distance + 1) * 4 + added) * 7 + prior and
+  // filed under the vertex count at which their pair starts and the growth of the pair before.
+  // Fixed arrays hold the files, because Verilator 5.046 mixes up the elements of an array of queues.
+  int sweep_file[65][7][160];
+  int sweep_filed[65][7];
+
+  // Find the lowest count at or above from where the pair before a pending target can start
+  function automatic int sweep_next_launch(int from);
+    int best = -1;
+    for (int v = from; v <= 64; v++)
+      for (int g = 0; g < 7; g++)
+        if (sweep_filed[v][g] > 0 && v - g >= from && (best < 0 || v - g < best)) best = v - g;
+    return best;
+  endfunction
+
+  function automatic bit [5:0] sweep_pick(bit [5:0] allowed, int count);
+    bit [5:0] chosen = '0;
+    int lane;
+    for (int n = 0; n < count && allowed != 0; n++) begin
+      do lane = $urandom_range(0, 5); while (!allowed[lane]);
+      chosen[lane] = 1'b1;
+      allowed[lane] = 1'b0;
+    end
+    return chosen;
+  endfunction
+
+  // Build one draw per wave that walks its vertex count up through the pending targets, one
+  // target per pair, with limits 64 and 64 and no leftover indices
+  function automatic void sweep_stream(ref Draw stream[$], output int targets);
+    int pending = 0;
+    int code;
+    int entry;
+    int lane;
+    int distance;
+    int added;
+    int apex;
+    int count;
+    int pairs;
+    int fixed;
+    int most;
+    int next;
+    int step;
+    int prior;
+    int options[$];
+    int recent[$];
+    int pick;
+    int start;
+    bit target;
+    bit closing;
+    bit done;
+    bit [5:0] fresh_lane;
+    bit [31:0] vertex[64];
+    bit [31:0] value;
+    Draw d;
+
+    // File every wanted target. One flat loop walks the codes, because Verilator unrolls short
+    // nested loops into a body that takes the C++ compiler very long.
+    foreach (sweep_filed[v, g]) sweep_filed[v][g] = 0;
+    for (code = 0; code < 1680 * tag_depth; code++) begin
+      prior = code % 7;
+      added = (code / 7) % 4;
+      distance = (code / 28) % 10 - 1;
+      lane = (code / 280) % 6;
+      entry = code / 1680;
+      if (sweep_wanted(entry, lane, distance, added, prior)) begin
+        apex = entry + tag_depth - distance - added;
+        sweep_file[apex][prior][sweep_filed[apex][prior]] = code;
+        sweep_filed[apex][prior]++;
+        pending++;
+      end
+    end
+    targets = pending;
+
+    while (pending > 0) begin
+      d = new_draw();
+      count = 0;
+      pairs = 0;
+      prior = -1;
+      done = 1'b0;
+      while (!done) begin
+        // Take a target that starts at this count after this growth
+        target = prior >= 0 && sweep_filed[count][prior] > 0;
+        closing = 1'b0;
+        fresh_lane = '0;
+        if (target) begin
+          pick = $urandom_range(0, sweep_filed[count][prior] - 1);
+          code = sweep_file[count][prior][pick];
+          sweep_filed[count][prior]--;
+          sweep_file[count][prior][pick] = sweep_file[count][prior][sweep_filed[count][prior]];
+          pending--;
+          added = (code / 7) % 4;
+          distance = (code / 28) % 10 - 1;
+          lane = (code / 280) % 6;
+          entry = code / 1680;
+          apex = entry + tag_depth - distance;
+          closing = distance < 0 && apex == 64;
+          fixed = (lane >= 3) ? added : 0;
+          if (distance < 0) fixed++;
+          most = fixed + ((lane >= 3) ? 2 : 5);
+          if (closing) most = fixed;
+        end else begin
+          // Fill toward a target, all new at the start of the wave
+          fixed = (count < 6) ? 6 : 0;
+          most = 6;
+        end
+
+        // Grow so that the next pair finds a target, else climb toward the next pair that can
+        options.delete();
+        for (int g = fixed; g <= most; g++) if (count + g <= 64 && sweep_filed[count + g][g] > 0) options.push_back(g);
+        if (options.size() > 0) step = ($urandom_range(0, 1) == 0) ? options[0] : options[$urandom_range(0, options.size() - 1)];
+        else begin
+          next = sweep_next_launch(count + ((fixed > 0) ? fixed : 1));
+          if (next < 0 && !target) break;
+          step = (next < 0 || next - count > most) ? most : next - count;
+          if (count + step > 64) step = 64 - count;
+          if (step < fixed) step = fixed;
+        end
+
+        // Place the new vertices around the probe
+        if (!target) fresh_lane = sweep_pick(6'b111111, step);
+        else if (lane >= 3) fresh_lane = sweep_pick(6'b000111, added) | sweep_pick(6'b111000 & ~(6'b1 << lane), step - fixed);
+        else if (closing) fresh_lane = 6'b111000;
+        else fresh_lane = sweep_pick(6'b111111 & ~(6'b1 << lane), step - fixed);
+
+        // Write the pair, reusing recent vertices for the lanes that add none
+        for (int t = 0; t < 2; t++) begin
+          start = count;
+          recent.delete();
+          for (int s = start - 1; s >= 0 && s >= start - 6; s--) recent.push_back(s);
+          for (int k = 0; k < 3; k++) begin
+            if (target && 3 * t + k == lane) value = vertex[entry];
+            else if (fresh_lane[3 * t + k]) value = fresh_index();
+            else begin
+              pick = $urandom_range(0, recent.size() - 1);
+              value = vertex[recent[pick]];
+              recent.delete(pick);
+            end
+            d.index.push_back(value);
+            if ((target && 3 * t + k == lane && distance < 0) || fresh_lane[3 * t + k]) begin
+              if (count < 64) vertex[count] = value;
+              count++;
+            end
+          end
+        end
+        prior = step;
+        pairs++;
+        if (closing || pairs == 32 || (count <= 64 && sweep_filed[count][prior] == 0 && sweep_next_launch(count) < 0)) done = 1'b1;
+      end
+      if (d.index.size() == 0) break;
+      partition(d, PartitionFull, 0, 1);
+      stream.push_back(d);
+    end
+  endfunction
+
   function automatic void check_id(bit [31:0] value, string what);
     int depth = value[15:8];
     if (value[31:16] != IdMark || value[7:0] != IdVersion)
@@ -1494,6 +1706,7 @@ module wave_packer_tb;
       wait_idle($sformatf("reuse set %0d", i));
     end
     test_reuse_window();
+    test_reuse_sweep();
     snapshot_check(-1);
   endtask
 
@@ -1574,6 +1787,88 @@ module wave_packer_tb;
         if (record_triangle[k] != full_triangle[k]) fail($sformatf("window round %0d: triangle beat %0d differs from the full-rate pass", round, k));
       note($sformatf("window round %0d: %0d vertex and %0d triangle beats equal in both passes", round, full_vertex.size(), full_triangle.size()));
     end
+  endtask
+
+  // Probe every tag entry from every lane of the pair at each distance around the window edge.
+  // The draws go at full rate so that the ingress pairs triangles 2k and 2k+1 of each draw.
+  task automatic test_reuse_sweep();
+    Draw stream[$];
+    int targets;
+    int triangles = 0;
+    int cases = 0;
+    int reached = 0;
+    int hit_count;
+    int refusal_count;
+    int hit_total = 0;
+    int refusal_total = 0;
+    int lanes_needed = 0;
+    int lanes_covered = 0;
+    int entry;
+    int lane;
+    int distance;
+    int added;
+    int prior;
+    int start;
+    longint cycles;
+    Wave w;
+    set_limits(64, 64);
+    sweep_stream(stream, targets);
+    foreach (stream[i]) triangles += stream[i].index.size() / 3;
+    note($sformatf("window sweep: %0d targets in %0d draws, %0d triangles", targets, stream.size(), triangles));
+
+    // Count the judged corners as the reference packer sees them
+    for (int code = 0; code < 1680 * 64; code++) sweep_hits[code / 1680][(code / 280) % 6][(code / 28) % 10][(code / 7) % 4][code % 7] = 0;
+    foreach (stream[i]) begin
+      start = 0;
+      forever begin
+        w = pack_wave(stream[i], start, 64, 64);
+        sweep_count(w);
+        if (w.draw_end) break;
+        start += w.tri_count;
+      end
+    end
+
+    // Require every target, and both sides of the edge for every entry and lane
+    for (int code = 0; code < 1680 * tag_depth; code++) begin
+      prior = code % 7;
+      added = (code / 7) % 4;
+      distance = (code / 28) % 10 - 1;
+      lane = (code / 280) % 6;
+      entry = code / 1680;
+      if (code % 280 == 0) begin
+        hit_count = 0;
+        refusal_count = 0;
+      end
+      if (distance < 0) refusal_count += sweep_hits[entry][lane][distance + 1][added][prior];
+      else hit_count += sweep_hits[entry][lane][distance + 1][added][prior];
+      if (sweep_wanted(entry, lane, distance, added, prior)) begin
+        cases++;
+        if (sweep_hits[entry][lane][distance + 1][added][prior] > 0) reached++;
+        else note($sformatf("window sweep misses entry %0d lane %0d distance %0d, %0d new in the first triangle, %0d in the pair before",
+                            entry, lane, distance, added, prior));
+      end
+      if (code % 280 == 279) begin
+        hit_total += hit_count;
+        refusal_total += refusal_count;
+        if (entry + tag_depth + 1 <= 64) begin
+          lanes_needed++;
+          if (hit_count > 0 && refusal_count > 0) lanes_covered++;
+        end
+      end
+    end
+    note($sformatf("window sweep: %0d of %0d cases reached, %0d of %0d entry and lane pairs on both sides, %0d hits and %0d refusals",
+                   reached, cases, lanes_covered, lanes_needed, hit_total, refusal_total));
+    if (reached != cases || lanes_covered != lanes_needed)
+      fail($sformatf("window sweep reaches %0d of %0d cases and %0d of %0d entry and lane pairs", reached, cases, lanes_covered, lanes_needed));
+
+    // Send at full rate, allowing the watchdog one cycle per triangle
+    deadline_ns = $realtime + 10000.0 + period_ns * triangles;
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    foreach (stream[i]) queue_draw(stream[i]);
+    wait_idle("window sweep");
+    cycles = stream[stream.size() - 1].taken[stream[stream.size() - 1].taken.size() - 1] - stream[0].taken[0] + 1;
+    note($sformatf("window sweep: %0d triangles taken in %0d cycles", triangles, cycles));
   endtask
 
   task automatic test_backpressure();
