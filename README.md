@@ -39,7 +39,7 @@ Nothing here is signed off yet.
 
 Closed: the specification, the interface and the review table (doc/), the reference
 model (model/), the full RTL with TAG_DEPTH 32, the testbench (all twelve runs pass
-under `signoff run --only lock,design,bench`, and the mutants check catches 28 of 30
+under `signoff run --only lock,design,bench`, and the mutants check catches 29 of 30
 and 20 of 20; signoff coverage reaches 100% of lines and 99.1% of branches at commit
 015c352), constraints for the `func` and `shift` modes, and the flow through
 detailed placement with scan insertion, eight stitched chains and setup repair.
@@ -49,13 +49,11 @@ Placed timing at SS is within 3 ps of the period with ideal clocks (run r04), an
 Open:
 - The placed design holds 58,344 instances against the planned 48,000 at the smallest
   allowed tag depth (runs r01, r04).
-- Two mutants survive at commit 4a1d9b1. The status copy loading without its synchronized acknowledge
-  changes only when a stable held word is copied, which a simulation without delays
-  does not show; the crossings check of the full sign-off judges that structure. The other
-  is one bit of the window distance for lane 0 at tag entry 26, which the reuse run
-  did not reach. It still needs a systematic window-edge sweep in the bench; a first
-  sweep was written but not kept, because signoff's -O1 build of it had not finished
-  compiling after 47 minutes.
+- One mutant survives at commit 0f55557: the status copy loading without its
+  synchronized acknowledge changes only when a stable held word is copied, which a
+  simulation without delays does not show. The crossings check of the full sign-off
+  judges that structure. The window-edge sweep of the reuse run now catches the
+  window-distance mutant that survived before.
 - The clock tree, routing, fill and GDS stages ran once (run r05), on run r03's
   placement from before the window fix. They have not run on the current RTL, and
   the whole sign-off run, power and IR drop have not run at all.
