@@ -90,6 +90,19 @@ module wpk_reuse_lookup #(
         end
     end
 
+    // Open a group's clock when any of the next six entries falls in it
+    // The gate enable comes from registers alone, because the clock gate is clocked ahead of
+    // the registers by the insertion delay of its own branch, and the late write enables
+    // missed that earlier edge. Writes need a valid triangle, and restarts take group 0.
+    wire [TAG_DEPTH-1:0] entry_next;
+    wire                 pair_valid = |r2_tri_valid;
+
+    generate
+        for (e = 0; e < TAG_DEPTH; e = e + 1) begin : next_entry
+            assign entry_next[e] = |entry_rank[e];
+        end
+    endgenerate
+
     // Hold the tag array in clock-gated groups of eight entries
     wire [31:0] tag_value [0:TAG_DEPTH-1];
 
@@ -122,7 +135,7 @@ module wpk_reuse_lookup #(
 
             wpk_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (|write),
+                .enable    (pair_valid & ((g == 0) | (|entry_next[8*g +: 8]))),
                 .scan_en   (scan_en),
                 .gated_clk (gated_clk)
             );
