@@ -11,3 +11,4 @@ ASAP7.
    specification
    interface
    design_review
+   bump_map
