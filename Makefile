@@ -17,8 +17,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 OPENROAD := openroad -no_init -no_splash -exit -threads 4
 STAGE_DEPS := flow/setup.tcl flow/checks.tcl $(SDC)
 
-.PHONY: synth floorplan scan place dplace cts grt route fill gds final report early check-floorplan check-floorplan-bad clean-flow \
-  ci test model-test fourstate fourstate-bad function views picture
+.PHONY: synth floorplan scan place dplace cts grt route eco fill gds final report early check-floorplan check-floorplan-bad clean-flow handoff \
+  clock-tree clock-tree-bad signoff slvt slvt-bad close-latency close-latency-bad bumps bumps-bad \
+  ci test model-test fourstate fourstate-bad function coverage views picture
 
 synth: $(FLOW)/synth/wave_packer.v
 floorplan: $(FLOW)/floorplan/wave_packer.odb
@@ -28,6 +29,7 @@ dplace: $(FLOW)/dplace/wave_packer.odb
 cts: $(FLOW)/cts/wave_packer.odb
 grt: $(FLOW)/grt/wave_packer.odb
 route: $(FLOW)/route/wave_packer.odb
+eco: $(FLOW)/eco/wave_packer.odb
 fill: $(FLOW)/final/wave_packer.odb
 gds: $(FLOW)/final/wave_packer.gds
 final: gds
@@ -71,12 +73,18 @@ $(FLOW)/grt/wave_packer.odb: $(FLOW)/cts/wave_packer.odb flow/global_route.tcl $
 	$(OPENROAD) -log $(@D)/grt.log flow/global_route.tcl
 
 # Detailed routing
-$(FLOW)/route/wave_packer.odb: $(FLOW)/grt/wave_packer.odb flow/detail_route.tcl flow/setup.tcl
+$(FLOW)/route/wave_packer.odb: $(FLOW)/grt/wave_packer.odb flow/detail_route.tcl flow/setup.tcl flow/checks.tcl
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/route.log flow/detail_route.tcl
 
-# Fill, final database and DEF
-$(FLOW)/final/wave_packer.odb: $(FLOW)/route/wave_packer.odb flow/fill.tcl flow/setup.tcl flow/checks.tcl
+# Timing ECO on the routed database
+$(FLOW)/eco/wave_packer.odb: $(FLOW)/route/wave_packer.odb flow/extract.tcl flow/eco.tcl $(STAGE_DEPS)
+	mkdir -p $(@D)
+	STAGE=route $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	$(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+
+# Final database and DEF
+$(FLOW)/final/wave_packer.odb: $(FLOW)/eco/wave_packer.odb flow/fill.tcl flow/setup.tcl flow/checks.tcl
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/fill.log flow/fill.tcl
 
@@ -86,6 +94,43 @@ $(FLOW)/final/wave_packer.def: $(FLOW)/final/wave_packer.odb ;
 # The memories have no layout and stay empty cells.
 $(FLOW)/final/wave_packer.gds: $(FLOW)/final/wave_packer.def scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd gds=$@ | tee $(@D)/gds.log
+
+# Hand-off views
+# Each mode and corner is written in a session of its own.
+HANDOFF := build/handoff
+VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(HANDOFF)/wave_packer_$(mode)_$(corner).lib))
+
+handoff: $(HANDOFF)/wave_packer.gds $(VIEW_LIBS)
+
+$(HANDOFF)/wave_packer.gds: $(FLOW)/final/wave_packer.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/wave_packer_%.lib: $(FLOW)/final/wave_packer.odb flow/views.tcl $(STAGE_DEPS)
+	mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -log $(@D)/views_$*.log flow/views.tcl > /dev/null
+
+# Clock tree targets at both corners
+clock-tree: $(FLOW)/final/wave_packer.odb
+	mkdir -p build/clock_tree
+	for corner in slow fast; do \
+	  CORNER=$$corner DATABASE=$< $(OPENROAD) -log build/clock_tree/$$corner.log scripts/check_clock_tree.tcl \
+	    > /dev/null || { grep '^clock-tree' build/clock_tree/$$corner.log; exit 1; }; \
+	  grep '^clock-tree' build/clock_tree/$$corner.log; \
+	done
+
+# Show the check failing with one memory clock pin moved to the clock port
+clock-tree-bad: $(FLOW)/final/wave_packer.odb
+	rm -rf build/clock_tree_bad
+	mkdir -p build/clock_tree_bad build/clock_tree
+	echo 'read_db $<; set block [ord::get_db_block]; set pin [[$$block findInst u_index_bank_0.u_macro] findITerm rclk];' \
+	  '$$pin disconnect; $$pin connect [[$$block findBTerm core_clk] getNet];' \
+	  'write_db build/clock_tree_bad/wave_packer.odb' | openroad -no_init -no_splash -exit
+	! CORNER=slow DATABASE=build/clock_tree_bad/wave_packer.odb \
+	  $(OPENROAD) scripts/check_clock_tree.tcl | tee build/clock_tree_bad/check.log
+	grep -q 'memory clock pins .* FAIL' build/clock_tree_bad/check.log
+	@echo "clock-tree-bad: the early memory clock was caught"
 
 # Final figures, one corner a session
 report: $(FLOW)/final/wave_packer.odb
@@ -138,9 +183,65 @@ fourstate-bad:
 function: build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer.toml --only lock,design,bench,mutants -j 6 --out build/signoff_function
 
+# SLVT share at sign-off, and the same check failing on a copy with a third of the cells swapped to SLVT
+slvt: $(FLOW)/final/wave_packer.odb
+	DATABASE=$< $(OPENROAD) scripts/check_slvt.tcl
+
+slvt-bad: $(FLOW)/dplace/wave_packer.odb
+	mkdir -p build/slvt
+	echo 'read_db $<; read_lef -library $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef;' \
+	  'set db [ord::get_db]; set seen 0; foreach inst [[ord::get_db_block] getInsts] {' \
+	  'if {![regexp {^(.*)_ASAP7_75t_[LR]$$} [[$$inst getMaster] getName] -> base] || [regexp {^(TAPCELL|FILLER|DECAP)} $$base]} continue;' \
+	  'set twin [$$db findMaster $${base}_ASAP7_75t_SL]; if {$$twin ne "NULL" && [incr seen] % 3 == 0} {$$inst swapMaster $$twin}};' \
+	  'write_db build/slvt/bad.odb' | openroad -no_init -no_splash -exit
+	! DATABASE=build/slvt/bad.odb $(OPENROAD) scripts/check_slvt.tcl | tee build/slvt/bad.log
+	grep -q '^slvt: FAIL (SLVT on' build/slvt/bad.log
+	@echo "slvt-bad: the SLVT share over 32% was caught"
+
+# Close latency in the bench, and the same check failing with both outputs held after each last index beat
+close-latency:
+	scripts/check_close_latency.sh
+
+close-latency-bad:
+	mkdir -p build/latency
+	! scripts/check_close_latency.sh +close_stall=16 > build/latency/bad.log 2>&1
+	grep -q '^close-latency: FAIL ([0-9]* cycles, limit 10' build/latency/bad.log
+	@echo "close-latency-bad: the late first vertex beat was caught"
+
+# Bump map, sign-off feed points and its guide page, and the check failing on a pad moved to VSS
+bumps: $(FLOW)/floorplan/wave_packer.odb
+	DATABASE=$< $(OPENROAD) scripts/bump_map.tcl
+
+bumps-bad: $(FLOW)/floorplan/wave_packer.odb
+	mkdir -p build/bumps
+	echo 'read_db $<; set block [ord::get_db_block];' \
+	  'set vdd [lindex [[$$block findNet VDD] getSWires] 0]; set vss [lindex [[$$block findNet VSS] getSWires] 0];' \
+	  'foreach box [$$vdd getWires] {if {![$$box isVia] && [[$$box getTechLayer] getName] eq "M9" &&' \
+	  '[$$box xMin] < 75000 && [$$box xMax] > 75000 && [$$box yMin] < 75000 && [$$box yMax] > 75000} {' \
+	  'odb::dbSBox_create $$vss [$$box getTechLayer] [$$box xMin] [$$box yMin] [$$box xMax] [$$box yMax] STRIPE; odb::dbSBox_destroy $$box}};' \
+	  'write_db build/bumps/bad.odb' | openroad -no_init -no_splash -exit
+	! DATABASE=build/bumps/bad.odb $(OPENROAD) scripts/bump_map.tcl | tee build/bumps/bad.log
+	grep -q '^bumps: B_1_1 (VDD at 75.000, 75.000) lands on a VSS pad' build/bumps/bad.log
+	@echo "bumps-bad: the pad moved to VSS was caught"
+
+# Whole sign-off from a clean checkout
+# Every check runs, and the target fails at the end if any of them failed.
+# SIGNOFF OPEN (exit 0) means that every miss stands in signoff/pending.
+signoff: gds handoff build/views/fakeregfile_32x46.lib
+	status=0; \
+	signoff run signoff/wave_packer.toml --out build/signoff_full 2>&1 | tee build/signoff_full.log || status=1; \
+	for check in check-floorplan clock-tree scan-shift slvt close-latency fourstate; do \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Coverage of the RTL by all bench runs, held from RTL freeze on
+coverage: build/views/fakeregfile_32x46.lib
+	signoff run signoff/wave_packer.toml --only coverage -j 4 --out build/signoff_coverage
+
 # Continuous integration
 ci: model-test fourstate fourstate-bad
-	$(MAKE) -j 2 function dplace
+	$(MAKE) -j 3 function coverage dplace
 	$(MAKE) early check-floorplan check-floorplan-bad
 
 test: ci

@@ -76,7 +76,14 @@ Lookup
 The tag array holds ``TAG_DEPTH`` entries of 32 bits, 32 in this build. Slot
 s of the open wave is kept in entry s mod ``TAG_DEPTH``. The entries in use
 follow from the wave's vertex count, so the array is never cleared. Each group
-of eight entries has its own clock gate, enabled by a write into the group.
+of eight entries has its own clock gate. A group's clock runs in every cycle
+in which stage A holds a valid triangle and one of the six entries from the
+vertex count on falls in the group, and group 0 also runs for every valid
+triangle, because a close writes entries 0 to 5. Each entry then loads only on
+its own write enable. The gate enable comes from registers alone, because a
+clock gate is clocked ahead of its registers by the insertion delay of its
+own branch, and the late write enables of stage A missed that earlier edge by
+about 150 ps.
 
 Stage A writes the tags of its new vertices at the same edge at which it loads
 R3. The vertices of a wave that a close starts in the same cycle are written
@@ -284,6 +291,53 @@ Because the held CONTROL copy has no reset and never changes during a
 capture, a reset of either side can never give the core a mixture of an old
 and a new value. A four-phase handshake returns to idle from a reset of either
 side alone.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock has one tree, built from its port with ``BUFx12_ASAP7_75t_L``
+buffers and clustered sinks, on M4 to M7. The tree builder would put the
+memories on a separate macro tree clocked well ahead of the registers, which
+costs hold buffers at every memory input. The 24 memory clock pins are
+therefore taken off the clock net before the tree is built, and each is
+joined to the nearest leaf net of the register tree afterwards. Each clock gate
+is a sink of the tree and drives a branch of its own, which the tree builder
+starts early by that branch's delay.
+
+The targets below hold on the final database with extracted parasitics.
+Insertion is the mean clock arrival at the registers, and skew is the spread of
+the arrivals. The skew target is 5% of the core period, the window within
+which the port registers must lie around the mean. Every memory clock pin must
+arrive within the same 55 ps of the register mean, so that the memories take
+no separate hold margin. Insertion is limited so that the 5% derate on the
+unshared branches stays below about 15 ps a path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Clock
+     - Corner
+     - Insertion (ps)
+     - Skew (ps)
+   * - ``core_clk``
+     - SS
+     - 350 at most
+     - 55 at most
+   * - ``core_clk``
+     - FF
+     - 230 at most
+     - 55 at most
+   * - ``ahb_clk``
+     - SS
+     - 250 at most
+     - 55 at most
+   * - ``ahb_clk``
+     - FF
+     - 160 at most
+     - 55 at most
+
+``make clock-tree`` measures these at both corners and fails on any miss.
 
 Resets
 ------

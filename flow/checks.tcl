@@ -109,13 +109,14 @@ proc check_cells {} {
   puts "check cells: placement legal"
 }
 
-# Report the clock arrival at the registers and at the memories
+# Measure the clock arrival at the registers and at the memories
 # Insertion is the mean arrival at the registers and skew their spread, the
 # measure of the constraints' port budgets. Each memory clock pin is given
-# against that mean.
-proc report_clock_arrivals {} {
+# against that mean. The result holds, for each clock and corner, a list of
+# register count, mean, lowest and highest arrival, and the memory offsets.
+proc measure_clock_arrivals {} {
   set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
-  set means {}
+  set figures {}
   dict for {clock pins} $arrivals {
     set times {}
     dict for {pin corners} $pins {
@@ -125,38 +126,47 @@ proc report_clock_arrivals {} {
     }
     dict for {corner values} $times {
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      set low [tcl::mathfunc::min {*}$values]
-      set high [tcl::mathfunc::max {*}$values]
-      dict set means $clock $corner $mean
-      puts [format "clock %s at %s: %d registers, insertion %.1f ps (%.1f to %.1f), skew %.1f ps" \
-        $clock $corner [llength $values] $mean $low $high [expr {$high - $low}]]
+      dict set figures $clock $corner [list [llength $values] $mean \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] {}]
     }
   }
   foreach pin [get_pins -quiet {u_*_bank_*.u_macro/rclk u_*_bank_*.u_macro/wclk}] {
     dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
       dict for {corner time} $corners {
-        if {![dict exists $means $clock $corner]} continue
-        set offset [expr {$time * 1e12 - [dict get $means $clock $corner]}]
-        dict lappend offsets $corner $offset
+        if {![dict exists $figures $clock $corner]} continue
+        set entry [dict get $figures $clock $corner]
+        set offsets [lindex $entry 4]
+        lappend offsets [expr {$time * 1e12 - [lindex $entry 1]}]
+        dict set figures $clock $corner [lreplace $entry 4 4 $offsets]
       }
     }
   }
-  if {[info exists offsets]} {
-    dict for {corner values} $offsets {
-      puts [format "memory clock pins at %s: %d, %.1f to %.1f ps from the register mean" \
-        $corner [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  return $figures
+}
+
+# Report the clock arrival at the registers and at the memories
+proc report_clock_arrivals {} {
+  dict for {clock corners} [measure_clock_arrivals] {
+    dict for {corner entry} $corners {
+      lassign $entry count mean low high offsets
+      puts [format "clock %s at %s: %d registers, insertion %.1f ps (%.1f to %.1f), skew %.1f ps" \
+        $clock $corner $count $mean $low $high [expr {$high - $low}]]
+      if {[llength $offsets]} {
+        puts [format "memory clock pins of %s at %s: %d, %.1f to %.1f ps from the register mean" \
+          $clock $corner [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+      }
     }
   }
 }
 
 # Report the share of SLVT instances
-# Fill, decap and tap cells are left out of the count.
+# Fill, decap and tap cells and the memories are left out of the count.
 proc report_slvt_share {} {
   set total 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master] || [[$inst getMaster] isBlock]} continue
     incr total
     if {[string match *_ASAP7_75t_SL $master]} {
       incr slvt

@@ -1,22 +1,11 @@
-# Wave packer fill and final database
+# Wave packer final database
 
 source flow/setup.tcl
 source flow/checks.tcl
 
-read_db $flow_dir/route/wave_packer.odb
+read_db $flow_dir/eco/wave_packer.odb
 
-# Fill the rows
-# Taps stay where they are. A gap takes fill of the flavour beside it, so
-# fill and decap cells of all three are offered.
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-
+# Check the filled rows and the supplies
 check_cells
 check_macros
 check_supplies

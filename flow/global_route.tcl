@@ -57,6 +57,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/grt/congestion.rpt
 
+# Repair antennas on the global routes
+repair_antennas -iterations 3
+
 check_cells
 check_macros
 

@@ -53,7 +53,7 @@ proc read_corner_libraries {{corners {slow fast}}} {
   source $platform/liberty_suppressions.tcl
   define_corners {*}$corners
   foreach corner $corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {LVT RVT SLVT} {
       foreach group {AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz
                      OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz
@@ -74,4 +74,18 @@ proc set_slvt_use {allowed} {
   } else {
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   }
+}
+
+# Fill the rows with decap and filler cells
+# A gap takes fill of the flavour beside it, so all three are offered. Taps
+# stay where they are.
+proc fill_rows {} {
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  global_connect
 }
