@@ -19,6 +19,7 @@ STAGE_DEPS := flow/setup.tcl flow/checks.tcl $(SDC)
 
 .PHONY: synth floorplan scan place dplace cts grt route eco fill gds final report early check-floorplan check-floorplan-bad clean-flow handoff \
   clock-tree clock-tree-bad signoff slvt slvt-bad close-latency close-latency-bad bumps bumps-bad \
+  scan-shift scan-shift-bad \
   ci test model-test fourstate fourstate-bad function coverage views picture
 
 synth: $(FLOW)/synth/wave_packer.v
@@ -183,6 +184,19 @@ fourstate-bad:
 function: build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer.toml --only lock,design,bench,mutants -j 6 --out build/signoff_function
 
+# Scan shift simulation of the final netlist, and the same check failing on a cut chain
+# CI runs both on the placed database, where the chains are already stitched.
+SCAN_DATABASE ?= $(FLOW)/final/wave_packer.odb
+
+scan-shift: $(SCAN_DATABASE)
+	DATABASE=$< scripts/check_scan_shift.sh
+
+scan-shift-bad: $(SCAN_DATABASE)
+	mkdir -p build/scan_shift
+	! DATABASE=$< scripts/check_scan_shift.sh --cut | tee build/scan_shift/bad.log
+	grep -q '^chain 3 .*FAIL (no marker' build/scan_shift/bad.log
+	@echo "scan-shift-bad: the cut chain was caught"
+
 # SLVT share at sign-off, and the same check failing on a copy with a third of the cells swapped to SLVT
 slvt: $(FLOW)/final/wave_packer.odb
 	DATABASE=$< $(OPENROAD) scripts/check_slvt.tcl
@@ -230,7 +244,8 @@ bumps-bad: $(FLOW)/floorplan/wave_packer.odb
 signoff: gds handoff build/views/fakeregfile_32x46.lib
 	status=0; \
 	signoff run signoff/wave_packer.toml --out build/signoff_full 2>&1 | tee build/signoff_full.log || status=1; \
-	for check in check-floorplan clock-tree scan-shift slvt close-latency fourstate; do \
+	for check in check-floorplan check-floorplan-bad clock-tree clock-tree-bad scan-shift scan-shift-bad \
+	  slvt slvt-bad close-latency close-latency-bad fourstate fourstate-bad bumps-bad; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -242,7 +257,8 @@ coverage: build/views/fakeregfile_32x46.lib
 # Continuous integration
 ci: model-test fourstate fourstate-bad
 	$(MAKE) -j 3 function coverage dplace
-	$(MAKE) early check-floorplan check-floorplan-bad
+	$(MAKE) early check-floorplan check-floorplan-bad slvt-bad bumps-bad close-latency close-latency-bad
+	$(MAKE) scan-shift scan-shift-bad SCAN_DATABASE=$(FLOW)/dplace/wave_packer.odb
 
 test: ci
 
