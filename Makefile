@@ -19,7 +19,7 @@ STAGE_DEPS := flow/setup.tcl flow/checks.tcl $(SDC)
 
 .PHONY: synth floorplan scan place dplace cts grt route eco fill gds final report early check-floorplan check-floorplan-bad clean-flow handoff \
   clock-tree clock-tree-bad signoff slvt slvt-bad close-latency close-latency-bad bumps bumps-bad \
-  scan-shift scan-shift-bad \
+  scan-shift scan-shift-bad congestion routed-picture \
   ci test model-test fourstate fourstate-bad function coverage views picture
 
 synth: $(FLOW)/synth/wave_packer.v
@@ -111,6 +111,17 @@ $(HANDOFF)/wave_packer_%.lib: $(FLOW)/final/wave_packer.odb flow/views.tcl $(STA
 	mkdir -p $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD) -log $(@D)/views_$*.log flow/views.tcl > /dev/null
+
+# Congestion map of global routing
+congestion: $(FLOW)/grt/wave_packer.odb
+	mkdir -p build/picture
+	DATABASE=$< CONGESTION_DUMP=build/picture/congestion.txt $(OPENROAD) scripts/congestion_map.tcl
+	python3 scripts/congestion_map.py build/picture/congestion.txt build/picture/congestion.png
+
+# Routed layout picture
+routed-picture: $(FLOW)/final/wave_packer.def
+	mkdir -p build/picture
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$< -rd png=build/picture/routed.png -rd style=routed
 
 # Clock tree targets at both corners
 clock-tree: $(FLOW)/final/wave_packer.odb

@@ -641,3 +641,10 @@ budget counts from the edge at which the closing beat is taken.
 
 The read cannot share the write's edge, because a macro read returns the word
 as it was before a write at the same edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 869ef4f, where all bench runs together cover 100%
+of its lines and 99.1% of its branches. Any later change to rtl/ must give, in
+its commit message, the report, review case or failing test that calls for it.

@@ -1,7 +1,19 @@
 # Layout picture
 # Usage: klayout -zz -r scripts/layout_picture.py -rd def_file=DEF -rd png=PNG
+#   [-rd style=placement|routed] [-rd layers=NAME,...] [-rd size=WIDTHxHEIGHT]
+import fnmatch
 import os
+import sys
 import pya
+
+
+# Stop with a message
+# Klayout exits with status 0 on a SystemExit that carries text, so the
+# message and the status are given apart.
+def fail(message):
+    print("layout_picture: " + message, file=sys.stderr)
+    sys.exit(1)
+
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lefs = [os.path.join(platform, name) for name in (
@@ -13,6 +25,27 @@ lefs = [os.path.join(platform, name) for name in (
     "fakeregfile_32x46.lef",
 )]
 
+# Layers and size of each style
+# The placement names are patterns, so M9* also brings in M9.PIN. The routed
+# names are exact and are drawn in the order given, the last on top.
+defaults = {
+    "placement": ("OUTLINE*,M7*,M8*,M9*,PLACEMENT_BLK*", "460x598"),
+    "routed": ("OUTLINE,M2,M3,M4,M5,M6,M7,M8.SUPPLY,M9.SUPPLY,M4.OBS", "616x800"),
+}
+style = globals().get("style", "placement")
+if style not in defaults:
+    fail("unknown style " + style)
+keep = globals().get("layers", defaults[style][0]).split(",")
+width, height = (int(value) for value in globals().get("size", defaults[style][1]).split("x"))
+
+# Colour the routed signal wires in pairs of shades
+signal_colours = {
+    "M2": 0x9ECAE1, "M3": 0x6BAED6,
+    "M4": 0xA1D99B, "M5": 0x41AB5D,
+    "M6": 0xFDAE6B, "M7": 0xF16913,
+}
+supply_colour = 0x404040
+
 # Read the design over the kit's abstracts
 options = pya.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1
@@ -23,23 +56,66 @@ options.lefdef_config.cell_outline_layer = "OUTLINE"
 options.lefdef_config.produce_placement_blockages = True
 options.lefdef_config.produce_routing_blockages = False
 
+# Read supply wires onto layers of their own
+# DEF puts them on the same metals as the signal wires. Apart, the grid can be
+# drawn as frames over the signal wiring.
+if style == "routed":
+    options.lefdef_config.special_routing_suffix = ".SUPPLY"
+    options.lefdef_config.special_routing_datatype = 5
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
-view.add_missing_layers()
+print("layout_picture: read", def_file)
 
-# Show outlines, macros and the upper straps only
-keep = ("OUTLINE", "M7", "M8", "M9", "PLACEMENT_BLK")
-iterator = view.begin_layers()
-while not iterator.at_end():
-    layer = iterator.current()
-    name = layer.source
-    layer.visible = any(name.startswith(k) for k in keep)
-    view.set_layer_properties(iterator, layer)
-    iterator.next()
+if style == "placement":
+    # Show the chosen layers in the reader's colours
+    view.add_missing_layers()
+    iterator = view.begin_layers()
+    while not iterator.at_end():
+        layer = iterator.current()
+        layer.visible = any(fnmatch.fnmatchcase(layer.source_name, pattern) for pattern in keep)
+        view.set_layer_properties(iterator, layer)
+        iterator.next()
+    view.zoom_fit()
+    view.save_image(png, width, height)
+else:
+    # Refuse a layer with nothing on it
+    # Wires and the die outline are taken from the top cell only, because the
+    # cells below it hold the supply vias and every cell outline. Macro
+    # obstructions (.OBS) exist only in the cells below.
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    indices = {}
+    for name in keep:
+        index = indices[name] = layout.find_layer(pya.LayerInfo(name))
+        if index is None:
+            found = False
+        elif name.endswith(".OBS"):
+            found = not top.begin_shapes_rec(index).at_end()
+        else:
+            found = not top.shapes(index).is_empty()
+        if not found:
+            fail("nothing on layer %s of %s" % (name, def_file))
 
-view.zoom_fit()
-view.save_image(png, 460, 598)
+    # Fill the signal wires and frame everything else
+    view.clear_layers()
+    for name in keep:
+        node = pya.LayerPropertiesNode()
+        node.source_cellview = 0
+        node.source_layer_index = indices[name]
+        colour = signal_colours.get(name, supply_colour if name.endswith(".SUPPLY") else 0)
+        node.fill_color = colour
+        node.frame_color = colour
+        node.dither_pattern = 0 if name in signal_colours else 1
+        node.width = 2 if name.endswith(".OBS") else 1
+        if not name.endswith(".OBS"):
+            node.upper_hier_level = 1
+        view.insert_layer(view.end_layers(), node)
+
+    # Oversample, so dense wiring blends into its layer's shade
+    view.zoom_fit()
+    view.save_image_with_options(png, width, height, 0, 3, 0, pya.DBox(), False)
 print("layout_picture: wrote", png)
