@@ -25,8 +25,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Record each cell's master and place
+# Keep the routed database as it is when it meets timing
 set block [ord::get_db_block]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts [format "eco: setup %.1f ps and hold %.1f ps met, nothing to repair" $setup_slack $hold_slack]
+  write_db $flow_dir/eco/wave_packer.odb
+  exit
+}
+puts [format "eco: setup %.1f ps, hold %.1f ps, repairing" $setup_slack $hold_slack]
+
+# Record each cell's master and place
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
