@@ -36,6 +36,26 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 }
 puts [format "eco: setup %.1f ps, hold %.1f ps, repairing" $setup_slack $hold_slack]
 
+# Swap threshold flavours first
+# A swap keeps the cell's footprint and pins, so the wires stand and no
+# detailed routing is needed. Fill stays in place. The swaps run inside an
+# incremental global route, because swapMaster crashes in the router's
+# callback without one.
+global_route -start_incremental
+set_slvt_use 1
+repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_last_gasp -verbose
+set_slvt_use 0
+global_route -end_incremental
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts [format "eco: setup %.1f ps and hold %.1f ps met by threshold swaps alone" $setup_slack $hold_slack]
+  write_db $flow_dir/eco/wave_packer.odb
+  exit
+}
+puts [format "eco: setup %.1f ps, hold %.1f ps after threshold swaps, repairing with routing" \
+  $setup_slack $hold_slack]
+
 # Record each cell's master and place
 set before {}
 foreach inst [$block getInsts] {

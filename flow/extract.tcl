@@ -4,6 +4,7 @@ source flow/setup.tcl
 
 set stage $::env(STAGE)
 read_db $flow_dir/$stage/wave_packer.odb
+read_libraries
 set_wires
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
