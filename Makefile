@@ -19,7 +19,7 @@ STAGE_DEPS := flow/setup.tcl flow/checks.tcl $(SDC)
 
 .PHONY: synth floorplan scan place dplace cts grt route eco fill gds final report early check-floorplan check-floorplan-bad clean-flow handoff \
   clock-tree clock-tree-bad signoff slvt slvt-bad close-latency close-latency-bad bumps bumps-bad \
-  scan-shift scan-shift-bad congestion routed-picture \
+  scan-shift scan-shift-bad congestion routed-picture paths \
   ci test model-test fourstate fourstate-bad function coverage views picture
 
 synth: $(FLOW)/synth/wave_packer.v
@@ -122,6 +122,10 @@ congestion: $(FLOW)/grt/wave_packer.odb
 routed-picture: $(FLOW)/final/wave_packer.def
 	mkdir -p build/picture
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$< -rd png=build/picture/routed.png -rd style=routed
+
+# Worst path excerpts of the whole sign-off run
+paths:
+	python3 scripts/path_excerpts.py build/signoff_full $(RUN) runs/$(RUN)_paths.txt
 
 # Clock tree targets at both corners
 clock-tree: $(FLOW)/final/wave_packer.odb

@@ -388,7 +388,7 @@ stitched by location after global placement.
      - Content
    * - 0 to 6
      - ``core_clk``
-     - Core flops, 749 or 750 a chain.
+     - Core flops, 760 or 761 a chain.
    * - 7
      - ``ahb_clk``
      - AHB domain flops, 372.

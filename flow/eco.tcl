@@ -36,31 +36,63 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 }
 puts [format "eco: setup %.1f ps, hold %.1f ps, repairing" $setup_slack $hold_slack]
 
+# Record each cell's master and place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Unroute the nets of cells that changed
+# The incremental global route and the detailed router then route them again.
+proc unroute_changed {before} {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets unrouted"
+}
+
 # Swap threshold flavours first
-# A swap keeps the cell's footprint and pins, so the wires stand and no
-# detailed routing is needed. Fill stays in place. The swaps run inside an
+# A swap keeps the cell's footprint and pins, so fill stays in place and only
+# the swapped cells' nets are routed again. The swaps run inside an
 # incremental global route, because swapMaster crashes in the router's
 # callback without one.
 global_route -start_incremental
 set_slvt_use 1
 repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_last_gasp -verbose
 set_slvt_use 0
+unroute_changed $before
 global_route -end_incremental
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack >= 0 && $hold_slack >= 0} {
+  # Route the nets of the swapped cells again
+  # The incremental global route leaves their old wires broken.
   puts [format "eco: setup %.1f ps and hold %.1f ps met by threshold swaps alone" $setup_slack $hold_slack]
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $flow_dir/eco/violations.rpt \
+    -or_seed 1 -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 42 "the design has unrouted nets after the threshold swaps"
+  }
   write_db $flow_dir/eco/wave_packer.odb
   exit
 }
 puts [format "eco: setup %.1f ps, hold %.1f ps after threshold swaps, repairing with routing" \
   $setup_slack $hold_slack]
-
-# Record each cell's master and place
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
 
 # Repair setup, with SLVT allowed, then hold without it
 # The margins are small, because the extracted slack is what sign-off reads.
@@ -73,25 +105,7 @@ repair_timing -hold -hold_margin 4 -verbose
 detailed_placement
 
 # Unroute every net whose pins were added, moved or resized
-# The incremental global route and the detailed router then route them again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets unrouted"
+unroute_changed $before
 global_route -end_incremental -congestion_report_file $flow_dir/eco/congestion.rpt
 
 # Fill the rows again and route the changed nets

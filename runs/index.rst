@@ -73,3 +73,14 @@ flow's constraints. A dash means the stage was not reached.
      - 0 router
      - 
      - r05_first_route.rst
+   * - r06
+     - 5f488c2
+     - 32
+     - GDS, ECO and whole sign-off
+     - -8.3 routed, +2.3 after the ECO
+     - -11.8 routed
+     - +5.9 FF
+     - 0
+     - 0 router, 3 DRC (M9.W.5)
+     - 8,936 at global route
+     - r06_first_full_pass.rst
