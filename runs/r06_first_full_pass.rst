@@ -134,5 +134,9 @@ the routed database: clock tree targets (core_clk 291.0 ps and 54.6 ps of skew
 at SS), scan shift through all eight chains, and SLVT at 0.33%.
 
 Not run on this database: the hand-off views (``make handoff``), and the
-whole ``make signoff`` in one piece. The threshold-swap branch of the ECO
+whole ``make signoff`` in one piece. ``flow/views.tcl`` ran once, for the
+``func`` mode at TT, on the final database of the stopped ECO (the one with 12
+open nets), to try the script: it wrote the LEF (121.12 x 157.46 um), the
+netlist without fill, the SPEF, the SDC and the Liberty view in 3 minutes.
+The other five Liberty views were not written. The threshold-swap branch of the ECO
 stage, with its reroute of the swapped cells' nets, has not yet completed.

@@ -78,7 +78,9 @@ Open, each with its figure in [signoff/pending](signoff/pending) where sign-off 
 - The placed design holds 55,636 logic cells against the planned 48,000 at the smallest
   allowed tag depth (runs r01, r04, r06).
 - `make signoff` exists but has not run in one piece. Its steps ran separately on the
-  same build: the flow stages, the whole sign-off run and the project's checks.
+  same build: the flow stages, the whole sign-off run and the project's checks. The
+  hand-off views (`make handoff`) were tried only once, for one mode and corner, on a
+  database that sign-off did not judge.
 - CI took 43 minutes in a clean-clone rehearsal at commit 4eda21f, against the 20
   aimed at, since coverage and mutants now run in it.
 - One mutant (the status copy loading without its synchronized acknowledge) can survive
