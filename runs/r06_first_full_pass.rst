@@ -5,8 +5,9 @@ The whole flow ran from an empty build folder on the frozen RTL (commit
 869ef4f, the tag group clock gates enabled from registers) with the flow of
 commit 5962399 and the extraction and ECO changes of commit 5f488c2: synthesis,
 floorplan, scan, placement, clock tree, global routing, fill and detailed
-routing, the timing ECO, the final database and the GDS. Every stage used 4
-threads, and the two routing stages 8.
+routing. The timing ECO that follows did not finish (see below), so sign-off
+judged the routed database. Every stage used 4 threads, and the two routing
+stages 8.
 
 Clock tree
 ----------
