@@ -246,7 +246,7 @@ bumps-bad: $(FLOW)/floorplan/wave_packer.odb
 	echo 'read_db $<; set block [ord::get_db_block];' \
 	  'set vdd [lindex [[$$block findNet VDD] getSWires] 0]; set vss [lindex [[$$block findNet VSS] getSWires] 0];' \
 	  'foreach box [$$vdd getWires] {if {![$$box isVia] && [[$$box getTechLayer] getName] eq "M9" &&' \
-	  '[$$box xMin] < 75000 && [$$box xMax] > 75000 && [$$box yMin] < 75000 && [$$box yMax] > 75000} {' \
+	  '[$$box xMin] >= 67000 && [$$box xMax] <= 83000 && [$$box yMin] >= 67000 && [$$box yMax] <= 83000} {' \
 	  'odb::dbSBox_create $$vss [$$box getTechLayer] [$$box xMin] [$$box yMin] [$$box xMax] [$$box yMax] STRIPE; odb::dbSBox_destroy $$box}};' \
 	  'write_db build/bumps/bad.odb' | openroad -no_init -no_splash -exit
 	! DATABASE=build/bumps/bad.odb $(OPENROAD) scripts/bump_map.tcl | tee build/bumps/bad.log

@@ -46,7 +46,7 @@ foreach name {VDD VSS} {
   if {$net eq "NULL" || ![$net isSpecial]} {
     fail "no special net $name"
   }
-  set pads($name) {}
+  set pieces($name) {}
   set arrays($name) {}
   set straps($name) {}
   foreach swire [$net getSWires] {
@@ -68,12 +68,12 @@ foreach name {VDD VSS} {
         continue
       }
       switch [[$box getTechLayer] getName] {
-        M9 { lappend pads($name) $rect }
+        M9 { lappend pieces($name) $rect }
         M8 { lappend straps($name) $rect }
       }
     }
   }
-  puts "bumps: $name has [llength $pads($name)] M9 pads, [llength $arrays($name)] V8 arrays, [llength $straps($name)] M8 straps"
+  puts "bumps: $name has [llength $pieces($name)] M9 pieces, [llength $arrays($name)] V8 arrays, [llength $straps($name)] M8 straps"
 }
 
 # Measure the straps of one net on one layer
@@ -115,61 +115,22 @@ proc box_text {rect} {
   return "[microns $x1], [microns $y1] to [microns $x2], [microns $y2]"
 }
 
-# Join each pad to the M8 straps of its net
-# A V8 array under a pad of the other net would short the supplies.
-set problems {}
-foreach name {VDD VSS} {
-  set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
-  foreach array $arrays($name) {
-    lassign $array rect origin count
-    set where "$name V8 array at [microns [lindex $origin 0]], [microns [lindex $origin 1]]"
-    set under 0
-    foreach pad $pads($name) {
-      if {[overlaps $pad $rect]} {
-        set under 1
-      }
-    }
-    foreach pad $pads($other) {
-      if {[overlaps $pad $rect]} {
-        lappend problems "$where lies under a $other pad"
-      }
-    }
-    if {!$under} {
-      lappend problems "$where lies under no $name pad"
-    }
-  }
-  foreach pad $pads($name) {
-    set joined {}
-    set cuts 0
-    set points {}
-    foreach array $arrays($name) {
-      lassign $array rect origin count
-      if {![overlaps $rect $pad]} continue
-      set landed 0
-      foreach strap $straps($name) {
-        if {[overlaps $strap $rect]} {
-          dict set joined $strap 1
-          set landed 1
-        }
-      }
-      if {$landed} {
-        incr cuts $count
-        lappend points $origin
-      }
-    }
-    if {![llength $points]} {
-      lappend problems "$name pad ([box_text $pad]) has no V8 via to a $name M8 strap"
-    }
-    set joins($name,$pad) [dict create straps [dict size $joined] cuts $cuts points $points]
-  }
+proc inside {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 >= $bx1 && $ay1 >= $by1 && $ax2 <= $bx2 && $ay2 <= $by2}]
 }
 
 # Match each bump to its pad
 # Bumps stand on a 50 um grid from 25 um in from the south-west corner, VDD
-# where row and column add up to an even number.
+# where row and column add up to an even number. A pad is every M9 piece
+# inside the bump's 16 um square. An M9 piece that only crosses the square
+# would join the bump to the grid's straps on M9.
+set problems {}
 set bumps {}
 set used {}
 set pitch [expr {50 * $dbu}]
+set half [expr {8 * $dbu}]
 for {set row 0} {25 * $dbu + $row * $pitch < [$die yMax]} {incr row} {
   for {set column 0} {25 * $dbu + $column * $pitch < [$die xMax]} {incr column} {
     set bump B_${row}_$column
@@ -177,35 +138,81 @@ for {set row 0} {25 * $dbu + $row * $pitch < [$die yMax]} {incr row} {
     set x [expr {25 * $dbu + $column * $pitch}]
     set y [expr {25 * $dbu + $row * $pitch}]
     set where "$bump ($want at [microns $x], [microns $y])"
-    set centre [list [expr {$x - 1}] [expr {$y - 1}] [expr {$x + 1}] [expr {$y + 1}]]
-    set pad ""
+    set square [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    set pad {}
     foreach name {VDD VSS} {
-      foreach rect $pads($name) {
-        if {![overlaps $rect $centre]} continue
-        dict set used $name $rect $bump
-        if {$name eq $want} {
-          set pad $rect
-        } else {
+      foreach rect $pieces($name) {
+        if {![overlaps $rect $square]} continue
+        if {![inside $rect $square]} {
+          lappend problems "$where is crossed by a $name M9 strap ([box_text $rect])"
+        } elseif {$name ne $want} {
           lappend problems "$where lands on a $name pad"
+        } else {
+          lappend pad $rect
+          dict set used $rect $bump
         }
       }
     }
-    if {$pad eq ""} {
+    if {![llength $pad]} {
       lappend problems "$where has no $want pad"
       continue
     }
-    set join $joins($want,$pad)
-    lappend bumps [dict merge [dict create name $bump net $want x $x y $y pad $pad] $join]
-    puts "bumps: $where, pad [box_text $pad], [dict get $join straps] M8 straps,\
-      [llength [dict get $join points]] V8 arrays, [dict get $join cuts] cuts"
+
+    # Join the pad to the M8 straps of its net
+    # A V8 array of the other net under the pad would short the supplies.
+    set joined {}
+    set cuts 0
+    set points {}
+    foreach rect $pad {
+      set landed 0
+      foreach array $arrays($want) {
+        lassign $array box origin count
+        if {![overlaps $box $rect]} continue
+        foreach strap $straps($want) {
+          if {[overlaps $strap $box]} {
+            dict set joined $strap 1
+            set landed 1
+            incr cuts $count
+            lappend points $origin
+            break
+          }
+        }
+      }
+      if {!$landed} {
+        lappend problems "$where pad piece ([box_text $rect]) has no V8 via to a $want M8 strap"
+      }
+    }
+    set other [expr {$want eq "VDD" ? "VSS" : "VDD"}]
+    foreach array $arrays($other) {
+      lassign $array box origin count
+      if {[overlaps $box $square]} {
+        lappend problems "$where has a $other V8 array under its pad"
+      }
+    }
+    set xs [concat {*}[lmap rect $pad {list [lindex $rect 0] [lindex $rect 2]}]]
+    set ys [concat {*}[lmap rect $pad {list [lindex $rect 1] [lindex $rect 3]}]]
+    set outline [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    lappend bumps [dict create name $bump net $want x $x y $y pad $outline pieces [llength $pad] \
+      straps [dict size $joined] cuts $cuts points $points]
+    puts "bumps: $where, pad [box_text $outline] in [llength $pad] pieces, [dict size $joined] M8 straps,\
+      [llength $points] V8 arrays, $cuts cuts"
   }
 }
 
-# Fail on a supply pad under no bump
+# Fail on a pin box that is not a pad piece
 foreach name {VDD VSS} {
-  foreach rect $pads($name) {
-    if {![dict exists $used $name $rect]} {
-      lappend problems "$name pad ([box_text $rect]) lies under no bump"
+  set terminal [$block findBTerm $name]
+  if {$terminal eq "NULL"} {
+    lappend problems "no $name pin"
+    continue
+  }
+  foreach pin [$terminal getBPins] {
+    foreach box [$pin getBoxes] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![dict exists $used $rect] || [lsearch -exact $pieces($name) $rect] < 0} {
+        lappend problems "$name pin box ([box_text $rect]) is not a $name pad piece under a bump"
+      }
     }
   }
 }
@@ -244,6 +251,7 @@ close $file
 puts "bumps: wrote $sources_file"
 
 # Write the guide page
+lassign [strap_geometry VDD M9] m9_width m9_pitch
 lassign [strap_geometry VDD M8] m8_width m8_pitch
 lassign [strap_geometry VDD M7] m7_width m7_pitch
 set cut_pitch ""
@@ -260,13 +268,8 @@ if {$cut_pitch eq ""} {
   fail "no V8 array with cut parameters"
 }
 set counts {VDD 0 VSS 0}
-set clipped 0
 foreach bump $bumps {
   dict incr counts [dict get $bump net]
-  lassign [dict get $bump pad] x1 y1 x2 y2
-  if {$x2 - $x1 < 16 * $dbu || $y2 - $y1 < 16 * $dbu} {
-    incr clipped
-  }
 }
 proc spread {values} {
   set low [tcl::mathfunc::min {*}$values]
@@ -274,6 +277,7 @@ proc spread {values} {
   return [expr {$low == $high ? $low : "$low to $high"}]
 }
 set straps_each [spread [lmap bump $bumps {dict get $bump straps}]]
+set pieces_each [spread [lmap bump $bumps {dict get $bump pieces}]]
 set points_each [spread [lmap bump $bumps {llength [dict get $bump points]}]]
 
 set file [open $guide_file w]
@@ -298,6 +302,7 @@ puts $file "     - net"
 puts $file "     - x (um)"
 puts $file "     - y (um)"
 puts $file "     - pad (um)"
+puts $file "     - M9 pieces"
 puts $file "     - M8 straps"
 puts $file "     - V8 cuts"
 foreach bump $bumps {
@@ -306,6 +311,7 @@ foreach bump $bumps {
   puts $file "     - [microns [dict get $bump x]]"
   puts $file "     - [microns [dict get $bump y]]"
   puts $file "     - [box_text [dict get $bump pad]]"
+  puts $file "     - [dict get $bump pieces]"
   puts $file "     - [dict get $bump straps]"
   puts $file "     - [dict get $bump cuts]"
 }
@@ -313,12 +319,16 @@ puts $file ""
 puts $file "Joining the grid"
 puts $file "----------------"
 puts $file ""
-puts $file "Each bump lands on a 16 um square pad on M9, which is also the block pin of its net.\
-  A pad that would cross the die edge is clipped to it, and on this die\
-  [expr {$clipped ? "$clipped pads are clipped" : "every pad is whole"}]. Under the pad, a V8 array at $cut_pitch um cut\
-  pitch joins it to every M8 strap of its own net that it crosses. The M8 straps are\
-  $m8_width um wide at $m8_pitch um pitch for each net, so a pad is joined to $straps_each\
-  straps of its net. The straps of the other net pass under it without a via."
+puts $file "M9 carries straps $m9_width um wide at $m9_pitch um pitch for each net, running\
+  north, with VDD and VSS in turn. M9 may be no wider than 2 um, so a bump cannot land on\
+  a solid pad. Instead, the $pieces_each straps under each bump are cut out for 16 um and given the\
+  bump's net. These pieces form the bump's pad and are the block pin of its net. Under each\
+  piece, V8 arrays at $cut_pitch um cut pitch join it to every M8 strap of its own net that\
+  it crosses, so that a pad is joined to $straps_each straps of its net. Elsewhere, V8 arrays\
+  join every M9 strap to the M8 straps of its net."
+puts $file ""
+puts $file "The M8 straps are $m8_width um wide at $m8_pitch um pitch for each net and run east.\
+  M8 and M9 carry no signal."
 puts $file ""
 puts $file "From M8 the supply goes down through V7 arrays to the M7 straps ($m7_width um wide at\
   $m7_pitch um pitch for each net), and on through the M6 and M5 straps to the M2 and M1\
@@ -330,14 +340,15 @@ puts $file "----------------"
 puts $file ""
 puts $file "For the IR drop check, sign-off feeds each net at the points listed in\
   signoff/wave_packer.bumps.toml. You get one point on M9 at the centre of each V8\
-  array, so each bump is modelled by $points_each points where it meets the straps rather\
-  than by a single point. M9 is thin, so the drop depends on where the current enters\
-  the straps."
+  array under a pad, so each bump is modelled by $points_each points on its pad pieces\
+  rather than by a single point. M9 is thin, so the drop depends on where the current\
+  enters the straps."
 puts $file ""
 puts $file "You must run \`\`make bumps\`\` again after any change to the die size or the power\
-  grid. It fails if a bump position has no pad of its net or lands on a pad of the other\
-  net, if a pad lies under no bump or has no V8 via to an M8 strap of its net, and if a V8\
-  array lies under no pad of its net."
+  grid. It fails if a bump has no pad of its net, lands on a pad of the other net or is\
+  crossed by an M9 strap, if a pad piece has no V8 via to an M8 strap of its net, if a V8\
+  array of the other net lies under a pad, and if a pin box of a supply net is not a pad\
+  piece."
 close $file
 puts "bumps: wrote $guide_file"
 puts "bumps: PASS ([llength $bumps] bumps, [tcl::mathop::+ {*}[lmap bump $bumps {llength [dict get $bump points]}]] feed points)"
