@@ -35,10 +35,14 @@ puts "clock tree: [expr {[llength $memory_clocks] / 2}] memory clock pins taken 
 
 # Build the tree
 # Dummy loads are left out. With both corners loaded the tree builder stops
-# on them, finding no master for CKINVDCx10 (CTS-0118).
+# on them, finding no master for CKINVDCx10 (CTS-0118). Sink clusters are
+# held to 20 registers within 35 um. The builder's own choice of 30 within
+# 50 um left the leaf slew at 65 ps in the typical corner, over the 60 ps
+# limit, on the tall drain strip.
 repair_clock_inverters
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 35 \
+  -repair_clock_nets -dont_use_dummy_load
 
 # Find the root net of a clock tree net
 # The trace goes up through the tree's buffers and stops at any other driver.

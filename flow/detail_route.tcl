@@ -3,9 +3,9 @@
 source flow/setup.tcl
 source flow/checks.tcl
 
-# Route on eight threads
+# Route on twelve threads
 # The router's result depends on the thread count, so it stays fixed here.
-set_thread_count 8
+set_thread_count 12
 
 read_db $flow_dir/grt/wave_packer.odb
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -3,8 +3,8 @@
 source flow/setup.tcl
 source flow/checks.tcl
 
-# Route on eight threads, as the routing stage does
-set_thread_count 8
+# Route on twelve threads, as the routing stage does
+set_thread_count 12
 
 read_db $flow_dir/route/wave_packer.odb
 read_corner_libraries
@@ -66,33 +66,88 @@ proc unroute_changed {before} {
 }
 
 # Swap threshold flavours first
-# A swap keeps the cell's footprint and pins, so fill stays in place and only
-# the swapped cells' nets are routed again. The swaps run inside an
-# incremental global route, because swapMaster crashes in the router's
-# callback without one.
-global_route -start_incremental
+# LVT, RVT and SLVT cells share their footprint and pins, so a swap leaves
+# every wire in place and needs no routing. The swaps are made directly in
+# this session, which has no global route, because swapMaster crashes in the
+# global router's callback. On each failing path the slowest logic cell that
+# is not yet SLVT is swapped, and a swap that breaks hold is taken back.
+proc slvt_twin {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential]} {
+    return ""
+  }
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+
+proc swap_round {} {
+  set swaps {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set best ""
+    set best_delay 0
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set delay [expr {$arrival - $previous}]
+        if {$inst ne "NULL" && [slvt_twin $inst] ne "NULL" && [slvt_twin $inst] ne "" && $delay > $best_delay} {
+          set best $inst
+          set best_delay $delay
+        }
+      }
+      set previous $arrival
+    }
+    if {$best ne "" && [lsearch -exact $swaps $best] < 0} {
+      lappend swaps $best
+    }
+  }
+  set kept 0
+  foreach inst $swaps {
+    set old [$inst getMaster]
+    set hold_before [sta::worst_slack_cmd min]
+    $inst swapMaster [slvt_twin $inst]
+    set hold_after [sta::worst_slack_cmd min]
+    if {$hold_after < 0 && $hold_after < $hold_before} {
+      $inst swapMaster $old
+      continue
+    }
+    incr kept
+  }
+  return $kept
+}
+
 set_slvt_use 1
-repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_last_gasp -verbose
+set swapped 0
+for {set round 1} {$round <= 20} {incr round} {
+  if {[sta::worst_slack_cmd max] >= 0} break
+  set kept [swap_round]
+  incr swapped $kept
+  puts [format "eco: round %d, %d cells swapped to SLVT, setup %.1f ps, hold %.1f ps" $round $kept \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if {!$kept} break
+}
 set_slvt_use 0
-unroute_changed $before
-global_route -end_incremental
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack >= 0 && $hold_slack >= 0} {
-  # Route the nets of the swapped cells again
-  # The incremental global route leaves their old wires broken.
-  puts [format "eco: setup %.1f ps and hold %.1f ps met by threshold swaps alone" $setup_slack $hold_slack]
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $flow_dir/eco/violations.rpt \
-    -or_seed 1 -drc_report_iter_step 5 -verbose 1
-  if {![design_is_routed]} {
-    utl::error FLW 42 "the design has unrouted nets after the threshold swaps"
-  }
+  puts [format "eco: setup %.1f ps and hold %.1f ps met by %d threshold swaps, wires unchanged" \
+    $setup_slack $hold_slack $swapped]
+  report_checks -path_delay max -format full_clock_expanded -digits 1
   write_db $flow_dir/eco/wave_packer.odb
   exit
 }
-puts [format "eco: setup %.1f ps, hold %.1f ps after threshold swaps, repairing with routing" \
-  $setup_slack $hold_slack]
+puts [format "eco: setup %.1f ps, hold %.1f ps after %d threshold swaps, repairing with routing" \
+  $setup_slack $hold_slack $swapped]
 
 # Repair setup, with SLVT allowed, then hold without it
 # The margins are small, because the extracted slack is what sign-off reads.

@@ -47,8 +47,10 @@ set setup_repair {-repair_tns 100}
 if {[info exists ::env(SETUP_REPAIR_ARGS)]} {
   set setup_repair $::env(SETUP_REPAIR_ARGS)
 }
+# Setup is repaired to 10 ps, because it lost 8 ps from here to the
+# extracted routes in run r06.
 set_slvt_use 1
-repair_timing -setup -setup_margin 0 {*}$setup_repair -verbose
+repair_timing -setup -setup_margin 10 {*}$setup_repair -verbose
 set_slvt_use 0
 # Hold is repaired to 10 ps, because it lost that much from the placement
 # estimate to global routing and can lose more once the wires are extracted.
