@@ -256,9 +256,11 @@ bumps-bad: $(FLOW)/floorplan/wave_packer.odb
 # Whole sign-off from a clean checkout
 # Every check runs, and the target fails at the end if any of them failed.
 # SIGNOFF OPEN (exit 0) means that every miss stands in signoff/pending.
+# SIGNOFF_ARGS can add --record, which writes the run's figures to runs/.
+SIGNOFF_ARGS ?= -j 10
 signoff: gds handoff build/views/fakeregfile_32x46.lib
 	status=0; \
-	signoff run signoff/wave_packer.toml --out build/signoff_full 2>&1 | tee build/signoff_full.log || status=1; \
+	signoff run signoff/wave_packer.toml $(SIGNOFF_ARGS) --out build/signoff_full 2>&1 | tee build/signoff_full.log || status=1; \
 	for check in check-floorplan check-floorplan-bad clock-tree clock-tree-bad scan-shift scan-shift-bad \
 	  slvt slvt-bad close-latency close-latency-bad fourstate fourstate-bad bumps-bad; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
