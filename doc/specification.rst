@@ -296,7 +296,9 @@ Clock tree
 ~~~~~~~~~~
 
 Each clock has one tree, built from its port with ``BUFx12_ASAP7_75t_L``
-buffers and clustered sinks, on M4 to M7. The tree builder would put the
+buffers and clustered sinks, on M4 to M7. A leaf cluster holds at most 20
+sinks within 35 um, so that the slew at every clock pin stays within the
+60 ps limit at TT. The tree builder would put the
 memories on a separate macro tree clocked well ahead of the registers, which
 costs hold buffers at every memory input. The 24 memory clock pins are
 therefore taken off the clock net before the tree is built, and each is
@@ -504,15 +506,19 @@ Power grid
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1
 and M2 rails along the rows, vertical straps on M5 and M7 and horizontal
-straps on M6, denser over the lookup. The macros' M4 rails connect to the M5
-straps above them. M8 carries horizontal straps alternating VDD and VSS. On
-M9 a pad under each bump is joined to the M8 straps of its own net.
+straps on M6, denser over the lookup. M5 is also denser over the memory
+columns, whose M4 rails connect to the M5 straps above them. M8 carries
+horizontal straps 1.6 um wide, and M9 vertical straps 1.46 um wide, each
+alternating VDD and VSS and packed at the 1 um spacing of wide metal. M9 may
+be no wider than 2 um, so a bump's pad is built from the six M9 straps under
+it, cut out for 16 um and given the bump's net. The bump map page gives the
+pads and their vias.
 
 The bumps stand on a 50 um grid whose first bump is 25 um in from the
 south-west corner. A bump is VDD where its row and column numbers (from 0 at
-the south-west) add up to an even number and VSS elsewhere. The 117.87 x
-153.23 um outline holds two columns and three rows, six bumps with three of
-each net.
+the south-west) add up to an even number and VSS elsewhere. The 121.12 x
+157.46 um outline of runs r06 and r07 holds two columns and three rows, six
+bumps with three of each net.
 
 .. list-table:: Bumps
    :header-rows: 1
@@ -552,7 +558,7 @@ is linear in current, so the limit at peak power is 3% / 1.25 = 2.4%. The peak
 workload is the all-unique random-index stream at full rate with the outputs
 always ready, and its activity comes from the testbench's workload run. The
 analysis runs at the TT corner and feeds each rail only at its bumps, at
-points on the M9 pad under each one.
+points on the M9 pad pieces under each one.
 
 Each macro counts 1.2 mW, 14.4 mW for all twelve. The power run reads a
 copy of the macro Liberty without its power tables, so that 1.2 mW is each
