@@ -296,9 +296,9 @@ Clock tree
 ~~~~~~~~~~
 
 Each clock has one tree, built from its port with ``BUFx12_ASAP7_75t_L``
-buffers and clustered sinks, on M4 to M7. A leaf cluster holds at most 20
-sinks within 35 um, so that the slew at every clock pin stays within the
-60 ps limit at TT. The tree builder would put the
+buffers and clustered sinks, on M4 to M7. A leaf buffer whose sinks see more
+than 72 ps of slew at SS on placement estimates is upsized, so that the slew
+at every clock pin stays within the 60 ps limit at TT. The tree builder would put the
 memories on a separate macro tree clocked well ahead of the registers, which
 costs hold buffers at every memory input. The 24 memory clock pins are
 therefore taken off the clock net before the tree is built, and each is

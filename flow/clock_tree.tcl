@@ -35,14 +35,10 @@ puts "clock tree: [expr {[llength $memory_clocks] / 2}] memory clock pins taken 
 
 # Build the tree
 # Dummy loads are left out. With both corners loaded the tree builder stops
-# on them, finding no master for CKINVDCx10 (CTS-0118). Sink clusters are
-# held to 20 registers within 35 um. The builder's own choice of 30 within
-# 50 um left the leaf slew at 65 ps in the typical corner, over the 60 ps
-# limit, on the tall drain strip.
+# on them, finding no master for CKINVDCx10 (CTS-0118).
 repair_clock_inverters
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 35 \
-  -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Find the root net of a clock tree net
 # The trace goes up through the tree's buffers and stops at any other driver.
@@ -101,6 +97,42 @@ foreach {iterm root} $memory_clocks {
 }
 
 # Legalize the tree's buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Upsize the leaf buffers whose sinks see too much slew
+# Clock pin slew is limited to 60 ps at TT, about 78 ps at SS. Smaller sink
+# clusters met it but spread the register arrivals from 57 to 78 ps, so only
+# the leaves over 72 ps at SS on placement estimates get a stronger buffer.
+set ::clock_tree_built 1
+read_constraints
+set upsized 0
+foreach round {1 2} {
+  foreach root [dict keys $leaves] {
+    foreach leaf [dict get $leaves $root] {
+      set net [lindex $leaf 0]
+      set worst 0.0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          continue
+        }
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= 72.0 || $driver eq ""} continue
+      set next [dict get {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
+        BUFx24_ASAP7_75t_L {}} [[$driver getMaster] getName]]
+      if {$next eq ""} continue
+      $driver swapMaster [[ord::get_db] findMaster $next]
+      incr upsized
+      puts [format "clock tree: %s to %s, %.1f ps at its sinks" [$net getName] $next $worst]
+    }
+  }
+}
+puts "clock tree: $upsized leaf buffers upsized"
 detailed_placement
 estimate_parasitics -placement
 
