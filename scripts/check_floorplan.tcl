@@ -373,6 +373,8 @@ item "power layers" {
 }
 
 # Bump pads
+# A pad is built from M9 strap pieces, so any pin box inside the bump's 16 um
+# square counts.
 item "bump pads" {
   set dbu [$block getDbUnitsPerMicron]
   set problems {}
@@ -386,7 +388,8 @@ item "bump pads" {
       foreach name {VDD VSS} {
         foreach bpin [[$block findBTerm $name] getBPins] {
           foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] eq "M9" && [$box xMin] < $x && [$box xMax] > $x && [$box yMin] < $y && [$box yMax] > $y} {
+            if {[[$box getTechLayer] getName] eq "M9" && [$box xMin] < $x + 8 * $dbu && [$box xMax] > $x - 8 * $dbu
+                && [$box yMin] < $y + 8 * $dbu && [$box yMax] > $y - 8 * $dbu} {
               if {$name eq $want} {
                 set found 1
               } else {
