@@ -84,3 +84,14 @@ flow's constraints. A dash means the stage was not reached.
      - 0 router, 3 DRC (M9.W.5)
      - 8,936 at global route
      - r06_first_full_pass.rst
+   * - r07
+     - 4de985a
+     - 32
+     - GDS, ECO and make signoff
+     - -8.6 routed, +0.7 after the ECO
+     - -11.2 routed
+     - +4.9 FF
+     - 0
+     - 0 router
+     - 8,946 at global route
+     - r07_grid_and_closure.rst

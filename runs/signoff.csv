@@ -2,16 +2,16 @@ name,figure,value
 wave_packer,bench_close_latency_cycles,8
 wave_packer,bench_cycles,2399
 wave_packer,bench_triangles_per_cycle,2.001
-wave_packer,cell_area_um2,7595.22
+wave_packer,cell_area_um2,7605.13
 wave_packer,core_area_um2,17873
 wave_packer,die_area_um2,19071.6
 wave_packer,excepted_endpoints,3904
 wave_packer,exceptions,9
-wave_packer,hold_slack_ns,0.005897
+wave_packer,hold_slack_ns,0.004878
 wave_packer,max_delays_ns,13.611
 wave_packer,period_ns,1.111
-wave_packer,power_mw,41.5139
-wave_packer,setup_slack_ns,-0.008284
+wave_packer,power_mw,41.6161
+wave_packer,setup_slack_ns,0.000681
 wave_packer,synth_cells,55007
 wave_packer,timed_endpoints,25632
-wave_packer,wire_length_um,451252
+wave_packer,wire_length_um,452344
