@@ -170,9 +170,12 @@ Two mutants survived (29 of 30 and 19 of 20 caught): the known status copy
 survivor, and ``u_reuse_lookup.pair_valid`` stuck at 1 in the enable of the
 tag group clock gates, which only opens the gates more often. The worst setup
 and hold path of each mode and corner is in ``r07_paths.txt``
-(``make paths RUN=r07``). The project's checks on the final database:
-core_clk 288.4 ps of insertion and 48.9 ps of skew at SS, memory clock pins
-4.4 to 34.8 ps from the mean, SLVT 0.69%.
+(``make paths RUN=r07``). The project's checks on the final database all passed, and each caught its
+bad input: clock tree targets (core_clk 288.4 ps of insertion and 48.9 ps of
+skew at SS, memory clock pins 4.4 to 34.8 ps from the mean), scan shift
+through all eight chains, SLVT at 0.69%, the floorplan, close latency,
+four-state and bump map checks. ``make signoff`` therefore ended with an
+error only because the sign-off run failed.
 
 A first attempt at the same target was started by mistake through
 ``make -n``, which runs any recipe that calls ``$(MAKE)``, and was stopped
