@@ -40,7 +40,9 @@ kit's sheet resistances, read the drop before and after:
 
 That trial read r06's grid 0.5 points under sign-off, so it was taken as a
 ratio only. A ``signoff run --only drc`` on a GDS streamed from the new
-floorplan (42 of 208 windows drawn) found no error beyond the stock classes.
+floorplan (42 of 208 windows drawn) found no rule error beyond the stock
+classes. Its comparison of cells between GDS and database failed, as it must
+on a floorplan whose cells are not yet placed.
 The trial script was not kept in the repository.
 
 Clock leaves (commit 4de985a). Ten clock pins of r06 saw 64.8 ps of slew at
@@ -49,8 +51,8 @@ pins. Smaller sink clusters for the whole tree (20 sinks within 35 um) were
 tried first and spread the register arrivals at SS to 77.9 ps on placement
 estimates, so that run was stopped at the clock tree stage. The tree builder
 now keeps its own clusters, and a leaf buffer whose sinks see more than 72 ps
-at SS is upsized. Twelve leaves were upsized, eleven to BUFx16f and one to
-BUFx24.
+at SS is upsized. Eleven leaves were upsized, ten to BUFx16f and one through
+BUFx16f to BUFx24.
 
 Setup margin. r06 lost 8 ps of setup from global routing to the extracted
 routes, so setup is now repaired to 10 ps at global routing.
