@@ -14,9 +14,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the outline
-# Each flop is counted as the scan flop that replaces it, so the starting
-# utilization holds for the netlist that is placed.
+# Report the starting utilization of the frozen outline
+# The outline was sized at RTL freeze for 48% of the scan-inserted cell and
+# macro area, 1.3 times as tall as wide, and stays fixed when the netlist
+# moves a little. Each flop is counted as the scan flop that replaces it.
+set die_width 121.12
+set die_height 157.46
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -25,16 +28,10 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set utilization 0.48
-set aspect 1.3
 set margin 2.16
-set core_area [expr {$cell_area / $utilization}]
-# Solve (W - 2m)(1.3 W - 2m) = core area for the die width W
-set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_width [expr {round((-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect) * 100.0) / 100.0}]
-set die_height [expr {round($aspect * $die_width * 100.0) / 100.0}]
-puts [format "outline: cell and macro area %.1f um2, die %.2f x %.2f um" $cell_area $die_width $die_height]
+set core_area [expr {($die_width - 2.0 * $margin) * ($die_height - 2.0 * $margin)}]
+puts [format "outline: cell and macro area %.1f um2, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $die_width $die_height [expr {100.0 * $cell_area / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

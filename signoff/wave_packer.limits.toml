@@ -83,3 +83,9 @@ min = 2.0
 [[goal]]
 figure = "bench_close_latency_cycles"
 max = 10
+
+# Outline frozen with the RTL: 48% starting utilization of the scan-inserted
+# netlist and the macros, 1.3 times as tall as wide (121.12 x 157.46 um)
+[[goal]]
+figure = "die_area_um2"
+max = 19072.0
