@@ -9,6 +9,13 @@ set_cell_restrictions
 set_wires
 read_constraints
 
+# Buffer the ports and repair slew, load and fanout
+# The fanout limit of global placement holds here too.
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
 detailed_placement
 optimize_mirroring
 

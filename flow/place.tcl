@@ -9,6 +9,12 @@ set_cell_restrictions
 set_wires
 read_constraints
 
+# Give every tied input its own tie cell
+# One TIEHI would otherwise drive every constant pin of the block (the index
+# banks' write masks and the reset synchronizers), 374 pins across the die.
+# Each new cell starts on its load and global placement moves it beside it.
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
 # Limit fanout, so that repair builds trees rather than chains on the scan
 # enable, the test mode and the reset nets
 set_max_fanout 24 [current_design]
@@ -17,11 +23,6 @@ global_placement -density 0.68 -timing_driven -routability_driven
 
 file mkdir $flow_dir/place
 source flow/scan_stitch.tcl
-
-# Buffer the ports and repair slew, load and fanout
-estimate_parasitics -placement
-buffer_ports
-repair_design
 
 check_constraints
 check_macros
