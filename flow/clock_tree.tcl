@@ -75,8 +75,19 @@ foreach net [$block getNets] {
   dict lappend leaves [clock_root $net] [list $net $x $y]
 }
 
-# Hang each memory clock pin on the nearest leaf of its own tree
+# Give each memory a clock buffer of its own
+# The two clock pins of a memory load 50 fF. Hung on a register leaf, they
+# slowed its far pins past the 60 ps slew limit at TT (run r07), so each
+# memory gets a buffer beside its clock pins, driven from the branch above
+# the nearest leaf. Its pins then sit as many buffers from the root as the
+# registers do.
+set memory_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set memory_pins [dict create]
 foreach {iterm root} $memory_clocks {
+  dict lappend memory_pins [[$iterm getInst] getName] $iterm $root
+}
+dict for {name pins} $memory_pins {
+  lassign $pins iterm root
   if {![dict exists $leaves $root]} {
     utl::error FLW 30 "no register tree was built for $root"
   }
@@ -91,9 +102,25 @@ foreach {iterm root} $memory_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock tree: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  foreach candidate [$best getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set branch [[[$candidate getInst] findITerm A] getNet]
+    }
+  }
+
+  # Place the buffer west of the pins, outside the memory's halo
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_[string map {. _} $name]]
+  $buffer setLocation [expr {$x - 3000}] $y
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block clknet_memory_[string map {. _} $name]]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $leaf_net
+  foreach {pin pin_root} $pins {
+    $pin connect $leaf_net
+  }
+  puts [format "clock tree: %s on its own buffer from %s, %.1f um from the nearest leaf" \
+    $name [$branch getName] [expr {$best_distance / 1000.0}]]
 }
 
 # Legalize the tree's buffers
