@@ -47,8 +47,8 @@ set setup_repair {-repair_tns 100}
 if {[info exists ::env(SETUP_REPAIR_ARGS)]} {
   set setup_repair $::env(SETUP_REPAIR_ARGS)
 }
-# Setup is repaired to 10 ps, because it lost 8 ps from here to the
-# extracted routes in run r06.
+# Setup is repaired to 10 ps, the spread between these estimates and the
+# extracted routes on the worst 20 paths of run r07.
 set_slvt_use 1
 repair_timing -setup -setup_margin 10 {*}$setup_repair -verbose
 set_slvt_use 0

@@ -40,9 +40,17 @@ proc set_cell_restrictions {} {
 }
 
 # Set wire parasitics and layers
+# The platform's capacitance of M3, M4, M5 and M7 is 8% to 24% below what the
+# extraction rules give on the routed wires of run r07. Global routing
+# estimates then missed about 18 ps on the reuse lookup's long lane nets, so
+# those layers take the values fitted on r07's extracted nets.
 proc set_wires {} {
   global platform
   source $platform/setRC.tcl
+  set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.66E-01
+  set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.09E-01
+  set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.90E-01
+  set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.82E-01
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
