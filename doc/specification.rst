@@ -217,32 +217,100 @@ Sizing
 ``TAG_DEPTH`` sets the size more than anything else. At 64 the lookup holds
 2,048 tag flops and makes 6 x 64 x 32 = 12,288 bit compares a cycle, and at
 32 it has half of each. Throughput is the same at every legal depth, and only
-the reuse changes. This build uses 32, chosen by trial synthesis (run r01)
-and placement (runs r02 and r03) as the legal depth whose placed count comes
-nearest the planned 48,000 cells.
+the reuse changes. This build uses 32, the smallest legal depth, chosen by
+trial synthesis (run r01) and placement (runs r02 and r03).
+
+The block was planned at about 48,000 standard cells. Run r07 holds 55,764
+logic cells in its final database, 16% over the estimate. Taps, fill and the
+memories are not counted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 40 30 30
 
-   * - ``TAG_DEPTH``
-     - Synthesized cells (run r01)
-     - Placed instances
-   * - 64
-     - 62,428
-     - 64,733 (run r02)
-   * - 48
-     - 57,748
+   * - Figure
+     - Estimate
+     - Run r07
+   * - Standard cells after synthesis
      -
-   * - 40
-     - 53,727
-     - about 56,000, estimated
-   * - 32
-     - 49,942
-     - 53,725 (run r03)
+     - 55,007
+   * - Logic cells after placement, clock tree and repair
+     - about 48,000
+     - 55,764
 
-Placement adds about 2,200 instances at 64, mostly taps and repair buffers,
-which puts 40 at about 56,000.
+The placed count is the synthesized count with its buffers reworked.
+Placement removes 7,187 of the synthesized buffers and inserts 5,267 of its
+own, and the flow adds 835 port buffers, 640 clock tree buffers, 1,184 hold
+buffers and 18 other repair cells, so 47,820 synthesized cells remain
+beside 7,944 added ones. Scan insertion swaps 5,695 flops for scan flops in
+place and adds no cell.
+
+The breakdown by unit comes from ``scripts/unit_sizes.tcl`` on the same RTL
+as run r07. It maps every module on its own with the libraries and synthesis
+settings of the flow. Inside the reuse lookup and the allocator each cell is
+charged to the registers that it feeds. A cell that feeds more than one part
+goes to the window when only window registers feed it, and otherwise to the
+compares or the allocator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 64 16
+
+   * - Unit
+     - RTL
+     - Cells
+   * - Tag array
+     - ``wpk_reuse_lookup``: the 1,024 tag flops (``group[g].entry[e].value``),
+       write decode, bank steering and restart select
+     - 6,263
+   * - Compares
+     - ``wpk_reuse_lookup``: the 6 x 32 tag compares, in-use mask, slot
+       encode, forward and same-pair compares, and the R2 register
+     - 13,603
+   * - Reuse window
+     - ``wpk_reuse_lookup``: room flags (``window.room``), 2,737.
+       ``wpk_allocate``: window check (``window.prev_new``,
+       ``window.prev_reach``), 1,179
+     - 3,916
+   * - Queue
+     - ``wpk_ingress``
+     - 7,514
+   * - Allocator
+     - ``wpk_allocate`` without its window check
+     - 6,112
+   * - Wave buffers
+     - ``wpk_wave_buffer``, of which 656 buffers drive the constant write masks
+     - 4,321
+   * - Drain buffers
+     - ``wpk_drain``
+     - 9,826
+   * - AHB and counters
+     - ``wpk_ahb_regs`` with its seven ``wpk_sync``, ``wpk_event_counters``,
+       both ``wpk_reset_sync`` and 18 cells of the top level
+     - 5,148
+   * - BIST
+     - ``wpk_mbist`` (775) and the test port select of the twelve
+       ``wpk_sram_32x46`` wrappers (2,172)
+     - 2,947
+   * - Clock gates
+     - 11 ``ICGx1`` cells and 30 cells that only form their enables
+     - 41
+   * - Total
+     -
+     - 59,691
+
+The total is 4,684 cells (8.5%) above the flat synthesis, because a kept
+module cannot use the constants and shared terms of its neighbours. Much of
+it sits in the memory wrappers, which cannot see that the index write masks
+are constant, and in the 656 buffers that carry those constants out of the
+wave buffer. The flat figure is therefore the one to compare with the
+estimate.
+
+The estimate is exceeded even at the smallest depth because the reuse lookup
+alone takes about 22,600 cells, 6,144 bit compares and their reduction trees
+a cycle beside 1,024 tag flops. Run r01 synthesized 49,942 cells at the same
+depth. The RTL changes since then, almost all to the window check in the
+reuse lookup and the allocator, add 5,077.
 
 Clocking
 --------
@@ -296,13 +364,17 @@ Clock tree
 ~~~~~~~~~~
 
 Each clock has one tree, built from its port with ``BUFx12_ASAP7_75t_L``
-buffers and clustered sinks, on M4 to M7. A leaf buffer whose sinks see more
-than 72 ps of slew at SS on placement estimates is upsized, so that the slew
-at every clock pin stays within the 60 ps limit at TT. The tree builder would put the
+buffers and clustered sinks, on M4 to M7. The tree builder would put the
 memories on a separate macro tree clocked well ahead of the registers, which
 costs hold buffers at every memory input. The 24 memory clock pins are
-therefore taken off the clock net before the tree is built, and each is
-joined to the nearest leaf net of the register tree afterwards. Each clock gate
+therefore taken off the clock net before the tree is built. Afterwards each
+memory gets a ``BUFx12_ASAP7_75t_L`` of its own, placed 3 um west of its clock
+pins and driven from the branch net above the nearest register leaf, so that
+the memory pins sit as many buffers from the root as the registers. The two
+clock pins of a memory load 50 fF, and on a shared register leaf they pushed
+the far pins of that leaf to 80 ps of slew at TT (run r07) against the 60 ps
+limit. A leaf buffer whose sinks still see more than 72 ps of slew at SS on
+placement estimates is upsized. Each clock gate
 is a sink of the tree and drives a branch of its own, which the tree builder
 starts early by that branch's delay.
 
@@ -419,8 +491,9 @@ utilization. Utilization counts the cell area of the scan-inserted netlist
 (flops swapped to ``SDFHx*``, before taps, repair and the clock tree) plus the
 macros. The swap adds 0.073 um2 a flop, about 410 um2 for the 5,619 flops.
 Sized on the synthesized area, before the swap and the taps, the core would
-reach about 52% at placement. The die is 117.87 x 153.23 um (ratio 1.300),
-and the core starts at 48.1% (run r03).
+reach about 52% at placement. The outline was frozen with the RTL at
+121.12 x 157.46 um, where the core starts at 48.0% (runs r06 and r07), and the
+floorplan script keeps it when the netlist moves a little.
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -429,24 +502,23 @@ and the core starts at 48.1% (run r03).
    * - Item
      - Size
    * - Die
-     - 117.87 x 153.23 um, 18,061 um2
+     - 121.12 x 157.46 um, 19,072 um2
    * - Core
-     - about 113.5 x 148.8 um inside a 2.16 um margin, 16,890 um2
+     - 116.80 x 153.14 um inside a 2.16 um margin, 17,887 um2
    * - Macros
      - 12 x 6.08 x 16.8 = 1,225.7 um2
-   * - Cells at 48.1%
-     - about 0.481 x 16,890 - 1,226 = 6,900 um2
+   * - Cells at 48.0%
+     - 0.48 x 17,887 - 1,226 = 7,360 um2
    * - Macro column
-     - six macros, 6 x 16.8 = 100.8 um, gaps of 6.96 and 9.12 um, 2.16 um
-       to the core edge south and about 4.5 um north
+     - six macros, each centred in a sixth of the core height (25.5 um)
    * - Columns
      - 9.90 um apart
    * - Pin channel
      - 10 um west of each column
    * - East strip
-     - 12.39 um
+     - 12.17 um
    * - Logic west of the macros
-     - about 113.5 - 12.4 - 2 x 6.08 - 9.9 - 10 = 69 um wide
+     - about 116.8 - 12.2 - 2 x 6.08 - 9.9 - 10 = 72.5 um wide
 
 The data flows from west to east. The index pins and the ingress queue lie
 along the middle of the west edge. The reuse lookup, the densest and most
@@ -500,6 +572,13 @@ Pins sit on M4 on the west and east edges and on M5 on the north edge.
      - AHB-Lite, clocks, resets, test
      - 108
      - one pin per 1.09 um
+
+Constant inputs get a ``TIEHIx1_ASAP7_75t_L`` each, inserted with a separation
+of 0 before global placement, which then places each beside its load. They
+are the 368 write mask pins of the eight index banks, which always write a
+whole word, the set pins of the four reset synchronizer flops and the data
+pins of their first stages. One shared tie cell drove all 374 pins in run
+r07, and its far pins saw 2.26 ns of slew against the 0.32 ns limit.
 
 Power grid
 ~~~~~~~~~~
