@@ -30,7 +30,9 @@ Testbench runs are named by their ``+test`` argument.
        hold at most 10 at the start of the next cycle. The occupancy then runs
        6, 8, 10, 12, three beats are taken in four cycles, and a stall fills
        the queue to 18 at most.
-     - ``+test=workload``, with ``FIGURE triangles_per_cycle`` at least 2.0.
+     - ``+test=workload``, with ``FIGURE triangles_per_cycle`` at least 2.0,
+       and ``+test=reuse``, with the same figure at least 2.0 for the unique,
+       pool, strip, fan, degenerate and mixed index patterns.
    * - R2
      - The first triangle that does not fit ends inside a beat and its
        partner needs the next beat, which the source delays. Or the last beat
@@ -119,7 +121,8 @@ Testbench runs are named by their ``+test`` argument.
      - serious
      - Each channel has a three-entry output buffer, still read from
        registered occupancy.
-     - ``+test=workload``, with ``FIGURE triangles_per_cycle`` at least 2.0.
+     - ``+test=workload``, with ``FIGURE triangles_per_cycle`` at least 2.0,
+       and ``+test=reuse``, with the same figure for each index pattern.
    * - R10
      - Sizing the core on the synthesized area, before the scan swap (5,619
        flops at 0.073 um2 each) and before the taps, gives about 52%
@@ -173,7 +176,8 @@ Testbench runs are named by their ``+test`` argument.
      - The address phase is recorded in flops without reset. A transfer
        taken during the internal reset gets wait states until the reset ends,
        at most two, and is then performed.
-     - ``+test=reset_ahb``.
+     - ``+test=reset_ahb``, which allows one or two reset wait states before
+       the checking wait state of a CONTROL write.
    * - S3
      - After a core reset in mid-draw the source resumes in mid-draw, so the
        rest of the draw forms wrong triangles, and the consumers see a cut

@@ -310,10 +310,22 @@ module wave_packer_tb;
     end
   end
 
+  // A test can change the AHB half period, and can move the next rising edge to a set delay
+  // after a core_clk edge. The move stretches one low phase and never shortens it.
+  real ahb_half_ns = 1.25;
+  real ahb_lead_ns = -1.0;
+
   initial begin
     #0.3;
     forever begin
-      #1.25 ahb_clk = ~ahb_clk;
+      #(ahb_half_ns) ahb_clk = ~ahb_clk;
+      if (!ahb_clk && ahb_lead_ns >= 0.0) begin
+        #(ahb_half_ns);
+        @(posedge core_clk);
+        #(ahb_lead_ns);
+        ahb_lead_ns = -1.0;
+        ahb_clk = 1'b1;
+      end
     end
   end
 
@@ -1646,6 +1658,40 @@ module wave_packer_tb;
     snapshot_check(-1);
   endtask
 
+  // Measure each index pattern as the workload run does, over the accepted beats of one long
+  // draw, so that start-up and the final drain stay out of the figure.
+  task automatic test_patterns();
+    string name[6] = '{"unique", "pool", "strip", "fan", "degenerate", "mixed"};
+    real rate[6];
+    string misses = "";
+    Draw d;
+    longint cycles;
+    int triangles;
+    if (control_value != ControlReset) set_limits(64, 64);
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    make_pool(40);
+    deadline_ns = $realtime + 20000.0;
+    for (int pattern = PatternUnique; pattern <= PatternMixed; pattern++) begin
+      d = make_draw(4800, pattern, PartitionFull, 0, 0);
+      triangles = d.index.size() / 3;
+      queue_draw(d);
+      wait_drained($sformatf("%s pattern", name[pattern]));
+      cycles = d.taken[d.taken.size() - 1] - d.taken[0] + 1;
+      rate[pattern] = real'(triangles) / real'(cycles);
+      note($sformatf("%s pattern: %0d beats, %0d triangles in %0d cycles, %0d waves checked so far",
+                     name[pattern], d.count.size(), triangles, cycles, waves_checked));
+    end
+
+    // Print every figure before the first miss ends the run
+    foreach (rate[pattern]) begin
+      $display("FIGURE triangles_per_cycle_%s %0.3f", name[pattern], rate[pattern]);
+      if (rate[pattern] < 2.0) misses = {misses, $sformatf(" %s %0.3f", name[pattern], rate[pattern])};
+    end
+    if (misses != "") fail($sformatf("throughput below 2.0 triangles per cycle:%s", misses));
+    wait_idle("patterns");
+  endtask
+
   task automatic test_latency();
     Draw d;
     int pause;
@@ -1707,6 +1753,7 @@ module wave_packer_tb;
     end
     test_reuse_window();
     test_reuse_sweep();
+    test_patterns();
     snapshot_check(-1);
   endtask
 
@@ -2176,9 +2223,9 @@ module wave_packer_tb;
     ahb_rst_n = 1'b1;
     bus_wait(op);
 
-    // Expect the reset's own wait states, then the checking one, all with OKAY
-    if (op.waits < 2 || op.waits > 4 || op.response || op.wait_response.sum() with (int'(item)) != 0)
-      fail($sformatf("write in the first cycle after the AHB reset: %s, expected OKAY after one to three reset wait states and one checking wait state",
+    // Expect one or two reset wait states, then the checking one, all with OKAY
+    if (op.waits < 2 || op.waits > 3 || op.response || op.wait_response.sum() with (int'(item)) != 0)
+      fail($sformatf("write in the first cycle after the AHB reset: %s, expected OKAY after one or two reset wait states and one checking wait state",
                      bus_story(op)));
     note($sformatf("write in the first cycle after release took %0d wait states", op.waits));
     control_value = control_word(32, 10, 1'b1);
@@ -2251,6 +2298,62 @@ module wave_packer_tb;
     random_traffic(4, 60, 160);
     wait_idle("traffic after the memory test");
     snapshot_check(-1);
+
+    note("STATUS after an AHB reset across clock ratios and alignments");
+    status_copy_sweep();
+    snapshot_check(-1);
+  endtask
+
+  // A draw is open when the AHB reset falls and ends while it is held, so the status held in
+  // the core still says DRAW_OPEN. After the release STATUS must read its reset value or the
+  // core state, never that old word, also in the AHB cycles before the first copy arrives. The
+  // clock ratio and the alignment of ahb_clk to core_clk move the first copy request against
+  // the core edges that synchronize it.
+  task automatic status_copy_sweep();
+    real half[3] = '{1.111, 1.25, 1.389};
+    real lead[3] = '{0.1, 0.4, 0.7};
+    Draw d;
+    BusOp read[$];
+    bit [31:0] value;
+    bit [31:0] status;
+    set_limits(64, 64);
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    foreach (half[r]) begin
+      foreach (lead[p]) begin
+        ahb_half_ns = half[r];
+        d = make_draw(120, PatternMixed, PartitionFull, 0, 1);
+        d.gap[2] = 150;
+        queue_draw(d);
+        wait_source_at(d, 2);
+        poll_until(AddressStatus, 2, 1'b1, value, "DRAW_OPEN before the AHB reset");
+
+        // Finish the draw under the reset, then release on an aligned edge
+        ahb_reset_assert();
+        wait_source_done(d);
+        wait_drained("draw ended under the AHB reset");
+        core_cycles(200);
+        ahb_lead_ns = lead[p] * period_ns;
+        while (ahb_lead_ns >= 0.0) @(negedge ahb_clk);
+        ahb_reset_release();
+
+        // Read STATUS in every AHB cycle from the release on
+        read.delete();
+        for (int i = 0; i < 16; i++) read.push_back(bus_issue(1'b0, AddressStatus, 32'h0, 3'd2, 2'b10, 1'b1, 0, 1'b1));
+        bus_wait(read[$]);
+        foreach (read[i]) begin
+          status = read[i].rdata;
+          if (status[2] || status[31:3] != 0)
+            fail($sformatf("STATUS read %0d after the AHB reset reads %08h, expected DRAW_OPEN 0 because the draw ended over 200 core cycles before the release (AHB period %0.3f ns, lead %0.3f ns)",
+                           i, status, 2.0 * half[r], lead[p] * period_ns));
+        end
+        if (!status[0]) fail($sformatf("STATUS reads %08h 16 AHB cycles after the AHB reset, IDLE is not set", status));
+        settle_limits();
+      end
+      note($sformatf("status copy after the AHB reset checked at AHB period %0.3f ns and %0d alignments", 2.0 * half[r], $size(lead)));
+    end
+    ahb_half_ns = 1.25;
+    repeat (8) @(negedge ahb_clk);
   endtask
 
   task automatic test_registers();
@@ -2516,6 +2619,7 @@ module wave_packer_tb;
       "reset_ahb": default_seed = 18;
       "registers": default_seed = 19;
       "bist": default_seed = 20;
+      "patterns": default_seed = 22;
       default: default_seed = 21;
     endcase
     if (!$value$plusargs("seed=%d", seed)) seed = default_seed;
@@ -2536,6 +2640,7 @@ module wave_packer_tb;
       "registers": test_registers();
       "bist": test_bist();
       "random": test_random();
+      "patterns": test_patterns();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle("end");
