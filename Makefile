@@ -19,7 +19,7 @@ STAGE_DEPS := flow/setup.tcl flow/checks.tcl $(SDC)
 
 .PHONY: synth floorplan scan place dplace cts grt route eco fill gds final report early check-floorplan check-floorplan-bad clean-flow handoff \
   clock-tree clock-tree-bad signoff slvt slvt-bad close-latency close-latency-bad bumps bumps-bad \
-  scan-shift scan-shift-bad congestion routed-picture paths \
+  scan-shift scan-shift-bad congestion routed-picture paths unit-sizes clock-gates clock-gates-bad \
   ci test model-test fourstate fourstate-bad function coverage views picture
 
 synth: $(FLOW)/synth/wave_packer.v
@@ -97,20 +97,70 @@ $(FLOW)/final/wave_packer.gds: $(FLOW)/final/wave_packer.def scripts/stream_gds.
 	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd gds=$@ | tee $(@D)/gds.log
 
 # Hand-off views
-# Each mode and corner is written in a session of its own.
+# Every view comes from the final database. The netlist and its SPEF are
+# written first, and the timing models and constraints read that SPEF, one
+# mode and corner in each session.
 HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+FINAL_DB := $(FLOW)/final/wave_packer.odb
 VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(HANDOFF)/wave_packer_$(mode)_$(corner).lib))
+VIEW_SDCS := $(HANDOFF)/wave_packer_func.sdc $(HANDOFF)/wave_packer_shift.sdc
+HANDOFF_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-handoff: $(HANDOFF)/wave_packer.gds $(VIEW_LIBS)
+.PHONY: handoff-load
+
+handoff: $(HANDOFF)/wave_packer.gds $(HANDOFF)/wave_packer.lef $(HANDOFF)/wave_packer.v $(HANDOFF)/wave_packer.spef \
+  $(VIEW_LIBS) $(VIEW_SDCS) $(HANDOFF)/wave_packer_bumps.csv $(HANDOFF)/ir/wave_packer_ir.rpt
 
 $(HANDOFF)/wave_packer.gds: $(FLOW)/final/wave_packer.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/wave_packer_%.lib: $(FLOW)/final/wave_packer.odb flow/views.tcl $(STAGE_DEPS)
+# Abstract with the bump pads as supply pins, and the pin table
+$(HANDOFF)/wave_packer.lef $(HANDOFF)/wave_packer_pins.csv $(HANDOFF)/wave_packer_pins.rst &: $(FINAL_DB) \
+  scripts/handoff_lef.tcl scripts/handoff_pads.tcl flow/setup.tcl
 	mkdir -p $(@D)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(OPENROAD) -log $(@D)/views_$*.log flow/views.tcl > /dev/null
+	HANDOFF=$(@D) $(OPENROAD) -log $(@D)/lef.log scripts/handoff_lef.tcl | grep '^handoff-lef'
+
+# Netlist and parasitics
+$(HANDOFF)/wave_packer.v $(HANDOFF)/wave_packer.spef &: $(FINAL_DB) flow/views.tcl $(STAGE_DEPS)
+	mkdir -p $(@D)
+	VIEW=netlist HANDOFF=$(@D) $(OPENROAD) -log $(@D)/views_netlist.log flow/views.tcl | grep '^views:'
+
+$(HANDOFF)/wave_packer_%.lib: $(HANDOFF)/wave_packer.spef flow/views.tcl $(STAGE_DEPS)
+	VIEW=liberty MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) HANDOFF=$(@D) \
+	  $(OPENROAD) -log $(@D)/views_$*.log flow/views.tcl | grep '^views:'
+
+$(HANDOFF)/wave_packer_%.sdc: $(HANDOFF)/wave_packer.spef flow/views.tcl $(STAGE_DEPS)
+	VIEW=sdc MODE=$* HANDOFF=$(@D) $(OPENROAD) -log $(@D)/views_$*_sdc.log flow/views.tcl | grep '^views:'
+
+# Bump to grid table
+$(HANDOFF)/wave_packer_bumps.csv: $(FINAL_DB) scripts/handoff_bumps.tcl scripts/handoff_pads.tcl flow/setup.tcl
+	mkdir -p $(@D)
+	HANDOFF=$(@D) $(OPENROAD) -log $(@D)/bumps.log scripts/handoff_bumps.tcl | grep '^handoff-bumps'
+
+# Static IR drop at the peak workload
+# The activity comes from the bench's workload run on the hand-off netlist.
+$(HANDOFF_WORK)/workload/workload.vcd: $(HANDOFF)/wave_packer.v scripts/ir_workload.sh scripts/scan_shift_models.py \
+  $(HANDOFF_BENCH) models/fakeregfile_32x46.v
+	scripts/ir_workload.sh $< $(@D)
+
+$(HANDOFF)/ir/wave_packer_ir.rpt: $(HANDOFF_WORK)/workload/workload.vcd $(HANDOFF)/wave_packer.spef $(HANDOFF)/wave_packer.lef \
+  $(HANDOFF)/wave_packer_bumps.csv build/views/fakeregfile_32x46.lib scripts/ir_report.tcl scripts/ir_map.py $(STAGE_DEPS)
+	mkdir -p $(@D)
+	HANDOFF=$(HANDOFF) WORKLOAD_VCD=$< MACRO_LIBERTY=build/views/fakeregfile_32x46.lib \
+	  $(OPENROAD) -log $(@D)/ir.log scripts/ir_report.tcl | grep '^ir:'
+	python3 scripts/ir_map.py $(@D)/VDD.voltage.csv $(@D)/VSS.voltage.csv $(HANDOFF)/wave_packer_bumps.csv \
+	  $(@D)/ir_map.png --lef $(HANDOFF)/wave_packer.lef --title "Static IR drop of $(FINAL_DB) at the peak workload (estimate)"
+
+# Load the views once into the tools that consume them
+handoff-load: $(HANDOFF)/wave_packer.lef $(HANDOFF)/wave_packer.v $(HANDOFF)/wave_packer.spef $(VIEW_LIBS) $(VIEW_SDCS)
+	HANDOFF=$(HANDOFF) $(OPENROAD) -log $(HANDOFF)/load_openroad.log scripts/handoff_load.tcl | grep '^handoff-load'
+	for mode in func shift; do \
+	  MODE=$$mode HANDOFF=$(HANDOFF) sta -no_init -no_splash -exit -threads 4 scripts/handoff_load.tcl \
+	    > $(HANDOFF)/load_sta_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/load_sta_$$mode.log; exit 1; }; \
+	  grep -E '^(handoff-load|Startpoint|Endpoint|.*slack)' $(HANDOFF)/load_sta_$$mode.log; \
+	done
 
 # Congestion map of global routing
 congestion: $(FLOW)/grt/wave_packer.odb
@@ -126,6 +176,12 @@ routed-picture: $(FLOW)/final/wave_packer.def
 # Worst path excerpts of the whole sign-off run
 paths:
 	python3 scripts/path_excerpts.py build/signoff_full $(RUN) runs/$(RUN)_paths.txt
+
+# Synthesized cells by unit, with the hierarchy kept
+unit-sizes: $(RTL) design.json flow/config.mk scripts/unit_sizes.tcl scripts/unit_sizes.py $(FLOW)/synth/wave_packer.v
+	mkdir -p build/unit_sizes
+	UNIT_SIZES_DIR=build/unit_sizes DONT_USE="$(DONT_USE)" yosys -q -c scripts/unit_sizes.tcl -l build/unit_sizes/yosys.log
+	python3 scripts/unit_sizes.py build/unit_sizes/unit_sizes.json --flat-stat $(FLOW)/synth/synth_stat.txt --table build/unit_sizes/unit_sizes.txt
 
 # Clock tree targets at both corners
 clock-tree: $(FLOW)/final/wave_packer.odb
@@ -158,20 +214,20 @@ views: build/views/fakeregfile_32x46.lib
 build/views/fakeregfile_32x46.lib: scripts/macro_liberty.py
 	python3 scripts/macro_liberty.py
 
-# Early sign-off on the placed database
-early: $(FLOW)/dplace/wave_packer.odb build/views/fakeregfile_32x46.lib
+# Early sign-off on the globally placed database
+early: $(FLOW)/place/wave_packer.odb build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer.toml --early $< --out build/signoff_early
 
-# Floorplan and scan targets
-check-floorplan: $(FLOW)/dplace/wave_packer.odb $(FLOW)/scan/wave_packer.odb
-	DATABASE=$(FLOW)/dplace/wave_packer.odb SCAN_DATABASE=$(FLOW)/scan/wave_packer.odb \
+# Floorplan and scan targets on the globally placed database
+check-floorplan: $(FLOW)/place/wave_packer.odb $(FLOW)/scan/wave_packer.odb
+	DATABASE=$(FLOW)/place/wave_packer.odb SCAN_DATABASE=$(FLOW)/scan/wave_packer.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # Show the check failing on a copy with one memory mirrored
-check-floorplan-bad: $(FLOW)/dplace/wave_packer.odb $(FLOW)/scan/wave_packer.odb
+check-floorplan-bad: $(FLOW)/place/wave_packer.odb $(FLOW)/scan/wave_packer.odb
 	rm -rf $(FLOW)/check_bad
 	mkdir -p $(FLOW)/check_bad
-	echo 'read_db $(FLOW)/dplace/wave_packer.odb; set bank [[ord::get_db_block] findInst u_index_bank_0.u_macro];' \
+	echo 'read_db $(FLOW)/place/wave_packer.odb; set bank [[ord::get_db_block] findInst u_index_bank_0.u_macro];' \
 	  '$$bank setPlacementStatus PLACED; $$bank setOrient MY; $$bank setPlacementStatus FIRM;' \
 	  'write_db $(FLOW)/check_bad/wave_packer.odb' | openroad -no_init -no_splash -exit
 	! DATABASE=$(FLOW)/check_bad/wave_packer.odb SCAN_DATABASE=$(FLOW)/scan/wave_packer.odb \
@@ -190,7 +246,8 @@ model-test:
 fourstate:
 	scripts/check_fourstate.sh
 
-fourstate-bad:
+# The failing run reuses the build of the passing one.
+fourstate-bad: fourstate
 	! scripts/check_fourstate.sh +skip_core_reset > build/fourstate_bad.log 2>&1
 	grep -q '^fourstate: FAIL' build/fourstate_bad.log
 	@echo "fourstate-bad: the missing core reset was caught"
@@ -216,7 +273,7 @@ scan-shift-bad: $(SCAN_DATABASE)
 slvt: $(FLOW)/final/wave_packer.odb
 	DATABASE=$< $(OPENROAD) scripts/check_slvt.tcl
 
-slvt-bad: $(FLOW)/dplace/wave_packer.odb
+slvt-bad: $(FLOW)/place/wave_packer.odb
 	mkdir -p build/slvt
 	echo 'read_db $<; read_lef -library $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef;' \
 	  'set db [ord::get_db]; set seen 0; foreach inst [[ord::get_db_block] getInsts] {' \
@@ -227,11 +284,22 @@ slvt-bad: $(FLOW)/dplace/wave_packer.odb
 	grep -q '^slvt: FAIL (SLVT on' build/slvt/bad.log
 	@echo "slvt-bad: the SLVT share over 32% was caught"
 
+# Tag group clock gates, and the same check failing with pair_valid tied to 1
+# The sign-off bench may not look inside the design, so this harness checks
+# the gate enables by hierarchical reference.
+clock-gates:
+	scripts/check_clock_gates.sh
+
+clock-gates-bad: clock-gates
+	! scripts/check_clock_gates.sh --mutant pair_valid > build/clock_gates_bad.log 2>&1
+	grep -q '^clock-gates: FAIL ([0-9]* cycles with a tag group gate enabled' build/clock_gates_bad.log
+	@echo "clock-gates-bad: the gate enabled without a valid pair was caught"
+
 # Close latency in the bench, and the same check failing with both outputs held after each last index beat
 close-latency:
 	scripts/check_close_latency.sh
 
-close-latency-bad:
+close-latency-bad: close-latency
 	mkdir -p build/latency
 	! scripts/check_close_latency.sh +close_stall=16 > build/latency/bad.log 2>&1
 	grep -q '^close-latency: FAIL ([0-9]* cycles, limit 10' build/latency/bad.log
@@ -262,7 +330,7 @@ signoff: gds handoff build/views/fakeregfile_32x46.lib
 	status=0; \
 	signoff run signoff/wave_packer.toml $(SIGNOFF_ARGS) --out build/signoff_full 2>&1 | tee build/signoff_full.log || status=1; \
 	for check in check-floorplan check-floorplan-bad clock-tree clock-tree-bad scan-shift scan-shift-bad \
-	  slvt slvt-bad close-latency close-latency-bad fourstate fourstate-bad bumps-bad; do \
+	  slvt slvt-bad close-latency close-latency-bad fourstate fourstate-bad clock-gates clock-gates-bad bumps-bad; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -272,10 +340,11 @@ coverage: build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer.toml --only coverage -j 4 --out build/signoff_coverage
 
 # Continuous integration
-ci: model-test fourstate fourstate-bad
-	$(MAKE) -j 3 function coverage dplace
-	$(MAKE) early check-floorplan check-floorplan-bad slvt-bad bumps-bad close-latency close-latency-bad
-	$(MAKE) scan-shift scan-shift-bad SCAN_DATABASE=$(FLOW)/dplace/wave_packer.odb
+# The flow runs through global placement. The bench runs take 6 cores,
+# coverage 4 and the flow 4, out of 15.
+ci:
+	$(MAKE) -j 8 model-test fourstate-bad clock-gates-bad function coverage place close-latency-bad
+	$(MAKE) -j 6 early check-floorplan check-floorplan-bad slvt-bad bumps-bad
 
 test: ci
 

@@ -12,3 +12,4 @@ ASAP7.
    interface
    design_review
    bump_map
+   integration

@@ -335,6 +335,72 @@ puts $file "From M8 the supply goes down through V7 arrays to the M7 straps ($m7
   rails of the cell rows. The memories are joined from the M5 straps to their own M4\
   supply pins."
 puts $file ""
+# Describe how the current reaches the rails
+puts $file {Carrying the current to the rails
+---------------------------------
+
+A pad is cut off from the rest of its M9 straps by a gap of 1.2 um at each end, so
+the current of a bump leaves its pad only downwards, through the V8 arrays under the
+pad pieces. The arrays land on the 3 or 4 M8 straps of the bump's net that cross
+the pad, and these straps carry the current east and west across the whole die.
+Every other M8 strap of the net is fed from them through the M9 straps, which run
+north between the pads and are joined to every M8 strap of their net that they
+cross. M8 and M9 together form one mesh for each net, and the pads are its only
+feeds.
+
+Below M8 the grid is the one that pdngen builds in flow/power_grid.tcl:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch for each net (um)
+     - joined to the layer above by
+   * - M8
+     - east
+     - 1.6
+     - 5.28
+     - V8 arrays at 0.114 um cut pitch
+   * - M7
+     - north
+     - 0.544
+     - 10.8, and 5.4 over the lookup
+     - V7 arrays at 0.078 um cut pitch
+   * - M6
+     - east
+     - 0.288
+     - 5.4, and 2.7 over the lookup
+     - V6 arrays at 0.078 um cut pitch
+   * - M5
+     - north
+     - 0.12
+     - 5.4, and 2.7 over the lookup and the memory columns
+     - V5 arrays
+   * - M2
+     - east, on the row boundaries
+     - 0.018
+     - 0.54 (a rail on every row boundary, VDD and VSS in turn)
+     - V2 to V4 stacks where an M5 strap crosses a rail
+   * - M1
+     - east, under the M2 rails
+     - 0.018
+     - 0.54
+     - V1 along the rails
+
+A cell draws its current from the M1 rail of its row. Each memory draws its current
+through one V4 cut wherever an M5 strap crosses one of its M4 supply pins, which is
+why the M5 straps are doubled over the memory columns. The drop map of the hand-off
+IR report shows the drop growing with the distance from the pads, and the worst
+points lie at the memories of the east column.
+
+For integration, ``make handoff`` writes build/handoff/wave_packer_bumps.csv from
+the final database. It holds one row for each M9 pad piece and one for each V8
+array under a pad, with the array's centre (the feed point on M9), its number of
+cuts and the M8 strap it lands on. The Wave Packer Integration Guide describes the
+bumps as the block's supply pins.}
+puts $file ""
 puts $file "Sign-off sources"
 puts $file "----------------"
 puts $file ""

@@ -1,0 +1,106 @@
+# Workload dump renamed to the pins of each net
+# Verilator dumps the nets of the flat netlist by name, while read_vcd
+# annotates pins and ports only. This writes the dump again with one scope for
+# each instance, whose variables are its pins and reuse the code of their net,
+# so that only the header changes. The variables of the netlist's own scope are
+# kept as dumped, which gives the block's ports.
+import argparse
+import sys
+
+
+def fail(message):
+    sys.exit("ir-vcd: " + message)
+
+
+def read_pins(path):
+    nets = {}
+    try:
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split()
+                if len(fields) > 1:
+                    nets[fields[0]] = fields[1:]
+    except OSError as error:
+        fail("cannot read %s (%s)" % (path, error.strerror))
+    return nets
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Rename the nets of a netlist dump to their pins")
+    parser.add_argument("dump", help="VCD of the netlist simulation")
+    parser.add_argument("pins", help="one line per net: its name in the dump, then its pins as INSTANCE/PIN")
+    parser.add_argument("output", help="VCD to write")
+    parser.add_argument("--scope", default="wave_packer_tb/dut", help="scope of the netlist in the dump")
+    args = parser.parse_args()
+
+    nets = read_pins(args.pins)
+    want = args.scope.split("/")
+    try:
+        source = open(args.dump)
+    except OSError as error:
+        fail("cannot read %s (%s)" % (args.dump, error.strerror))
+
+    # Read the header and keep the variables of the netlist's own scope
+    preamble = []
+    ports = []  # every variable of the netlist's scope
+    codes = {}
+    scope = []
+    with source:
+        for line in source:
+            words = line.split()
+            if words[:1] == ["$scope"]:
+                scope.append(words[2])
+            elif words[:1] == ["$upscope"]:
+                scope.pop()
+            elif words[:1] == ["$var"] and scope == want:
+                code, name = words[3], words[4]
+                ports.append(line)
+                if name in nets:
+                    codes[name] = code
+            elif words[:1] == ["$enddefinitions"]:
+                break
+            elif not scope and words[:1] != ["$var"]:
+                preamble.append(line)
+        else:
+            fail("%s has no $enddefinitions" % args.dump)
+
+        # Group the pins by instance
+        instances = {}
+        port_count = 0
+        for name, code in codes.items():
+            for pin in nets[name]:
+                if "/" not in pin:
+                    port_count += 1
+                    continue
+                instance, _, terminal = pin.rpartition("/")
+                instances.setdefault(instance, []).append((terminal, code))
+        pins = sum(len(entries) for entries in instances.values())
+        print("ir-vcd: %d of %d nets found in the dump, %d pins on %d instances"
+              % (len(codes), len(nets), pins, len(instances)))
+        if not codes:
+            fail("no net of the netlist is in scope %s of %s" % (args.scope, args.dump))
+
+        # Write the new header and copy the value changes
+        with open(args.output, "w") as target:
+            target.writelines(preamble)
+            for name in want:
+                target.write("$scope module %s $end\n" % name)
+            target.writelines(ports)
+            for instance in sorted(instances):
+                target.write("$scope module %s $end\n" % instance)
+                for terminal, code in instances[instance]:
+                    target.write("$var wire 1 %s %s $end\n" % (code, terminal))
+                target.write("$upscope $end\n")
+            for _ in want:
+                target.write("$upscope $end\n")
+            target.write("$enddefinitions $end\n")
+            while True:
+                block = source.read(1 << 24)
+                if not block:
+                    break
+                target.write(block)
+    print("ir-vcd: wrote %s" % args.output)
+
+
+if __name__ == "__main__":
+    main()
