@@ -9,7 +9,7 @@ two triangles per clock this sets the core clock to 900 MHz (1.111 ns). Two
 triangles are six indices a cycle, and a beat carries eight, so the packer
 must accept three beats in every four cycles.
 
-``wave_packer`` is one flat block on ASAP7 with 53,725 placed instances at a
+``wave_packer`` is one flat block on ASAP7 with about 55,800 logic cells at a
 tag depth of 32 (see `Sizing`_) and twelve ``fakeregfile_32x46`` two-port
 macros. The AHB-Lite control port runs on a 400 MHz clock that is
 asynchronous to the core. What you see at the ports and registers is defined
@@ -546,32 +546,41 @@ the rotators and lane zeroing add about 700 um2. The 12.39 um strip offers
 12.39 x 148.8 = 1,840 um2, so these 1,230 um2 fill it to about 67%. Only the
 raw read data of the macros crosses the columns, on M5 to M7.
 
-Pins sit on M4 on the west and east edges and on M5 on the north edge.
+Pins sit on M4 on the west and east edges and on M5 on the north edge. Each
+port group is held to its region of the edge, and ``place_pins`` packs the
+pins of a group inside it on adjacent tracks, near the logic that they feed.
+The spans below are as placed in run r07 (``wave_packer_pins.csv`` of the
+hand-off views).
 
 .. list-table:: Pin sides
    :header-rows: 1
-   :widths: 12 38 10 40
+   :widths: 12 30 10 22 26
 
    * - Edge
      - Ports
      - Pins
-     - Spacing
+     - Region (um)
+     - As placed (um)
    * - West
-     - index port, on the middle half of the edge
+     - index port
      - 263
-     - one pin per 0.29 um over 76.6 um
-   * - East, north half
+     - y 39.4 to 118.1
+     - y 60.5 to 85.6, M4
+   * - East
      - vertex channel
      - 306
-     - one pin per 0.25 um over 76.6 um
-   * - East, south half
+     - y 78.7 to 157.5
+     - y 78.7 to 108.0, M4
+   * - East
      - triangle channel
      - 187
-     - one pin per 0.41 um over 76.6 um
+     - y 0 to 78.7
+     - y 60.8 to 78.6, M4
    * - North
      - AHB-Lite, clocks, resets, test
      - 108
-     - one pin per 1.09 um
+     - whole edge
+     - x 55.5 to 120.3, M5
 
 Constant inputs get a ``TIEHIx1_ASAP7_75t_L`` each, inserted with a separation
 of 0 before global placement, which then places each beside its load. They
