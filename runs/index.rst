@@ -95,3 +95,14 @@ flow's constraints. A dash means the stage was not reached.
      - 0 router
      - 8,946 at global route
      - r07_grid_and_closure.rst
+   * - r08
+     - c5cb5e0
+     - 32
+     - GDS, ECO and make signoff (SIGNOFF PASS)
+     - -9.2 routed, +9.5 after the ECO
+     - -9.2 routed
+     - +7.8 FF
+     - 0
+     - 0 router
+     - 8,943 at global route
+     - r08_closure.rst

@@ -2,16 +2,22 @@ name,figure,value
 wave_packer,bench_close_latency_cycles,8
 wave_packer,bench_cycles,2399
 wave_packer,bench_triangles_per_cycle,2.001
-wave_packer,cell_area_um2,7605.13
+wave_packer,bench_triangles_per_cycle_degenerate,2.003
+wave_packer,bench_triangles_per_cycle_fan,2.003
+wave_packer,bench_triangles_per_cycle_mixed,2.003
+wave_packer,bench_triangles_per_cycle_pool,2.003
+wave_packer,bench_triangles_per_cycle_strip,2.003
+wave_packer,bench_triangles_per_cycle_unique,2.003
+wave_packer,cell_area_um2,7602.14
 wave_packer,core_area_um2,17873
 wave_packer,die_area_um2,19071.6
 wave_packer,excepted_endpoints,3904
 wave_packer,exceptions,9
-wave_packer,hold_slack_ns,0.004878
+wave_packer,hold_slack_ns,0.007786
 wave_packer,max_delays_ns,13.611
 wave_packer,period_ns,1.111
-wave_packer,power_mw,41.6161
-wave_packer,setup_slack_ns,0.000681
+wave_packer,power_mw,41.63
+wave_packer,setup_slack_ns,0.009472
 wave_packer,synth_cells,55007
 wave_packer,timed_endpoints,25632
-wave_packer,wire_length_um,452344
+wave_packer,wire_length_um,452382
