@@ -24,8 +24,9 @@ Figures are from run r08 unless another run is named; runs are listed in
 [runs/index.rst](runs/index.rst). `make signoff` ran in one piece on r08's build
 (synthesis kept from r06, whose inputs are unchanged), and its whole `signoff run`
 ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable), with signoff/pending empty. Every project check passed
-and caught its bad input. The pass is on a build whose synthesis was not rerun, so
+and record not applicable), with signoff/pending empty. It ran on the files of
+commit 3387c58 with the pending list emptied, as committed in 22c2568. Every project
+check passed and caught its bad input. The pass is on a build whose synthesis was not rerun, so
 the run that the statement of work asks for, `make signoff` from a clean checkout
 with synthesis included, is still to be made (see Status).
 
