@@ -106,3 +106,14 @@ flow's constraints. A dash means the stage was not reached.
      - 0 router
      - 8,943 at global route
      - r08_closure.rst
+   * - r09
+     - 68e0f0e
+     - 32
+     - clean checkout, make signoff and the release run (SIGNOFF PASS, release 1.0)
+     - -9.2 routed, +9.5 after the ECO
+     - -9.2 routed
+     - +7.8 FF
+     - 0
+     - 0 router
+     - 8,943 at global route
+     - r09_clean_checkout.rst, release_1.0.rst
