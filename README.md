@@ -97,8 +97,8 @@ Open, none of which fails a check:
 - The placed design holds 55,853 logic cells against the estimated 48,000, at the
   smallest allowed tag depth; the specification's sizing section gives the measured
   figure by unit.
-- CI took 33 minutes in a clean-clone rehearsal at commit f7f97bc, against the 20
-  aimed at. Two paths of about 30 minutes each set that time. The flow to global
+- CI took 27 minutes in a clean-clone rehearsal at commit b60caeb on an otherwise
+  idle machine (33 minutes at f7f97bc), against the 20 aimed at. Two paths of about 30 minutes each set that time. The flow to global
   placement takes 29 minutes (synthesis 7, global placement 20 at 4 threads). The
   bench, mutants and coverage take 25 to 29 minutes, of which about 22 are the C++
   build of one 134,000-line function into which Verilator inlines every test task of
@@ -120,7 +120,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state, clock gate and close-latency checks, bench, mutants and coverage, the flow through global placement, `signoff --early`, and the floorplan, SLVT and bump checks, each check also shown failing on a bad input; 33 minutes in a clean-clone rehearsal at commit f7f97bc |
+| `make ci` | the test command: model tests, the four-state, clock gate and close-latency checks, bench, mutants and coverage, the flow through global placement, `signoff --early`, and the floorplan, SLVT and bump checks, each check also shown failing on a bad input; 27 minutes in a clean-clone rehearsal at commit b60caeb |
 | `make synth`, `floorplan`, `scan`, `place`, `dplace` | the flow stages to detailed placement, each saving its database under `build/flow/`; `place` ends after global placement and the scan chains |
 | `make cts`, `grt`, `route`, `eco`, `fill`, `gds` (`final`) | the clock tree, global routing, fill and detailed routing, the timing ECO on the routed database, the final database and the GDS |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, the whole `signoff run` (into `build/signoff_full/`, options in `SIGNOFF_ARGS`, `-j 10` by default), and the project's own checks with their failing inputs; it fails at the end if any of them failed |
