@@ -98,13 +98,15 @@ Open, none of which fails a check:
   smallest allowed tag depth; the specification's sizing section gives the measured
   figure by unit.
 - CI took 27 minutes in a clean-clone rehearsal at commit b60caeb on an otherwise
-  idle machine (33 minutes at f7f97bc), against the 20 aimed at. Two paths of about 30 minutes each set that time. The flow to global
-  placement takes 29 minutes (synthesis 7, global placement 20 at 4 threads). The
-  bench, mutants and coverage take 25 to 29 minutes, of which about 22 are the C++
-  build of one 134,000-line function into which Verilator inlines every test task of
-  the bench's main `initial` block. In a trial on a copy, calling each test in a
-  `fork`/`join` of its own cut that build to 2 minutes with the same output from all
-  twelve runs; the change is not in this release.
+  idle machine (33 minutes at f7f97bc), against the 20 aimed at. In that rehearsal
+  two paths of about 25 minutes each set the time. The flow to global placement
+  took 25 minutes (synthesis 6, global placement 18 at 4 threads). The bench,
+  mutants and coverage took 24 minutes, most of it the C++ build of one
+  134,000-line function into which Verilator inlines every test task of the bench's
+  main `initial` block (22 minutes in a separate build at 4 jobs). In a trial on a
+  copy, calling each test in a `fork`/`join` of its own cut that build to 2 minutes
+  with the same output from all twelve runs. The change is not in this release, and
+  the flow path would still hold CI at about 25 minutes.
 - The tag group gate mutant is caught only by the project's own `make clock-gates`,
   because sign-off's bench may not look inside the design. Sign-off counts it as the
   one survivor of 20 control mutants, within its bar.
