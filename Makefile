@@ -330,7 +330,7 @@ signoff: gds handoff build/views/fakeregfile_32x46.lib
 	status=0; \
 	signoff run signoff/wave_packer.toml $(SIGNOFF_ARGS) --out build/signoff_full 2>&1 | tee build/signoff_full.log || status=1; \
 	for check in check-floorplan check-floorplan-bad clock-tree clock-tree-bad scan-shift scan-shift-bad \
-	  slvt slvt-bad close-latency close-latency-bad fourstate fourstate-bad clock-gates clock-gates-bad bumps-bad; do \
+	  slvt slvt-bad close-latency close-latency-bad fourstate fourstate-bad clock-gates clock-gates-bad bumps bumps-bad; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -340,11 +340,14 @@ coverage: build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer.toml --only coverage -j 4 --out build/signoff_coverage
 
 # Continuous integration
-# The flow runs through global placement. The bench runs take 6 cores,
-# coverage 4 and the flow 4, out of 15.
+# One make runs every target, so that the flow's checks start as soon as
+# global placement ends, beside the bench, mutants and coverage. CI's
+# placement stops at 70% overflow, ahead of the placer's timing-driven and
+# routability passes, which take about 20 minutes on one thread and which
+# none of CI's checks depend on. The released flow places to its own 10%.
 ci:
-	$(MAKE) -j 8 model-test fourstate-bad clock-gates-bad function coverage place close-latency-bad
-	$(MAKE) -j 6 early check-floorplan check-floorplan-bad slvt-bad bumps-bad
+	PLACE_OVERFLOW=0.7 $(MAKE) -j 15 model-test fourstate-bad clock-gates-bad function coverage close-latency-bad \
+	  early check-floorplan check-floorplan-bad slvt-bad bumps-bad
 
 test: ci
 

@@ -19,7 +19,15 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 # enable, the test mode and the reset nets
 set_max_fanout 24 [current_design]
 
-global_placement -density 0.68 -timing_driven -routability_driven
+# Take CI's own overflow target
+# CI checks constraints, macros, supplies and the floorplan on this placement
+# and stops early. The released flow leaves PLACE_OVERFLOW unset.
+set stop_rule {}
+if {[info exists ::env(PLACE_OVERFLOW)]} {
+  set stop_rule [list -overflow $::env(PLACE_OVERFLOW)]
+}
+
+global_placement -density 0.68 -timing_driven -routability_driven {*}$stop_rule
 
 file mkdir $flow_dir/place
 source flow/scan_stitch.tcl

@@ -2628,19 +2628,22 @@ module wave_packer_tb;
     index_salt = $urandom;
     $display("wave_packer_tb: test %s, seed %0d", test_name, seed);
     start_up();
+
+    // Run each test in a process of its own. Called directly, Verilator
+    // inlines every test into one function whose C++ build takes 20 minutes.
     case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "reuse": test_reuse();
-      "backpressure": test_backpressure();
-      "small_limits": test_small_limits();
-      "short_draws": test_short_draws();
-      "reset_core": test_reset_core();
-      "reset_ahb": test_reset_ahb();
-      "registers": test_registers();
-      "bist": test_bist();
-      "random": test_random();
-      "patterns": test_patterns();
+      "workload": fork test_workload(); join
+      "latency": fork test_latency(); join
+      "reuse": fork test_reuse(); join
+      "backpressure": fork test_backpressure(); join
+      "small_limits": fork test_small_limits(); join
+      "short_draws": fork test_short_draws(); join
+      "reset_core": fork test_reset_core(); join
+      "reset_ahb": fork test_reset_ahb(); join
+      "registers": fork test_registers(); join
+      "bist": fork test_bist(); join
+      "random": fork test_random(); join
+      "patterns": fork test_patterns(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle("end");

@@ -63,8 +63,14 @@ with signoff/pending empty, in 96 minutes. Its lock check compared the locked li
 which r09's run had no copy of in its clean folder, and each of its 22 recorded
 figures equals the value in runs/signoff.csv that r09 wrote.
 The records are [runs/r09_clean_checkout.rst](runs/r09_clean_checkout.rst) and
-[runs/release_1.0.rst](runs/release_1.0.rst). Later commits change only records and
-documents.
+[runs/release_1.0.rst](runs/release_1.0.rst). Later commits change records and
+documents, and the bench and CI, neither of which `make signoff` builds the
+database from. The bench calls each test in a process of its own, with the same
+output from every run on the RTL and on the netlists
+([runs/r10_bench_processes.rst](runs/r10_bench_processes.rst)). CI's global
+placement stops at its own overflow target, and `flow/place.tcl` without it gives
+the release's placement exactly. `make signoff` now also runs the bump map check's
+good run.
 
 ## Status
 
@@ -89,6 +95,12 @@ bad input. The release run on that build passed the release bars. The causes and
 fixes of the last misses are recorded in [runs/r08_closure.rst](runs/r08_closure.rst),
 and the clean run in [runs/r09_clean_checkout.rst](runs/r09_clean_checkout.rst).
 
+CI runs every target from one make, side by side on the 15 cores. The bench's
+tests build as processes of their own, and CI's own global placement stops at
+70% overflow, ahead of the placer's timing-driven and routability passes, which
+none of CI's checks depend on. A clean-clone rehearsal of this commit has not run
+yet.
+
 Open, none of which fails a check:
 - The routed database misses setup by 9.2 ps on one path before the ECO (the fanout
   tree of `u_allocate.vert_count[3]` on M2 and M3, whose capacitance the estimates
@@ -97,16 +109,6 @@ Open, none of which fails a check:
 - The placed design holds 55,853 logic cells against the estimated 48,000, at the
   smallest allowed tag depth; the specification's sizing section gives the measured
   figure by unit.
-- CI took 27 minutes in a clean-clone rehearsal at commit b60caeb on an otherwise
-  idle machine (33 minutes at f7f97bc), against the 20 aimed at. In that rehearsal
-  two paths of about 25 minutes each set the time. The flow to global placement
-  took 25 minutes (synthesis 6, global placement 18 at 4 threads). The bench,
-  mutants and coverage took 24 minutes, most of it the C++ build of one
-  134,000-line function into which Verilator inlines every test task of the bench's
-  main `initial` block (22 minutes in a separate build at 4 jobs). In a trial on a
-  copy, calling each test in a `fork`/`join` of its own cut that build to 2 minutes
-  with the same output from all twelve runs. The change is not in this release, and
-  the flow path would still hold CI at about 25 minutes.
 - The tag group gate mutant is caught only by the project's own `make clock-gates`,
   because sign-off's bench may not look inside the design. Sign-off counts it as the
   one survivor of 20 control mutants, within its bar.
@@ -122,7 +124,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state, clock gate and close-latency checks, bench, mutants and coverage, the flow through global placement, `signoff --early`, and the floorplan, SLVT and bump checks, each check also shown failing on a bad input; 27 minutes in a clean-clone rehearsal at commit b60caeb |
+| `make ci` | the test command: model tests, the four-state, clock gate and close-latency checks, bench, mutants and coverage, the flow through global placement, `signoff --early`, and the floorplan, SLVT and bump checks, each check also shown failing on a bad input |
 | `make synth`, `floorplan`, `scan`, `place`, `dplace` | the flow stages to detailed placement, each saving its database under `build/flow/`; `place` ends after global placement and the scan chains |
 | `make cts`, `grt`, `route`, `eco`, `fill`, `gds` (`final`) | the clock tree, global routing, fill and detailed routing, the timing ECO on the routed database, the final database and the GDS |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, the whole `signoff run` (into `build/signoff_full/`, options in `SIGNOFF_ARGS`, `-j 10` by default), and the project's own checks with their failing inputs; it fails at the end if any of them failed |
