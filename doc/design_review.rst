@@ -76,9 +76,14 @@ Testbench runs are named by their ``+test`` argument.
        74 mW for twelve macros instead of 14.4 mW, and the IR drop is judged
        on the wrong power.
      - serious
-     - Power and IR runs read a copy of the macro Liberty without its power
-       tables, so 1.2 mW is each macro's whole power, marked as an estimate.
-     - The sign-off power run, with 14.4 mW of macro power.
+     - Power and IR runs read a copy of the macro Liberty without its
+       internal power tables, so that the clock pins add nothing to the
+       specified 1.2 mW, marked as an estimate. The copy keeps the model's
+       leakage of 0.129 mW a macro, and the nets that the macros drive
+       switch as any others, so each macro counts a little more than 1.2 mW.
+     - The sign-off power run of run r10, with 16.15 mW for the twelve
+       macros: 14.4 mW specified, 1.55 mW of leakage and 0.21 mW of
+       switching.
    * - R6
      - A wave of 21 triangles leaves the second half of its last map word
        unwritten, and its last triangle beat also spans words of the next

@@ -551,7 +551,10 @@ which is the bench's ``+test=workload`` run, simulated on the hand-off netlist o
 its 2,683 ns throughput window. Of the 42.6 mW, 28.2 mW is what OpenROAD reports
 from that activity and the extracted parasitics for the cells, the nets and the
 leakage of the memories' model, and 14.4 mW is the twelve memories at 1.2 mW
-each. This is about 61 mA on each rail.
+each. This is about 61 mA on each rail. Sign-off's own power run, on the same
+database in run r10, counts 41.6 mW, of which 16.15 mW is in the twelve
+memories: the specified 14.4 mW, 1.55 mW of their model's leakage and 0.21 mW of
+switching on the nets that they drive.
 
 Fed only at the bump pads, the worst static drop at this power in run r09 is 13.1 mV
 (1.87%) on VDD, at memory ``u_index_bank_1`` at the north end of the east column,
@@ -628,8 +631,9 @@ Estimates
 
 These figures rest on models rather than on the built block:
 
-* The power and the IR drop count each memory at the specification's 1.2 mW on
-  an abstract model without power tables.
+* The power and the IR drop count each memory at the specification's 1.2 mW, plus
+  its model's leakage of 0.129 mW and the switching of the nets that it drives,
+  on an abstract model without internal power tables.
 * The memories are timed from a typical-only Liberty model (218 ps from clock to
   read data) with a 10% derate at every corner.
 * The memories have no layout, so the GDS, DRC and LVS cover them only as empty

@@ -649,10 +649,17 @@ analysis runs at the TT corner and feeds each rail only at its bumps, at
 points on the M9 pad pieces under each one.
 
 Each macro counts 1.2 mW, 14.4 mW for all twelve. The power run reads a
-copy of the macro Liberty without its power tables, so that 1.2 mW is each
-macro's whole power. The stock tables alone would add about 5 mW a macro at
-900 MHz. Both figures rest on an abstract model, so the IR result is an
-estimate.
+copy of the macro Liberty without its internal power tables, because the
+stock tables alone would add about 5 mW a macro at 900 MHz. The copy keeps the
+model's leakage of 0.129 mW a macro, and the switching of the nets that the
+macros drive is counted as for any other cell, 0.006 to 0.033 mW a macro. In
+the sign-off power run of run r10 (release 1.0's database) the twelve macros
+count 16.15 mW: the specified 14.4 mW, 1.55 mW of leakage and 0.21 mW of
+switching. The power run is kept so, and the leakage is not taken out of the
+copy, because the extra 1.75 mW only adds current. The IR drop is then judged
+on more power than the specification asks for, and release 1.0's signed-off
+figures stand. All of these figures rest on an abstract model, so the IR
+result is an estimate.
 
 Timing
 ------

@@ -117,3 +117,14 @@ flow's constraints. A dash means the stage was not reached.
      - 0 router
      - 8,943 at global route
      - r09_clean_checkout.rst, release_1.0.rst
+   * - r10
+     - 3518b0e
+     - 32
+     - GDS and hand-off views: release 1.0 rebuilt for the bench comparison, the function group and the macro power
+     - -9.2 routed, +9.5 after the ECO
+     - -9.2 routed
+     - +7.8 FF
+     - 0
+     - 0 router
+     - 8,943 at global route
+     - r10_bench_processes.rst

@@ -1,5 +1,5 @@
-Run r10: the bench's tests in processes of their own
-====================================================
+Run r10: release 1.0 rebuilt, the bench in processes, macro power
+=================================================================
 
 Verilator inlined every test task of the bench's main ``initial`` block into
 one function of about 134,000 lines of C++, whose build took 22 minutes at 4
@@ -102,11 +102,49 @@ read the same figures from both:
 The bench check, mostly its build, fell from 23 minutes to under 3. The machine
 was shared with other runs, so these times are only a guide.
 
+Function group on the final database
+------------------------------------
+
+Once r10 had reached its final database, ``signoff run signoff/wave_packer.toml
+--only function -j 6`` ran at commit f281515 on it (bench, gate simulation on the
+synthesized and the final netlists, coverage, mutants). Every check passed, and
+the figures are those of r09, so runs/signoff.csv was not rewritten:
+
+::
+
+  PASS  design       14 of 14 items passed, 40 s
+  PASS  bench        16 of 16 items passed, 223 s
+  PASS  coverage     3 of 3 items passed, 230 s
+  PASS  gatesim      24 of 24 items passed, 541 s
+  PASS  mutants      2 of 2 items passed, 656 s
+          note: survivor 104 (control): rtl/wpk_reuse_lookup.v:98: u_reuse_lookup.pair_valid stuck at 1
+
+Coverage is 100% of lines and 99.08% of branches, and mutants 30 of 30 and 19 of
+20 in control logic, as in r09.
+
+The database of r10
+-------------------
+
+r10 reached the same figures as r09 at every stage that was compared: the routed
+database misses setup by 9.2 ps, and the timing ECO's one threshold swap gives
++9.5 ps of setup with +7.8 ps of hold (``flow/eco.tcl``). r09's database was not
+kept, so the DEF itself was not compared.
+
+Macro power
+-----------
+
+``signoff run signoff/wave_packer.toml --only power`` on r10's final database
+gave 41.63 mW, r09's figure. Its instance table (power/instances.tsv of the run's
+folder) holds 27.23 mW, to which sign-off adds the twelve macros' specified
+14.4 mW. Of the 27.23 mW, the twelve macros themselves hold 1.75 mW: 1.55 mW of
+leakage (128.9 uW each, which the macro view keeps) and 0.21 mW of switching on
+the nets that they drive (6 to 33 uW each). The macros therefore count 16.15 mW
+in all, not 14.4 mW.
+
 Not compared here
 -----------------
 
-The comparison ran on the placed netlist rather than on the final one, which
-r10 had not yet reached. The whole function group on the final database,
-``--only function``, is recorded under its own heading once it has run.
-Mutants and coverage were not run before and after, since their runs are the
-bench's runs.
+The before and after comparison ran on the placed netlist rather than on the
+final one, which r10 had not yet reached. The function group above ran the
+changed bench alone on the final netlist. Mutants and coverage were not run
+with the old bench.

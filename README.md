@@ -40,7 +40,7 @@ in run r08, whose final database r09 reproduced from the sources.
 | SLVT share | at most 32% | 0.67% (375 of 55,853 logic cells, final database) | r09 |
 | signal layers | M1 to M7, M8 and M9 power only | held by the floorplan check and by sign-off's routing layer limits | r09 |
 | scan | eight chains, balanced within each clock | 760 or 761 core flops a chain, 372 AHB flops; every chain shifts (`make scan-shift`, final database) | r09 |
-| static IR drop | 3% at 1.25 times peak power | 1.93% on VDD (13.5 mV, at a memory of the east column) and 1.45% on VSS at the workload's 41.6 mW, against 2.4% there; an estimate, since the memories' power is the specification's 1.2 mW each | r09 sign-off |
+| static IR drop | 3% at 1.25 times peak power | 1.93% on VDD (13.5 mV, at a memory of the east column) and 1.45% on VSS at the workload's 41.6 mW, against 2.4% there; an estimate, since the memories' power is the specification's 1.2 mW each on an abstract model, and sign-off counts 16.15 mW for the twelve with the model's leakage and pin switching (r10 power run) | r09 sign-off |
 | DRC, LVS | no class of error beyond a stock block's | no error beyond the stock classes in the 42 of 208 windows drawn; LVS clean | r09 sign-off |
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r09 sign-off |
 | mutants | sign-off's bars | 30 of 30 and 19 of 20 caught; the survivor (`u_reuse_lookup.pair_valid` stuck at 1 in the tag group gate enables) is caught by `make clock-gates` | r09 sign-off |
@@ -64,9 +64,9 @@ which r09's run had no copy of in its clean folder, and each of its 22 recorded
 figures equals the value in runs/signoff.csv that r09 wrote.
 The records are [runs/r09_clean_checkout.rst](runs/r09_clean_checkout.rst) and
 [runs/release_1.0.rst](runs/release_1.0.rst). Later commits change records and
-documents, and the bench and CI, neither of which `make signoff` builds the
-database from. The bench calls each test in a process of its own, with the same
-output from every run on the RTL and on the netlists
+documents, and commit 8d148b2 changes the bench and CI only, neither of which
+`make signoff` builds the database from. The bench calls each test in a process
+of its own, with the same output from every run on the RTL and on the netlists
 ([runs/r10_bench_processes.rst](runs/r10_bench_processes.rst)). CI's global
 placement stops at its own overflow target, and `flow/place.tcl` without it gives
 the release's placement exactly. `make signoff` now also runs the bump map check's
