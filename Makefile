@@ -322,15 +322,21 @@ bumps-bad: $(FLOW)/floorplan/wave_packer.odb
 	@echo "bumps-bad: the pad moved to VSS was caught"
 
 # Whole sign-off from a clean checkout
-# Every check runs, and the target fails at the end if any of them failed.
-# SIGNOFF OPEN (exit 0) means that every miss stands in signoff/pending.
-# SIGNOFF_ARGS can add --record, which writes the run's figures to runs/.
-SIGNOFF_ARGS ?= -j 10
-signoff: gds handoff build/views/fakeregfile_32x46.lib
+# Both releases are built, release 1.1 by its ECO on release 1.0's final
+# database, and their sign-off runs go side by side. Every check runs, and the
+# target fails at the end if any of them failed. SIGNOFF OPEN (exit 0) means
+# that every miss stands in signoff/pending. SIGNOFF_ARGS can add --record,
+# which writes each run's figures to runs/.
+SIGNOFF_ARGS ?= -j 7
+signoff: gds handoff handoff-1.1 build/views/fakeregfile_32x46.lib
 	status=0; \
-	signoff run signoff/wave_packer.toml $(SIGNOFF_ARGS) --out build/signoff_full 2>&1 | tee build/signoff_full.log || status=1; \
+	signoff run signoff/wave_packer.toml $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1 & full=$$!; \
+	signoff run signoff/wave_packer_1_1.toml $(SIGNOFF_ARGS) --out build/signoff_1.1 > build/signoff_1.1.log 2>&1 & eco=$$!; \
+	wait $$full || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff_full.log build/signoff_1.1.log; \
 	for check in check-floorplan check-floorplan-bad clock-tree clock-tree-bad scan-shift scan-shift-bad \
-	  slvt slvt-bad close-latency close-latency-bad fourstate fourstate-bad clock-gates clock-gates-bad bumps bumps-bad; do \
+	  slvt slvt-bad close-latency close-latency-bad fourstate fourstate-bad clock-gates clock-gates-bad bumps bumps-bad checks-1.1; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -356,3 +362,130 @@ picture: $(FLOW)/dplace/wave_packer.odb
 	mkdir -p build/picture
 	echo 'read_db $(FLOW)/dplace/wave_packer.odb; write_def build/picture/placed.def' | openroad -no_init -no_splash -exit
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/placed.def -rd png=build/picture/placement.png
+
+# Release 1.1
+# Release 1.0's sources stay as they are. The change is a set of patches in
+# eco/, applied to a copy under build/eco/src, and the ECO works on release
+# 1.0's final database.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO)/design.json
+eco-synth: $(ECO)/synth/wave_packer.v
+
+# Copy the sources and apply the patches
+$(ECO)/design.json: $(RTL) $(HANDOFF_BENCH) design.json $(wildcard model/*.py tests/*.py) $(ECO_PATCHES) eco/design_json.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -s -p1 -d $(ECO_SRC) < $$patch; done
+	python3 eco/design_json.py $(ECO_SRC) $@
+
+# Synthesize the patched copy with the flow's own settings
+$(ECO)/synth/wave_packer.v: $(ECO)/design.json $(SDC) flow/config.mk
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ECO)/orfs VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SRC)/,$(RTL))" \
+	  DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=4 synth
+	mkdir -p $(@D)
+	cp $(ECO)/orfs/results/asap7/wave_packer/base/1_2_yosys.v $@
+	cp $(ECO)/orfs/reports/asap7/wave_packer/base/synth_stat.txt $(@D)/synth_stat.txt
+
+# Functional ECO on release 1.0's final database
+# The ECO routes the changed nets into a routed database of its own, and the
+# flow's extraction, timing ECO, fill and stream stages continue from it with
+# FLOW_DIR set to the ECO's folder.
+ECO_FLOW := $(ECO)/flow
+ECO_START ?= $(FLOW)/final/wave_packer.odb
+ECO_NETLIST ?= $(ECO)/synth/wave_packer.v
+
+.PHONY: eco-route eco-timing eco-fill eco-gds eco-report
+
+eco-route: $(ECO_FLOW)/route/wave_packer.odb
+eco-timing: $(ECO_FLOW)/eco/wave_packer.odb
+eco-fill: $(ECO_FLOW)/final/wave_packer.odb
+eco-gds: $(ECO_FLOW)/final/wave_packer.gds
+
+# Netlist edit, placement and routing of the changed nets
+$(ECO_FLOW)/route/wave_packer.odb: $(ECO_START) $(ECO_NETLIST) eco/functional_eco.tcl eco/cut_cones.py \
+  scripts/scan_shift_walk.tcl $(STAGE_DEPS)
+	mkdir -p $(@D)
+	FLOW_DIR=$(ECO_FLOW) START_DB=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST) \
+	  $(OPENROAD) -log $(@D)/functional_eco.log eco/functional_eco.tcl | grep --line-buffered '^\(functional eco\|cut-cones\|check\|\[ERROR\|Error\)'
+
+# Extraction and the timing ECO
+$(ECO_FLOW)/eco/wave_packer.odb: $(ECO_FLOW)/route/wave_packer.odb flow/extract.tcl flow/eco.tcl $(STAGE_DEPS)
+	mkdir -p $(@D)
+	STAGE=route FLOW_DIR=$(ECO_FLOW) $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	FLOW_DIR=$(ECO_FLOW) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+
+# Final database, DEF and layout stream
+$(ECO_FLOW)/final/wave_packer.odb: $(ECO_FLOW)/eco/wave_packer.odb flow/fill.tcl flow/setup.tcl flow/checks.tcl
+	mkdir -p $(@D)
+	FLOW_DIR=$(ECO_FLOW) $(OPENROAD) -log $(@D)/fill.log flow/fill.tcl
+
+$(ECO_FLOW)/final/wave_packer.def: $(ECO_FLOW)/final/wave_packer.odb ;
+
+$(ECO_FLOW)/final/wave_packer.gds: $(ECO_FLOW)/final/wave_packer.def scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd gds=$@ | tee $(@D)/gds.log
+
+# Frozen table of release 1.1's sign-off: the swept cells and the added flops
+.PHONY: eco-frozen
+
+eco-frozen: $(ECO_FLOW)/final/wave_packer.odb $(ECO_START) eco/frozen_except.tcl
+	START_DB=$(ECO_START) FINAL_DB=$(ECO_FLOW)/final/wave_packer.odb $(OPENROAD) eco/frozen_except.tcl | grep '^eco-frozen'
+
+# Extracted timing of the ECO and of its start at both corners
+# The start database is linked into a folder of its own, because the report
+# writes its SPEF beside the database.
+ECO_BEFORE := $(ECO)/before
+
+eco-report: $(ECO_FLOW)/final/wave_packer.odb $(ECO_START)
+	mkdir -p $(ECO_BEFORE)/final
+	ln -sf $(abspath $(ECO_START)) $(ECO_BEFORE)/final/wave_packer.odb
+	for flow in $(ECO_BEFORE) $(ECO_FLOW); do \
+	  for corner in slow fast; do \
+	    CORNER=$$corner FLOW_DIR=$$flow $(OPENROAD) -log $$flow/final/report_$$corner.log flow/report.tcl > /dev/null; \
+	    echo "eco-report: $$flow"; grep -E '^(report|slvt share|clock )' $$flow/final/report_$$corner.log; \
+	  done; \
+	done
+
+# Release 1.1 hand-off views
+# The same rules as release 1.0's, run on the ECO's final database. The final
+# database, DEF and GDS count as made, so that make does not look for the
+# flow's earlier stages in the ECO's folder.
+HANDOFF_ECO := build/handoff_1.1
+ECO_MADE := $(addprefix -o $(ECO_FLOW)/final/wave_packer.,odb def gds)
+
+.PHONY: handoff-1.1 checks-1.1 signoff-1.1
+
+handoff-1.1: $(ECO_FLOW)/final/wave_packer.gds $(ECO)/design.json
+	DESIGN_JSON=$(ECO)/design.json $(MAKE) $(ECO_MADE) handoff FLOW=$(ECO_FLOW) HANDOFF=$(HANDOFF_ECO) \
+	  HANDOFF_WORK=$(HANDOFF_ECO)_work HANDOFF_BENCH="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["bench"]["files"]))')"
+
+# The project's own checks on release 1.1
+# Their failing inputs are shown on release 1.0 by make signoff, with the same
+# scripts. The bump map is written to the build folder and compared with the
+# committed one, header aside.
+checks-1.1: $(ECO_FLOW)/final/wave_packer.gds $(ECO)/design.json
+	status=0; \
+	$(MAKE) $(ECO_MADE) FLOW=$(ECO_FLOW) clock-tree scan-shift slvt || status=1; \
+	DATABASE=$(ECO_FLOW)/final/wave_packer.odb SCAN_DATABASE=$(FLOW)/scan/wave_packer.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	for check in fourstate close_latency clock_gates; do \
+	  DESIGN_JSON=$(ECO)/design.json CHECK_DIR=$(ECO)/checks/$$check scripts/check_$$check.sh || \
+	    { echo "checks-1.1: $$check failed"; status=1; }; \
+	done; \
+	BUMPS_OUT=$(ECO)/checks/bumps DATABASE=$(ECO_FLOW)/final/wave_packer.odb $(OPENROAD) scripts/bump_map.tcl || status=1; \
+	for file in wave_packer.bumps.toml:signoff bump_map.rst:doc; do \
+	  diff <(tail -n +2 $(ECO)/checks/bumps/$${file%%:*}) <(tail -n +2 $${file##*:}/$${file%%:*}) > /dev/null \
+	    && echo "checks-1.1: $${file%%:*} equals the committed one" \
+	    || { echo "checks-1.1: $${file%%:*} differs from the committed one"; status=1; }; \
+	done; \
+	exit $$status
+
+# Release 1.1's sign-off run alone
+signoff-1.1: $(ECO_FLOW)/final/wave_packer.gds build/views/fakeregfile_32x46.lib
+	signoff run signoff/wave_packer_1_1.toml $(SIGNOFF_ARGS) --out build/signoff_1.1

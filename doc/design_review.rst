@@ -3,9 +3,10 @@ Wave Packer Design Review
 
 The design was worked through case by case against its targets before the
 RTL was written, and the synthesis and placement runs found R12 and R13 in the
-built design. Every fault found is listed below with a case that shows it,
-and the design described in the Wave Packer Design Specification and the Wave
-Packer Interface already contains each fix. A serious fault breaks the
+built design. E1 is the review of the change made for release 1.1. Every
+fault found is listed below with a case that shows it, and the design
+described in the Wave Packer Design Specification and the Wave Packer
+Interface already contains each fix. A serious fault breaks the
 function or a target, and a minor one costs margin. A later change to the
 architecture gets the same review.
 
@@ -210,3 +211,25 @@ Testbench runs are named by their ``+test`` argument.
        rule applies equally to tag, previous-pair and same-pair hits.
      - The reference model's tests at depths below 64, and ``+test=reuse``,
        which runs the RTL at ``TAG_DEPTH`` 32 and checks the window.
+   * - E1
+     - Release 1.1 adds TRIANGLE_STALL_CYCLES, and the change was worked
+       through the snapshot handshake and the read path. The new 32 bits of
+       the held copy load on the same enable behind the same snapshot clock
+       gate, so all ten counters are copied at one core edge. The acknowledge
+       rises a core cycle after that edge, and the AHB copy loads the new bits
+       behind the register bank gate on the synchronized acknowledge, as it
+       does the other nine. The AHB reset clears them with the rest. The read
+       decode now ends at word 0x011, whose select, 0x011 - 0x008 = 9 in four
+       bits, picks bits 319:288, and no other address changes. One case
+       remains. OUTPUT_STALL_CYCLES passes through one flop more than
+       TRIANGLE_STALL_CYCLES, so a snapshot taken while ``tri_ready`` is low
+       can hold a stall cycle in the new counter that the older one counts
+       only in the next snapshot.
+     - minor
+     - No change. The interface already asks for the snapshot to be taken
+       with both output channels idle when the stall counters are compared
+       exactly.
+     - The release 1.1 bench: ``+test=backpressure`` with each channel's
+       stall alone, both and neither, ``+test=registers`` with reads while
+       BUSY, ``+test=reset_ahb`` and ``+test=reset_core`` with an access in
+       the first cycle after each reset.

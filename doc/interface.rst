@@ -448,8 +448,8 @@ the read-only registers are ignored.
    * - 0x000
      - ID
      - RO
-     - 0x5750_2001
-     - Identification and tag depth.
+     - 0x5750_2002
+     - Identification and tag depth. Release 1.0 reads 0x5750_2001.
    * - 0x004
      - CONTROL
      - RW
@@ -520,6 +520,12 @@ the read-only registers are ignored.
      - RO
      - 0
      - Snapshot of a counter.
+   * - 0x044
+     - TRIANGLE_STALL_CYCLES
+     - RO
+     - 0
+     - Snapshot of a counter. Release 1.1 on. In release 1.0 the address is
+       not in the map.
 
 Bits not listed in the field tables read 0 and ignore writes.
 
@@ -542,8 +548,8 @@ Bits not listed in the field tables read 0 and ignore writes.
        testbench take the reuse window from this field.
    * - 7:0
      - VERSION
-     - 0x01
-     - Version.
+     - 0x02
+     - Version. 0x02 from release 1.1, 0x01 in release 1.0.
 
 .. list-table:: CONTROL (0x004)
    :header-rows: 1
@@ -665,6 +671,10 @@ its counter at the last completed snapshot.
        ``tri_valid`` = 1 and ``tri_ready`` = 0.
    * - BUFFER_WAIT_CYCLES
      - Core cycles in which packing waits for a free wave buffer.
+   * - TRIANGLE_STALL_CYCLES
+     - Core cycles with ``tri_valid`` = 1 and ``tri_ready`` = 0. Release 1.1
+       on. OUTPUT_STALL_CYCLES keeps its meaning and still counts these
+       cycles too.
 
 CONTROL and ENABLE
 ------------------
@@ -694,9 +704,10 @@ ENABLE is 1 again. Nothing already taken is lost.
 Counters and snapshot
 ---------------------
 
-The nine counters are 32 bits wide, wrap around and count in the core domain.
-Only a core reset clears them. A SNAPSHOT write copies all nine at one core
-edge, and the counter registers change only when the copy becomes readable,
+The counters are 32 bits wide, wrap around and count in the core domain.
+Release 1.0 has nine and release 1.1 ten. Only a core reset clears them. A
+SNAPSHOT write copies all of them at one core edge, and the counter registers
+change only when the copy becomes readable,
 when BUSY falls. A read while BUSY is 1 therefore returns the previous
 snapshot. After an AHB reset the counter registers read 0 until the next
 snapshot.

@@ -220,9 +220,12 @@ Sizing
 the reuse changes. This build uses 32, the smallest legal depth, chosen by
 trial synthesis (run r01) and placement (runs r02 and r03).
 
-The block was planned at about 48,000 standard cells. Run r07 holds 55,764
-logic cells in its final database, 16% over the estimate. Taps, fill and the
-memories are not counted.
+The block was planned at about 48,000 standard cells. Every figure in this
+section is of release 1.0. Run r07 holds 55,764 logic cells in its final
+database, 16% over the estimate, and run r09, the release build, holds 55,853.
+Taps, fill and the memories are not counted. Release 1.1 adds its counter by an
+ECO on release 1.0's final database, and its run record gives the cells that
+the ECO adds and removes.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +233,7 @@ memories are not counted.
 
    * - Figure
      - Estimate
-     - Run r07
+     - Run r07, release 1.0
    * - Standard cells after synthesis
      -
      - 55,007

@@ -28,14 +28,16 @@ version=$(iverilog -V 2>/dev/null | sed -n 's/^Icarus Verilog version \([0-9]*\)
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 bench=tests/clock_gate/clock_gate_tb.v
+# Another design, such as the release 1.1 copy, comes in through DESIGN_JSON
+design=${DESIGN_JSON:-design.json}
 memory=models/fakeregfile_32x46.v
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read the file list from design.json"
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["files"]))') \
+    || fail "cannot read the file list from $design"
 for file in "$cells" "$bench" "$memory" $rtl; do
     [ -f "$file" ] || fail "$file not found"
 done
 
-out=build/clock_gates
+out=${CHECK_DIR:-build/clock_gates}
 name=clock_gates
 mkdir -p "$out" || fail "cannot create $out"
 

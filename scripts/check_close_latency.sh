@@ -4,7 +4,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/latency
+# Another design, such as the release 1.1 copy, comes in through DESIGN_JSON
+design=${DESIGN_JSON:-design.json}
+out=${CHECK_DIR:-build/latency}
 mkdir -p "$out"
 
 fail() {
@@ -33,9 +35,9 @@ if [[ -z $log ]]; then
   [[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
   cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
   [[ -f $cells ]] || fail "no cell model $cells"
-  read -r top timescale < <(python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(b["top"], b["timescale"])') || true
-  [[ -n ${timescale:-} ]] || fail "no bench top and timescale in design.json"
-  sources=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + ["models/fakeregfile_32x46.v"] + d["bench"]["files"]))')
+  read -r top timescale < <(python3 -c 'import json; b = json.load(open("'"$design"'"))["bench"]; print(b["top"], b["timescale"])') || true
+  [[ -n ${timescale:-} ]] || fail "no bench top and timescale in $design"
+  sources=$(python3 -c 'import json; d = json.load(open("'"$design"'")); print(" ".join(d["files"] + ["models/fakeregfile_32x46.v"] + d["bench"]["files"]))')
 
   # Write the stall probe
   # It is bound into every build but does nothing without +close_stall=N. With

@@ -4,10 +4,12 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/fourstate
+# Another design, such as the release 1.1 copy, comes in through DESIGN_JSON
+design=${DESIGN_JSON:-design.json}
+out=${CHECK_DIR:-build/fourstate}
 mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["files"]))')
 
 # Build the RTL with the macro model and the clock-gate cell
 echo "fourstate: compiling"

@@ -16,10 +16,12 @@ fail() {
 for tool in verilator python3 sha256sum timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
+# Another design, such as the release 1.1 copy, comes in through DESIGN_JSON
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$out"
-read -r top timescale < <(python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(b["top"], b["timescale"])') || true
-[[ -n ${timescale:-} ]] || fail "no bench top and timescale in design.json"
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+read -r top timescale < <(python3 -c 'import json; b = json.load(open("'"$design"'"))["bench"]; print(b["top"], b["timescale"])') || true
+[[ -n ${timescale:-} ]] || fail "no bench top and timescale in $design"
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["bench"]["files"]))')
 
 # Build cell models from the Liberty functions
 # Their own signals stay out of the dump, which needs only the nets.
