@@ -626,6 +626,32 @@ about 390 core cycles. Input resumes afterwards if ENABLE is 1. A new START clea
 DONE, PASS and FAIL. A core reset aborts a waiting or running test, and
 BIST_STATUS then reads 0.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, TRIANGLE_STALL_CYCLES at 0x044, which
+counts core cycles with ``tri_valid`` = 1 and ``tri_ready`` = 0, and ID.VERSION
+reads 0x02. Ports, pin places, port budgets, the other registers, the scan ports
+and the memory test are those of release 1.0, so your connections and your
+constraints stay as they are. Software that reads ID can tell the releases apart
+by VERSION.
+
+The block was changed by an ECO on release 1.0's final database (run r11). Only
+the new counter, its two copies and the read path to ``ahb_hrdata`` were placed
+and routed again, and every other cell stays where it was. ``make handoff-1.1``
+writes release 1.1's views into build/handoff_1.1/, with the same names as
+release 1.0's. Take all of them together from the same build. The timing
+models differ from release 1.0's on the ``ahb_hrdata`` outputs, whose read path
+is new, and the netlist, SPEF and GDS differ where the ECO placed and routed.
+The scan chains hold 97 more flops (768 to 770 flops a chain on ``core_clk`` and
+404 on ``ahb_clk``), so your test program must be regenerated from the new
+netlist.
+
+Release 1.1 is not signed off yet. Its sign-off run on the ECO's database (run
+r11) passed equivalence, timing in both modes at every corner, DRC, LVS and IR
+drop, and failed the slew of 72 scan enable pins at SS, which the next ECO round
+buffers. Integrate release 1.0 until release 1.1 is signed off.
+
 Estimates
 ---------
 

@@ -128,3 +128,14 @@ flow's constraints. A dash means the stage was not reached.
      - 0 router
      - 8,943 at global route
      - r10_bench_processes.rst
+   * - r11
+     - 158d461
+     - 32
+     - release 1.1 ECO on r10's final database, GDS, hand-off views and a sign-off run (SIGNOFF FAIL: electrical, goals, record)
+     - -66.2 routed, +6.1 after the ECO
+     - -66.2 routed
+     - +6.6 FF
+     - 0
+     - 0 router
+     - 9,015 after the ECO
+     - r11_eco_release_1_1.rst

@@ -1,6 +1,7 @@
 # Layout picture
 # Usage: klayout -zz -r scripts/layout_picture.py -rd def_file=DEF -rd png=PNG
 #   [-rd style=placement|routed] [-rd layers=NAME,...] [-rd size=WIDTHxHEIGHT]
+#   [-rd box=LEFT,BOTTOM,RIGHT,TOP] (um)
 import fnmatch
 import os
 import sys
@@ -117,5 +118,9 @@ else:
 
     # Oversample, so dense wiring blends into its layer's shade
     view.zoom_fit()
-    view.save_image_with_options(png, width, height, 0, 3, 0, pya.DBox(), False)
+    target = pya.DBox()
+    if "box" in globals():
+        left, bottom, right, top_edge = (float(value) for value in box.split(","))
+        target = pya.DBox(left, bottom, right, top_edge)
+    view.save_image_with_options(png, width, height, 0, 3, 0, target, False)
 print("layout_picture: wrote", png)

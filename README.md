@@ -72,6 +72,52 @@ placement stops at its own overflow target, and `flow/place.tcl` without it give
 the release's placement exactly. `make signoff` now also runs the bump map check's
 good run.
 
+## Release 1.1
+
+Release 1.1 adds the read-only register TRIANGLE_STALL_CYCLES at 0x044 and reads
+0x02 in ID.VERSION. It is made as an ECO on release 1.0's final database, and
+release 1.0's RTL, constraints and flow scripts stay as they are: the change is a
+set of patches in `eco/` that make applies to a copy of the sources, and
+`eco/functional_eco.tcl` brings the new registers and the new read path to
+`ahb_hrdata` into the routed database
+([runs/r11_eco_release_1_1.rst](runs/r11_eco_release_1_1.rst)).
+
+**Release 1.1 is not signed off.** Run r11 made the ECO on the final database of
+run r10, a rebuild of release 1.0 with r09's figures, and its `signoff run` of
+signoff/wave_packer_1_1.toml ended
+
+    SIGNOFF FAIL wave_packer_1_1 (not signed off): 27 passed; failed: electrical, goals, record; not applicable: antenna, rebuilt, levels, faults
+
+Equivalence with the resynthesized patched RTL, the frozen check (only the 552
+cells of the old read path swept and the 97 new flops added), setup and hold in
+both modes at SS, TT and FF, DRC, LVS, IR drop, the patched bench on RTL and
+netlists, coverage and mutants passed. Three misses stand in signoff/pending:
+
+- 72 scan enable pins at SS are over the 0.32 ns slew limit (worst 0.467 ns),
+  because the ECO joined the 32 new AHB copy flops to an existing scan enable
+  net. They need a buffer of their own.
+- The floorplan check finds the core scan chains two flops apart (770 and
+  768), where one is allowed.
+- runs/signoff.csv has no release 1.1 figures until a whole run with `--record`.
+
+The goal of the counter's bench run failed only because the patched copy in the
+build folder was older than the bench's FIGURE line. A second run on a fresh
+copy passed it with the two goals of the size of the change. Figures that change
+from release 1.0 (r11 sign-off, not signed off):
+
+| target | release 1.0 (r09) | release 1.1 (r11) |
+|---|---|---|
+| setup at SS | +9.5 ps | +6.1 ps, after 6 threshold swaps on new cells |
+| hold at SS and FF | +7.8 ps at FF | +6.6 ps at FF |
+| SLVT share | 0.67% | 0.69% |
+| scan | 760 or 761 core flops a chain, 372 AHB | 768 to 770 core flops a chain, 404 AHB (the core chains are two apart) |
+| `ahb_clk` insertion and skew at SS | 194.1 ps, 10.5 ps | 200.2 ps, 9.6 ps |
+| power at the workload | 41.63 mW | 41.66 mW |
+| LEF abstract | | identical to release 1.0's |
+
+`make signoff` from a clean checkout has not yet built both releases, and
+release 1.1's release run has not run.
+
 ## Status
 
 RTL freeze was declared at commit 869ef4f, and the RTL has not changed since. The
@@ -105,7 +151,11 @@ placement ended at 10.6 minutes, and `signoff run --early` and the floorplan
 checks took the last 3.3. The bench, mutants and coverage ended within 6.2
 minutes.
 
-Open, none of which fails a check:
+Open in release 1.1, which is not signed off: the slew of 72 scan enable pins, the
+balance of the core scan chains and its first recorded figures (see Release 1.1),
+and `make signoff` from a clean checkout with both releases and the release run.
+
+Open in release 1.0, none of which fails a check:
 - The routed database misses setup by 9.2 ps on one path before the ECO (the fanout
   tree of `u_allocate.vert_count[3]` on M2 and M3, whose capacitance the estimates
   still read low), and the ECO closes it with one threshold swap.
@@ -116,6 +166,20 @@ Open, none of which fails a check:
 - The tag group gate mutant is caught only by the project's own `make clock-gates`,
   because sign-off's bench may not look inside the design. Sign-off counts it as the
   one survivor of 20 control mutants, within its bar.
+
+Weaknesses of the build, none of which has changed a result:
+- The flow's synthesis makes its netlist and its SDC by one ORFS rule with two
+  targets, so a parallel make runs Yosys twice into the same folder (seen in CI).
+  Both runs write the same netlist.
+- The release 1.1 targets depend on release 1.0's final database. Where that
+  database is older than a flow script, as after a checkout of a later commit,
+  make rebuilds release 1.0 first. Run them right after `make signoff`, or name
+  the databases as made with `-o`.
+- With `FLOW` set to the ECO's folder for the hand-off and check targets, make
+  warns that the ECO's rules replace the flow's for the routed and ECO stages.
+- With `--record`, the two side-by-side runs of `make signoff` both rewrite
+  runs/signoff.csv when they end. Whether two ends close together can lose one
+  run's rows has not been checked.
 
 ## Tools
 
