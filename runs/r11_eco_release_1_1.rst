@@ -215,7 +215,11 @@ against 770. The ECO must spread them as 10, 10, 9, 10, 9, 9 and 8. The three
 misses stand in signoff/pending.
 
 ``make handoff-1.1`` wrote release 1.1's views. The LEF abstract and the pin
-table are identical to release 1.0's.
+table are identical to release 1.0's. Its IR report at the peak workload gives
+42.73 mW at TT (release 1.0, r10: 42.65 mW) and a worst static drop of 13.14 mV
+(1.88%) on VDD at ``u_index_bank_1`` and 9.79 mV (1.40%) on VSS, against 2.4%
+at this power (an estimate, on the abstract memory model). The views were not
+loaded by ``make handoff-load``.
 
 Not checked
 -----------

@@ -113,6 +113,7 @@ from release 1.0 (r11 sign-off, not signed off):
 | scan | 760 or 761 core flops a chain, 372 AHB | 768 to 770 core flops a chain, 404 AHB (the core chains are two apart) |
 | `ahb_clk` insertion and skew at SS | 194.1 ps, 10.5 ps | 200.2 ps, 9.6 ps |
 | power at the workload | 41.63 mW | 41.66 mW |
+| static IR drop, hand-off report | 1.87% VDD, 1.40% VSS at 42.65 mW (r10) | 1.88% VDD, 1.40% VSS at 42.73 mW, an estimate |
 | LEF abstract | | identical to release 1.0's |
 
 `make signoff` from a clean checkout has not yet built both releases, and
