@@ -323,18 +323,28 @@ bumps-bad: $(FLOW)/floorplan/wave_packer.odb
 
 # Whole sign-off from a clean checkout
 # Both releases are built, release 1.1 by its ECO on release 1.0's final
-# database, and their sign-off runs go side by side. Every check runs, and the
-# target fails at the end if any of them failed. SIGNOFF OPEN (exit 0) means
-# that every miss stands in signoff/pending. SIGNOFF_ARGS can add --record,
-# which writes each run's figures to runs/.
+# database. Each sign-off run starts as soon as its own release is built, so
+# that release 1.0's run goes beside the ECO and release 1.1's run. Every
+# check runs, and the target fails at the end if any of them failed. SIGNOFF
+# OPEN (exit 0) means that every miss stands in signoff/pending. SIGNOFF_ARGS
+# can add --record, which writes each run's figures to runs/, or --release.
 SIGNOFF_ARGS ?= -j 7
-signoff: gds handoff handoff-1.1 build/views/fakeregfile_32x46.lib
+.PHONY: signoff-run-1.0 signoff-run-1.1
+
+signoff-run-1.0: gds handoff build/views/fakeregfile_32x46.lib
+	signoff run signoff/wave_packer.toml $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
+	  echo $$? > build/signoff_full.status
+
+signoff-run-1.1: handoff-1.1 build/views/fakeregfile_32x46.lib
+	signoff run signoff/wave_packer_1_1.toml $(SIGNOFF_ARGS) --out build/signoff_1.1 > build/signoff_1.1.log 2>&1; \
+	  echo $$? > build/signoff_1.1.status
+
+signoff: signoff-run-1.0 signoff-run-1.1
 	status=0; \
-	signoff run signoff/wave_packer.toml $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1 & full=$$!; \
-	signoff run signoff/wave_packer_1_1.toml $(SIGNOFF_ARGS) --out build/signoff_1.1 > build/signoff_1.1.log 2>&1 & eco=$$!; \
-	wait $$full || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff_full.log build/signoff_1.1.log; \
+	for run in full 1.1; do \
+	  cat build/signoff_$$run.log; \
+	  [ "$$(cat build/signoff_$$run.status)" = 0 ] || { echo "signoff: the $$run run exited $$(cat build/signoff_$$run.status)"; status=1; }; \
+	done; \
 	for check in check-floorplan check-floorplan-bad clock-tree clock-tree-bad scan-shift scan-shift-bad \
 	  slvt slvt-bad close-latency close-latency-bad fourstate fourstate-bad clock-gates clock-gates-bad bumps bumps-bad checks-1.1; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \

@@ -620,12 +620,13 @@ proc clock_leaves {net} {
 
 # Stitch the new flops into the chains of their clock
 # Chains 0 to 6 shift on core_clk and chain 7 on ahb_clk. The core chains
-# must stay within one flop of each other in length (the scan shift check
-# allows the core flop count over seven, rounded up), so the new core flops
-# are spread over all seven: each in turn goes to the chain with room that
-# passes nearest to it. The flops given to a chain are strung in a
-# nearest-neighbour path, cut where two neighbours lie more than segment_gap
-# apart, and each piece goes in ahead of the chain flop nearest its end.
+# must stay within one flop of each other in length (the floorplan check and
+# the scan shift check), so each core chain gets a target length: the core
+# flop count over seven, one more on the longest chains for the remainder.
+# Each new core flop in turn goes to the chain with room that passes nearest
+# to it. The flops given to a chain are strung in a nearest-neighbour path,
+# cut where two neighbours lie more than segment_gap apart, and each piece
+# goes in ahead of the chain flop nearest its end.
 set segment_gap [expr {30 * $dbu}]
 proc distance {a b} {
   lassign [pin_point [$a findITerm SI]] ax ay
@@ -662,12 +663,26 @@ foreach link $chain_flops {
   }
 }
 set new_core [expr {[dict exists $by_port core_clk] ? [llength [dict get $by_port core_clk]] : 0}]
-set core_limit [expr {($core_total + $new_core + 6) / 7}]
-set room {}
+set core_base [expr {($core_total + $new_core) / 7}]
+set core_extra [expr {($core_total + $new_core) % 7}]
+set core_limit [expr {$core_extra ? $core_base + 1 : $core_base}]
+set order {}
 for {set chain 0} {$chain < 7} {incr chain} {
-  dict set room $chain [expr {$core_limit - [dict get $lengths $chain]}]
+  lappend order [list $chain [dict get $lengths $chain]]
+}
+set room {}
+set rank 0
+foreach entry [lsort -integer -decreasing -stable -index 1 $order] {
+  lassign $entry chain length
+  set target [expr {$rank < $core_extra ? $core_base + 1 : $core_base}]
+  if {$target < $length} {
+    utl::error FLW 75 "scan chain $chain already holds $length flops, more than its target of $target"
+  }
+  dict set room $chain [expr {$target - $length}]
+  incr rank
 }
 dict set room 7 1000000
+puts "functional eco: new core flops per chain [lmap chain {0 1 2 3 4 5 6} {dict get $room $chain}]"
 
 # Give each new flop a chain
 set assigned {}
@@ -704,6 +719,7 @@ dict for {port flops} $by_port {
 set stitched 0
 set links 0
 set link_flops {}
+set se_pieces {}
 set report [open $work/scan_insertions.txt w]
 foreach chain [lsort -integer [dict keys $assigned]] {
   set flops [dict get $assigned $chain]
@@ -754,12 +770,12 @@ foreach chain [lsort -integer [dict keys $assigned]] {
     set enable [[$best findITerm SE] getNet]
     foreach inst $piece {
       connect [$inst findITerm SI] $link
-      connect [$inst findITerm SE] $enable
       set link [output_net $inst QN]
       puts $report "$chain [$inst getName] ahead of [$best getName]"
       incr stitched
     }
     connect [$best findITerm SI] $link
+    lappend se_pieces [list $piece $enable]
     lappend link_flops $best
     incr links
     puts [format "functional eco: %d new flops into chain %d ahead of %s, %.1f um from it" \
@@ -768,6 +784,41 @@ foreach chain [lsort -integer [dict keys $assigned]] {
 }
 close $report
 puts "functional eco: $stitched new flops stitched at $links chain links, core chains limited to $core_limit flops"
+
+# Give the new flops' scan enables buffers of their own
+# The scan enable tree's leaves carry at most 24 pins. Each piece's flops
+# hang, at most se_group to a net, on a new buffer of the tree's own kind,
+# which is driven from the scan enable net of the chain flop that the piece
+# goes ahead of and placed at the middle of its pins. That net gains one pin
+# for each group.
+set se_group 16
+set se_buffers 0
+foreach entry $se_pieces {
+  lassign $entry piece enable
+  for {set first 0} {$first < [llength $piece]} {incr first $se_group} {
+    set group [lrange $piece $first [expr {$first + $se_group - 1}]]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "eco_se_buffer_$se_buffers"]
+    set net [odb::dbNet_create $block "eco_se_$se_buffers"]
+    connect [$buffer findITerm A] $enable
+    connect [$buffer findITerm Y] $net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $group {
+      connect [$inst findITerm SE] $net
+      lassign [pin_point [$inst findITerm SE]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set master [$buffer getMaster]
+    set x [expr {round($sum_x / [llength $group] - [$master getWidth] / 2.0)}]
+    set y [expr {round($sum_y / [llength $group] - [$master getHeight] / 2.0)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr se_buffers
+  }
+}
+legalize
+puts "functional eco: $se_buffers scan enable buffers for the new flops, at most $se_group pins each"
 
 # Hang each new flop on a nearby leaf of its clock
 # A leaf takes at most leaf_limit new sinks, so that its slew and the
