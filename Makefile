@@ -20,7 +20,7 @@ STAGE_DEPS := flow/setup.tcl flow/checks.tcl $(SDC)
 .PHONY: synth floorplan scan place dplace cts grt route eco fill gds final report early check-floorplan check-floorplan-bad clean-flow handoff \
   clock-tree clock-tree-bad signoff slvt slvt-bad close-latency close-latency-bad bumps bumps-bad \
   scan-shift scan-shift-bad congestion routed-picture paths unit-sizes clock-gates clock-gates-bad \
-  ci test model-test fourstate fourstate-bad function coverage views picture
+  ci test model-test fourstate fourstate-bad function function-1.1 coverage views picture
 
 synth: $(FLOW)/synth/wave_packer.v
 floorplan: $(FLOW)/floorplan/wave_packer.odb
@@ -107,9 +107,13 @@ VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(HAND
 VIEW_SDCS := $(HANDOFF)/wave_packer_func.sdc $(HANDOFF)/wave_packer_shift.sdc
 HANDOFF_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: handoff-load
+.PHONY: handoff-load handoff-1.0 handoff-load-1.1
 
-handoff: $(HANDOFF)/wave_packer.gds $(HANDOFF)/wave_packer.lef $(HANDOFF)/wave_packer.v $(HANDOFF)/wave_packer.spef \
+# make handoff writes the views of both releases, release 1.1's by the rules
+# below run on the ECO's final database (handoff-1.1).
+handoff: handoff-1.0 handoff-1.1
+
+handoff-1.0: $(HANDOFF)/wave_packer.gds $(HANDOFF)/wave_packer.lef $(HANDOFF)/wave_packer.v $(HANDOFF)/wave_packer.spef \
   $(VIEW_LIBS) $(VIEW_SDCS) $(HANDOFF)/wave_packer_bumps.csv $(HANDOFF)/ir/wave_packer_ir.rpt
 
 $(HANDOFF)/wave_packer.gds: $(FLOW)/final/wave_packer.gds
@@ -331,7 +335,7 @@ bumps-bad: $(FLOW)/floorplan/wave_packer.odb
 SIGNOFF_ARGS ?= -j 7
 .PHONY: signoff-run-1.0 signoff-run-1.1
 
-signoff-run-1.0: gds handoff build/views/fakeregfile_32x46.lib
+signoff-run-1.0: gds handoff-1.0 build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer.toml $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
 	  echo $$? > build/signoff_full.status
 
@@ -362,7 +366,7 @@ coverage: build/views/fakeregfile_32x46.lib
 # routability passes, which take about 20 minutes on one thread and which
 # none of CI's checks depend on. The released flow places to its own 10%.
 ci:
-	PLACE_OVERFLOW=0.7 $(MAKE) -j 15 model-test fourstate-bad clock-gates-bad function coverage close-latency-bad \
+	PLACE_OVERFLOW=0.7 $(MAKE) -j 15 model-test fourstate-bad clock-gates-bad function function-1.1 coverage close-latency-bad \
 	  early check-floorplan check-floorplan-bad slvt-bad bumps-bad
 
 test: ci
@@ -385,6 +389,10 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 eco-sources: $(ECO)/design.json
 eco-synth: $(ECO)/synth/wave_packer.v
+
+# Release 1.1's bench on its patched sources, as CI runs it
+function-1.1: $(ECO)/design.json build/views/fakeregfile_32x46.lib
+	signoff run signoff/wave_packer_1_1.toml --only bench -j 4 --out build/signoff_function_1.1
 
 # Copy the sources and apply the patches
 $(ECO)/design.json: $(RTL) $(HANDOFF_BENCH) design.json $(wildcard model/*.py tests/*.py) $(ECO_PATCHES) eco/design_json.py
@@ -472,8 +480,12 @@ ECO_MADE := $(addprefix -o $(ECO_FLOW)/final/wave_packer.,odb def gds)
 .PHONY: handoff-1.1 checks-1.1 signoff-1.1
 
 handoff-1.1: $(ECO_FLOW)/final/wave_packer.gds $(ECO)/design.json
-	DESIGN_JSON=$(ECO)/design.json $(MAKE) $(ECO_MADE) handoff FLOW=$(ECO_FLOW) HANDOFF=$(HANDOFF_ECO) \
+	DESIGN_JSON=$(ECO)/design.json $(MAKE) $(ECO_MADE) handoff-1.0 FLOW=$(ECO_FLOW) HANDOFF=$(HANDOFF_ECO) \
 	  HANDOFF_WORK=$(HANDOFF_ECO)_work HANDOFF_BENCH="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["bench"]["files"]))')"
+
+# Load release 1.1's views once into the tools that consume them
+handoff-load-1.1: handoff-1.1
+	$(MAKE) $(ECO_MADE) handoff-load FLOW=$(ECO_FLOW) HANDOFF=$(HANDOFF_ECO) HANDOFF_WORK=$(HANDOFF_ECO)_work
 
 # The project's own checks on release 1.1
 # Their failing inputs are shown on release 1.0 by make signoff, with the same

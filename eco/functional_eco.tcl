@@ -672,7 +672,7 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 set room {}
 set rank 0
-foreach entry [lsort -integer -decreasing -stable -index 1 $order] {
+foreach entry [lsort -integer -decreasing -index 1 $order] {
   lassign $entry chain length
   set target [expr {$rank < $core_extra ? $core_base + 1 : $core_base}]
   if {$target < $length} {
