@@ -193,15 +193,15 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state, clock gate and close-latency checks, bench, mutants and coverage, the flow through global placement, `signoff --early`, and the floorplan, SLVT and bump checks, each check also shown failing on a bad input; 13 minutes in a clean-clone rehearsal at commit 8d148b2 |
+| `make ci` | the test command: model tests, the four-state, clock gate and close-latency checks, bench, mutants and coverage, release 1.1's bench on its patched sources, the flow through global placement, `signoff --early`, and the floorplan, SLVT and bump checks, each check also shown failing on a bad input; 13 minutes in a clean-clone rehearsal at commit 8d148b2 |
 | `make synth`, `floorplan`, `scan`, `place`, `dplace` | the flow stages to detailed placement, each saving its database under `build/flow/`; `place` ends after global placement and the scan chains |
 | `make cts`, `grt`, `route`, `eco`, `fill`, `gds` (`final`) | the clock tree, global routing, fill and detailed routing, the timing ECO on the routed database, the final database and the GDS |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views of both releases, release 1.1 by its ECO, both `signoff run`s side by side (into `build/signoff_full/` and `build/signoff_1.1/`, options in `SIGNOFF_ARGS`, `-j 7` by default), and the project's own checks with their failing inputs on release 1.0 and without them on release 1.1; it fails at the end if any of them failed |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF abstract, netlist, SPEF, Liberty for each mode at SS, TT and FF, SDC for each mode, the pin and bump tables, and the static IR report at the peak workload with its drop map; `make handoff-load` reads each view once into OpenROAD and OpenSTA |
+| `make signoff` | everything from a clean checkout to GDS and the hand-off views of both releases, release 1.1 by its ECO, each release's `signoff run` as soon as that release is built, so that release 1.0's goes beside the ECO and release 1.1's run (into `build/signoff_full/` and `build/signoff_1.1/`, options in `SIGNOFF_ARGS`, `-j 7` by default), and the project's own checks with their failing inputs on release 1.0 and without them on release 1.1; it fails at the end if any of them failed |
+| `make handoff` | the hand-off views of both releases, release 1.0's (`make handoff-1.0`) in `build/handoff/` and release 1.1's in `build/handoff_1.1/`: GDS, LEF abstract, netlist, SPEF, Liberty for each mode at SS, TT and FF, SDC for each mode, the pin and bump tables, and the static IR report at the peak workload with its drop map; `make handoff-load` and `handoff-load-1.1` read each view once into OpenROAD and OpenSTA |
 | `make report` | the flow's own final timing at SS and FF, one corner a session |
 | `make clock-tree`, `scan-shift`, `slvt`, `close-latency`, `check-floorplan`, `fourstate`, `clock-gates`, `bumps` | the project's own checks of the clock tree plan, the scan chains, the SLVT share, the close latency, the floorplan and scan targets, the reset state, the tag group clock gates and the bump map; each has a `-bad` target that shows it failing |
 | `make congestion`, `routed-picture`, `picture`, `paths RUN=rNN` | the congestion map, the routed and the placed layout pictures in `build/picture/`, and the worst path excerpts of the whole sign-off run in `runs/` |
-| `make function`, `make coverage`, `make early` | sign-off's lock, design, bench and mutants checks, its coverage check, and `signoff run --early` on the globally placed database |
+| `make function`, `function-1.1`, `make coverage`, `make early` | sign-off's lock, design, bench and mutants checks, its bench check on release 1.1's patched sources, its coverage check, and `signoff run --early` on the globally placed database |
 | `make unit-sizes` | the synthesized cells by unit, with the hierarchy kept |
 | `make eco-sources`, `eco-synth` | release 1.1's sources, patched from `eco/` into `build/eco/src/`, and their netlist synthesized with the flow's settings |
 | `make eco-route`, `eco-timing`, `eco-fill`, `eco-gds`, `eco-report` | release 1.1's functional ECO on release 1.0's final database: the new registers and the changed read path placed and routed into `build/eco/flow/route/`, then the flow's own extraction, timing ECO, fill and stream with `FLOW_DIR=build/eco/flow`, and the extracted timing of the start and of the ECO at SS and FF |
