@@ -471,11 +471,13 @@ eco-report: $(ECO_FLOW)/final/wave_packer.odb $(ECO_START)
 	done
 
 # Release 1.1 hand-off views
-# The same rules as release 1.0's, run on the ECO's final database. The final
-# database, DEF and GDS count as made, so that make does not look for the
-# flow's earlier stages in the ECO's folder.
+# The same rules as release 1.0's, run on the ECO's final database. The
+# ECO's timing ECO database counts as made (-o), so that make does not look
+# for the flow's earlier stages in the ECO's folder. The final database is
+# left out of -o, since make then rebuilds nothing on its account and a view
+# older than it would stand.
 HANDOFF_ECO := build/handoff_1.1
-ECO_MADE := $(addprefix -o $(ECO_FLOW)/final/wave_packer.,odb def gds)
+ECO_MADE := -o $(ECO_FLOW)/eco/wave_packer.odb
 
 .PHONY: handoff-1.1 checks-1.1 signoff-1.1
 
