@@ -150,7 +150,8 @@ $(HANDOFF_WORK)/workload/workload.vcd: $(HANDOFF)/wave_packer.v scripts/ir_workl
 	scripts/ir_workload.sh $< $(@D)
 
 $(HANDOFF)/ir/wave_packer_ir.rpt: $(HANDOFF_WORK)/workload/workload.vcd $(HANDOFF)/wave_packer.spef $(HANDOFF)/wave_packer.lef \
-  $(HANDOFF)/wave_packer_bumps.csv build/views/fakeregfile_32x46.lib scripts/ir_report.tcl scripts/ir_map.py $(STAGE_DEPS)
+  $(HANDOFF)/wave_packer_bumps.csv build/views/fakeregfile_32x46.lib scripts/ir_report.tcl scripts/ir_vcd_pins.py scripts/ir_map.py \
+  $(STAGE_DEPS)
 	mkdir -p $(@D)
 	HANDOFF=$(HANDOFF) WORKLOAD_VCD=$< MACRO_LIBERTY=build/views/fakeregfile_32x46.lib \
 	  $(OPENROAD) -log $(@D)/ir.log scripts/ir_report.tcl | grep '^ir:'

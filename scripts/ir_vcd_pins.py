@@ -94,11 +94,28 @@ def main():
             for _ in want:
                 target.write("$upscope $end\n")
             target.write("$enddefinitions $end\n")
-            while True:
-                block = source.read(1 << 24)
-                if not block:
-                    break
-                target.write(block)
+
+            # Copy the value changes of the kept variables
+            # A vector or real value stands apart from its code, and OpenSTA's
+            # reader takes a code that starts with '#' there for a time step
+            # (it stops with "stoll"). The bench's own variables are not
+            # written in the header, so their changes are left out, and a kept
+            # one with such a code stops the run.
+            declared = set(line.split()[3] for line in ports)
+            dropped = 0
+            for line in source:
+                if line[:1] in ("b", "B", "r", "R"):
+                    words = line.split()
+                    if len(words) != 2:
+                        fail("cannot read the value change %r" % line.strip())
+                    if words[1] not in declared:
+                        dropped += 1
+                        continue
+                    if words[1].startswith("#"):
+                        fail("variable code %s of the netlist's scope starts with '#', which read_vcd takes for a time step"
+                             % words[1])
+                target.write(line)
+    print("ir-vcd: left out %d value changes of the bench's own variables" % dropped)
     print("ir-vcd: wrote %s" % args.output)
 
 
