@@ -139,3 +139,14 @@ flow's constraints. A dash means the stage was not reached.
      - 0 router
      - 9,015 after the ECO
      - r11_eco_release_1_1.rst
+   * - r12
+     - 6c79f2d
+     - 32
+     - release 1.1 ECO again on r10's final database, with scan enable buffers and balanced chains, GDS, hand-off views, a sign-off run with --record (SIGNOFF PASS) and the project's checks
+     - -58.9 routed, +7.9 after the ECO
+     - -58.9 routed
+     - +6.0 FF
+     - 0
+     - 0 router
+     - 9,016 after the ECO
+     - r12_eco_release_1_1.rst

@@ -21,3 +21,26 @@ wave_packer,setup_slack_ns,0.009472
 wave_packer,synth_cells,55007
 wave_packer,timed_endpoints,25632
 wave_packer,wire_length_um,452382
+wave_packer_1_1,bench_close_latency_cycles,8
+wave_packer_1_1,bench_cycles,2399
+wave_packer_1_1,bench_triangle_stall_phases,4
+wave_packer_1_1,bench_triangles_per_cycle,2.001
+wave_packer_1_1,bench_triangles_per_cycle_degenerate,2.003
+wave_packer_1_1,bench_triangles_per_cycle_fan,2.003
+wave_packer_1_1,bench_triangles_per_cycle_mixed,2.003
+wave_packer_1_1,bench_triangles_per_cycle_pool,2.003
+wave_packer_1_1,bench_triangles_per_cycle_strip,2.003
+wave_packer_1_1,bench_triangles_per_cycle_unique,2.003
+wave_packer_1_1,cell_area_um2,7675.87
+wave_packer_1_1,core_area_um2,17873
+wave_packer_1_1,die_area_um2,19071.6
+wave_packer_1_1,excepted_endpoints,4230
+wave_packer_1_1,exceptions,9
+wave_packer_1_1,hold_slack_ns,0.005981
+wave_packer_1_1,max_delays_ns,13.611
+wave_packer_1_1,period_ns,1.111
+wave_packer_1_1,power_mw,41.6631
+wave_packer_1_1,setup_slack_ns,0.007899
+wave_packer_1_1,synth_cells,55599
+wave_packer_1_1,timed_endpoints,26022
+wave_packer_1_1,wire_length_um,461500
