@@ -218,6 +218,30 @@ Project checks
 * SLVT share 0.69%, four-state, close latency 8 cycles, the tag group clock
   gates, and the bump map, whose page and feed points equal the committed ones.
 
+Release 1.0's bench on release 1.1
+-----------------------------------
+
+The statement of release 1.1 asks that every run of release 1.0's bench pass
+unchanged on the patched RTL and on the ECO's final netlist, and also that ID
+read VERSION 0x02. Both cannot hold: each of release 1.0's tests reads ID at
+start-up and expects VERSION 0x01. ``make bench-1.0-on-1.1`` ran release 1.0's
+bench and model, unchanged, through sign-off's bench and gate simulation on
+release 1.1's RTL, synthesized netlist and final netlist (r12)::
+
+    SIGNOFF FAIL wave_packer_1_1_bench_1_0 (not signed off): 0 passed; failed: bench, gatesim
+
+All 12 RTL runs and all 24 netlist runs stop at the same first check::
+
+    BENCH FAIL ID at start-up reads 57502002, expected 5750 in bits 31:16 and 01 in bits 7:0
+
+The run stands as a listed miss. Release 1.1's bench (eco/bench.patch) keeps
+every test of release 1.0 and changes in them only what the amended interface
+changes: the expected VERSION is 0x02, 0x044 leaves the list of unmapped
+addresses, and the loops over the counter registers take in the tenth counter
+at 0x044. That bench passed every run on the RTL and on both netlists in the
+sign-off run above, the memory test included. Past the ID check, release 1.0's
+unchanged bench was not run on release 1.1.
+
 Hand-off
 --------
 
