@@ -636,21 +636,29 @@ and the memory test are those of release 1.0, so your connections and your
 constraints stay as they are. Software that reads ID can tell the releases apart
 by VERSION.
 
-The block was changed by an ECO on release 1.0's final database (run r11). Only
-the new counter, its two copies and the read path to ``ahb_hrdata`` were placed
-and routed again, and every other cell stays where it was. ``make handoff-1.1``
-writes release 1.1's views into build/handoff_1.1/, with the same names as
-release 1.0's. Take all of them together from the same build. The timing
-models differ from release 1.0's on the ``ahb_hrdata`` outputs, whose read path
-is new, and the netlist, SPEF and GDS differ where the ECO placed and routed.
-The scan chains hold 97 more flops (768 to 770 flops a chain on ``core_clk`` and
-404 on ``ahb_clk``), so your test program must be regenerated from the new
-netlist.
+The block was changed by an ECO on release 1.0's final database (runs r11 and
+r12). Only the new counter, its two copies and the read path to ``ahb_hrdata``
+were placed and routed again, with nine scan enable buffers for the new scan
+flops, and every other cell stays where it was. ``make handoff`` writes release
+1.1's views into build/handoff_1.1/ beside release 1.0's in build/handoff/,
+with the same names. Take all of them together from the same build:
 
-Release 1.1 is not signed off yet. Its sign-off run on the ECO's database (run
-r11) passed equivalence, timing in both modes at every corner, DRC, LVS and IR
-drop, and failed the slew of 72 scan enable pins at SS, which the next ECO round
-buffers. Integrate release 1.0 until release 1.1 is signed off.
+* The LEF abstract, the pin table and the bump table are byte-identical to
+  release 1.0's, so your floorplan, pin connections and bump plan stay as
+  they are.
+* The timing models differ from release 1.0's on the ``ahb_hrdata`` outputs,
+  whose read path is new, and the netlist, SPEF and GDS differ where the ECO
+  placed and routed.
+* The scan chains hold 97 more flops (769 or 770 flops a chain on
+  ``core_clk`` and 404 on ``ahb_clk``), so your test program must be
+  regenerated from the new netlist.
+* The IR report gives 1.88% on VDD and 1.40% on VSS at 42.73 mW (an
+  estimate, run r12), against release 1.0's 1.87% and 1.40% at 42.65 mW.
+
+Release 1.1 is signed off at commit 20c5abc (run r13, with the release bars in
+both modes at SS, TT and FF). Take release 1.1's views for a new integration,
+and release 1.0's only where the block is already integrated and the new
+register is not needed.
 
 Estimates
 ---------

@@ -150,3 +150,14 @@ flow's constraints. A dash means the stage was not reached.
      - 0 router
      - 9,016 after the ECO
      - r12_eco_release_1_1.rst
+   * - r13
+     - e1baf3e, 20c5abc
+     - 32
+     - both releases from a clean checkout, make signoff with the release bars (SIGNOFF PASS on both, release 1.1)
+     - -9.2 and -58.9 routed, +9.5 and +7.9 after the ECOs
+     - -9.2 and -58.9 routed
+     - +7.8 and +6.0 FF
+     - 0
+     - 0 router
+     - 8,943 and 9,016
+     - r13_clean_checkout_1_1.rst

@@ -71,6 +71,9 @@ of its own, with the same output from every run on the RTL and on the netlists
 placement stops at its own overflow target, and `flow/place.tcl` without it gives
 the release's placement exactly. `make signoff` now also runs the bump map check's
 good run.
+Run r13 built release 1.0 again in a clean clone, with a final DEF identical to
+r10's, and its release run passed again
+([runs/r13_clean_checkout_1_1.rst](runs/r13_clean_checkout_1_1.rst)).
 
 ## Release 1.1
 
@@ -79,45 +82,63 @@ Release 1.1 adds the read-only register TRIANGLE_STALL_CYCLES at 0x044 and reads
 release 1.0's RTL, constraints and flow scripts stay as they are: the change is a
 set of patches in `eco/` that make applies to a copy of the sources, and
 `eco/functional_eco.tcl` brings the new registers and the new read path to
-`ahb_hrdata` into the routed database
-([runs/r11_eco_release_1_1.rst](runs/r11_eco_release_1_1.rst)).
+`ahb_hrdata` into the routed database. Release 1.1 has a sign-off configuration
+of its own, signoff/wave_packer_1_1.toml, with the same locked limits, a
+`[frozen]` table against release 1.0's final database and goals for the size of
+the change and for the new counter's bench run.
 
-**Release 1.1 is not signed off.** Run r11 made the ECO on the final database of
-run r10, a rebuild of release 1.0 with r09's figures, and its `signoff run` of
-signoff/wave_packer_1_1.toml ended
+Release 1.1 is commit **20c5abc**, and it is signed off. Run r13 built both
+releases in an empty folder, release 1.0 from commit e1baf3e and then, moved to
+20c5abc (which changes none of release 1.0's flow inputs), release 1.1 by
+`make -j 8 signoff SIGNOFF_ARGS="-j 7 --release"`. Both sign-off runs applied
+the release bars and ended
 
-    SIGNOFF FAIL wave_packer_1_1 (not signed off): 27 passed; failed: electrical, goals, record; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS wave_packer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wave_packer_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Equivalence with the resynthesized patched RTL, the frozen check (only the 552
-cells of the old read path swept and the 97 new flops added), setup and hold in
-both modes at SS, TT and FF, DRC, LVS, IR drop, the patched bench on RTL and
-netlists, coverage and mutants passed. Three misses stand in signoff/pending:
+with signoff/pending empty. Every project check passed on both releases and
+caught its bad input on release 1.0. Release 1.0's layout and release
+1.1's ECO came out identical to runs r10 and r12, and every recorded figure of
+both equals runs/signoff.csv. The record is
+[runs/r13_clean_checkout_1_1.rst](runs/r13_clean_checkout_1_1.rst).
 
-- 72 scan enable pins at SS are over the 0.32 ns slew limit (worst 0.467 ns),
-  because the ECO joined the 32 new AHB copy flops to an existing scan enable
-  net. They need a buffer of their own.
-- The floorplan check finds the core scan chains two flops apart (770 and
-  768), where one is allowed.
-- runs/signoff.csv has no release 1.1 figures until a whole run with `--record`.
+Run r12 made the ECO on the final database of run r10, a rebuild of release 1.0
+with r09's figures
+([runs/r12_eco_release_1_1.rst](runs/r12_eco_release_1_1.rst)). It added 1,116
+cells (97 scan flops, 975 cells of the new cones, 9 scan enable buffers and 35
+hold buffers), swept the 552 cells of the old read path, moved and resized no
+old cell, and routed 2,300 nets again with 0 violations. Its `signoff run` of
+signoff/wave_packer_1_1.toml with `--record` ended
 
-The goal of the counter's bench run failed only because the patched copy in the
-build folder was older than the bench's FIGURE line. A second run on a fresh
-copy passed it with the two goals of the size of the change. Figures that change
-from release 1.0 (r11 sign-off, not signed off):
+    SIGNOFF PASS wave_packer_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-| target | release 1.0 (r09) | release 1.1 (r11) |
+and `make checks-1.1` passed every project check on it. The first ECO run, r11
+([runs/r11_eco_release_1_1.rst](runs/r11_eco_release_1_1.rst)), had left 72 scan
+enable pins over the slew limit and the core scan chains two flops apart; r12's
+ECO gives the new flops scan enable buffers of their own and balances the chains.
+Figures that change from release 1.0:
+
+| target | release 1.0 (r09) | release 1.1 (r12) |
 |---|---|---|
-| setup at SS | +9.5 ps | +6.1 ps, after 6 threshold swaps on new cells |
-| hold at SS and FF | +7.8 ps at FF | +6.6 ps at FF |
+| setup at SS | +9.5 ps | +7.9 ps, after 6 threshold swaps on new cells |
+| hold at SS and FF | +7.8 ps at FF | +6.0 ps at FF, +16.5 ps at SS |
 | SLVT share | 0.67% | 0.69% |
-| scan | 760 or 761 core flops a chain, 372 AHB | 768 to 770 core flops a chain, 404 AHB (the core chains are two apart) |
-| `ahb_clk` insertion and skew at SS | 194.1 ps, 10.5 ps | 200.2 ps, 9.6 ps |
+| scan | 760 or 761 core flops a chain, 372 AHB | 769 or 770 core flops a chain, 404 AHB |
+| `ahb_clk` insertion and skew at SS | 194.1 ps, 10.5 ps | 200.2 ps, 9.3 ps |
+| `core_clk` insertion and skew at SS | 293.1 ps, 53.0 ps | 293.1 ps, 52.9 ps |
+| cell area, sign-off | 7,602.1 um2 | 7,675.9 um2 |
 | power at the workload | 41.63 mW | 41.66 mW |
-| static IR drop, hand-off report | 1.87% VDD, 1.40% VSS at 42.65 mW (r10) | 1.88% VDD, 1.40% VSS at 42.73 mW, an estimate |
-| LEF abstract | | identical to release 1.0's |
+| static IR drop, sign-off (an estimate) | 1.93% VDD, 1.45% VSS | 1.93% VDD, 1.45% VSS |
+| static IR drop, hand-off report (an estimate) | 1.87% VDD, 1.40% VSS at 42.65 mW (r10) | 1.88% VDD, 1.40% VSS at 42.73 mW |
+| LEF abstract, pin and bump tables | | byte-identical to release 1.0's |
 
-`make signoff` from a clean checkout has not yet built both releases, and
-release 1.1's release run has not run.
+Release 1.0's bench cannot pass unchanged on release 1.1, since each of its
+tests reads ID at start-up and expects VERSION 0x01. `make bench-1.0-on-1.1`
+runs it through sign-off's bench and gate simulation on release 1.1's RTL and
+netlists: all 12 RTL runs and all 24 netlist runs fail at that check (r12), and
+the run stands as a listed miss. Release 1.1's bench keeps release 1.0's tests
+and changes only the version, the unmapped list and the counter loops, as the
+amended interface does.
 
 ## Status
 
@@ -150,11 +171,21 @@ with an empty HOME) passed in 13 minutes (777 s), with one other 4-thread job on
 the machine. Its longest path was the flow: synthesis took 7.7 minutes, global
 placement ended at 10.6 minutes, and `signoff run --early` and the floorplan
 checks took the last 3.3. The bench, mutants and coverage ended within 6.2
-minutes.
+minutes. CI also runs release 1.1's bench on its patched sources
+(`make function-1.1`, 2.4 minutes on 4 cores). A clean-clone rehearsal of commit
+20c5abc, which adds it, passed in 11.7 minutes (704 s) at the lowest scheduling
+priority, beside a 12-thread detailed routing run.
 
-Open in release 1.1, which is not signed off: the slew of 72 scan enable pins, the
-balance of the core scan chains and its first recorded figures (see Release 1.1),
-and `make signoff` from a clean checkout with both releases and the release run.
+Open in release 1.1, none of which fails a check:
+- Release 1.0's bench cannot pass unchanged on release 1.1, because each of its
+  tests expects ID.VERSION 0x01 (`make bench-1.0-on-1.1`, a listed miss).
+- The ECO's 35 hold buffers keep the repair's own names rather than the ECO's
+  prefix.
+- The failing inputs of the project's checks run on release 1.0 only, with the
+  same scripts as on release 1.1.
+- Release 1.0's build in run r13 came from commit e1baf3e and its sign-off from
+  commit 20c5abc in the same clone. No release 1.0 flow input differs between
+  the two, but `make signoff` did not run in one piece from 20c5abc.
 
 Open in release 1.0, none of which fails a check:
 - The routed database misses setup by 9.2 ps on one path before the ECO (the fanout
@@ -178,9 +209,14 @@ Weaknesses of the build, none of which has changed a result:
   the databases as made with `-o`.
 - With `FLOW` set to the ECO's folder for the hand-off and check targets, make
   warns that the ECO's rules replace the flow's for the routed and ECO stages.
-- With `--record`, the two side-by-side runs of `make signoff` both rewrite
-  runs/signoff.csv when they end. Whether two ends close together can lose one
-  run's rows has not been checked.
+- With `--record`, both sign-off runs of `make signoff` rewrite runs/signoff.csv
+  when they end. Release 1.0's run starts as soon as release 1.0 is built, about
+  an hour ahead of release 1.1's, but whether two ends close together can lose
+  one run's rows has not been checked.
+- OpenSTA's `read_vcd` takes a vector or real value's code that starts with
+  '#' for a time step. The IR report's dump converter leaves out the bench's
+  own variables and stops if a kept code starts with '#' (seen on release
+  1.1's dump in run r12).
 
 ## Tools
 
@@ -193,7 +229,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state, clock gate and close-latency checks, bench, mutants and coverage, release 1.1's bench on its patched sources, the flow through global placement, `signoff --early`, and the floorplan, SLVT and bump checks, each check also shown failing on a bad input; 13 minutes in a clean-clone rehearsal at commit 8d148b2 |
+| `make ci` | the test command: model tests, the four-state, clock gate and close-latency checks, bench, mutants and coverage, release 1.1's bench on its patched sources, the flow through global placement, `signoff --early`, and the floorplan, SLVT and bump checks, each check also shown failing on a bad input; 12 minutes in a clean-clone rehearsal at commit 20c5abc |
 | `make synth`, `floorplan`, `scan`, `place`, `dplace` | the flow stages to detailed placement, each saving its database under `build/flow/`; `place` ends after global placement and the scan chains |
 | `make cts`, `grt`, `route`, `eco`, `fill`, `gds` (`final`) | the clock tree, global routing, fill and detailed routing, the timing ECO on the routed database, the final database and the GDS |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views of both releases, release 1.1 by its ECO, each release's `signoff run` as soon as that release is built, so that release 1.0's goes beside the ECO and release 1.1's run (into `build/signoff_full/` and `build/signoff_1.1/`, options in `SIGNOFF_ARGS`, `-j 7` by default), and the project's own checks with their failing inputs on release 1.0 and without them on release 1.1; it fails at the end if any of them failed |
@@ -205,7 +241,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 | `make unit-sizes` | the synthesized cells by unit, with the hierarchy kept |
 | `make eco-sources`, `eco-synth` | release 1.1's sources, patched from `eco/` into `build/eco/src/`, and their netlist synthesized with the flow's settings |
 | `make eco-route`, `eco-timing`, `eco-fill`, `eco-gds`, `eco-report` | release 1.1's functional ECO on release 1.0's final database: the new registers and the changed read path placed and routed into `build/eco/flow/route/`, then the flow's own extraction, timing ECO, fill and stream with `FLOW_DIR=build/eco/flow`, and the extracted timing of the start and of the ECO at SS and FF |
-| `make eco-frozen`, `handoff-1.1`, `checks-1.1`, `signoff-1.1` | release 1.1's frozen table for sign-off (signoff/wave_packer_1_1.frozen.toml), its hand-off views in `build/handoff_1.1/`, the project's own checks on it, and its `signoff run` alone |
+| `make eco-frozen`, `handoff-1.1`, `checks-1.1`, `signoff-1.1`, `bench-1.0-on-1.1` | release 1.1's frozen table for sign-off (signoff/wave_packer_1_1.frozen.toml), its hand-off views in `build/handoff_1.1/`, the project's own checks on it, its `signoff run` alone, and release 1.0's unchanged bench on release 1.1 (which fails at the ID check, a listed miss) |
 
 `.ci/run` installs pytest and runs `make ci`.
 
