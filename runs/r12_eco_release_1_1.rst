@@ -221,10 +221,9 @@ Project checks
 Release 1.0's bench on release 1.1
 -----------------------------------
 
-The statement of release 1.1 asks that every run of release 1.0's bench pass
-unchanged on the patched RTL and on the ECO's final netlist, and also that ID
-read VERSION 0x02. Both cannot hold: each of release 1.0's tests reads ID at
-start-up and expects VERSION 0x01. ``make bench-1.0-on-1.1`` ran release 1.0's
+Release 1.0's bench was to pass unchanged on the patched RTL and on the ECO's
+final netlist, and ID was to read VERSION 0x02. Both cannot hold, because each
+of release 1.0's tests reads ID at start-up and expects VERSION 0x01. ``make bench-1.0-on-1.1`` ran release 1.0's
 bench and model, unchanged, through sign-off's bench and gate simulation on
 release 1.1's RTL, synthesized netlist and final netlist (r12)::
 
