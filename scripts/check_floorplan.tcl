@@ -270,7 +270,16 @@ item "pin sides" {
 }
 
 # Scan chains
+# Spare flops (spare_g*) belong on no chain and no clock, so they are left out
+# of the chains and checked on their own.
 item "scan chains" {
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match spare_g* [$inst getName]]} {
+      dict set spares $inst 1
+    }
+  }
+  set spare_chains {}
   set chained {}
   set lengths {}
   set problems {}
@@ -298,6 +307,12 @@ item "scan chains" {
         break
       }
       dict set chained $target $chain
+      if {[dict exists $spares $target]} {
+        dict set spare_chains $target $chain
+        set net [[$target findITerm QN] getNet]
+        if {$net eq "NULL"} break
+        continue
+      }
       if {[clock_port [$target findITerm CLK]] ne $want} {
         lappend problems "chain $chain holds [$target getName], not on $want"
       }
@@ -317,12 +332,46 @@ item "scan chains" {
   }
   set loose 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained $inst] && ![dict exists $spares $inst]} {
       incr loose
     }
   }
   if {$loose} {
     lappend problems "$loose scan flops on no chain"
+  }
+
+  # Keep spare flops off the chains and the clocks
+  # A spare CLK must sit on a net driven by tie cells alone.
+  set on_chain {}
+  set on_clock {}
+  foreach inst [dict keys $spares] {
+    set output [[$inst findITerm QN] getNet]
+    if {[dict exists $spare_chains $inst]} {
+      lappend on_chain "[$inst getName] on chain [dict get $spare_chains $inst]"
+    } elseif {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
+      lappend on_chain "[$inst getName] driving [$output getName]"
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set drivers {}
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [[[$iterm getInst] getMaster] getName]
+        }
+      }
+    }
+    if {$net eq "NULL"} {
+      lappend on_clock "[$inst getName] on no net"
+    } elseif {[llength [$net getBTerms]] || ![llength $drivers] || [llength [lsearch -all -inline -not $drivers TIE*]]} {
+      lappend on_clock "[$inst getName] on [$net getName]"
+    }
+  }
+  puts "scan chains: [dict size $spares] spare scan flops left out"
+  if {[llength $on_chain]} {
+    lappend problems "[llength $on_chain] spare scan flops on a chain, first [lindex $on_chain 0]"
+  }
+  if {[llength $on_clock]} {
+    lappend problems "[llength $on_clock] spare scan flops with CLK off a tie net, first [lindex $on_clock 0]"
   }
   result "scan chains" [expr {![llength $problems]}] \
     [expr {[llength $problems] ? [join [lrange $problems 0 5] {; }] : "lengths $lengths, 0 to 6 on core_clk, 7 on ahb_clk, none ends on a first stage"}]

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Scan shift simulation of the routed netlist
-# Usage: scripts/check_scan_shift.sh [--cut]
+# Usage: scripts/check_scan_shift.sh [--cut | --spare-fault chain|clock]
 set -euo pipefail
 database=${DATABASE:+$(realpath -m -- "$DATABASE")}
 cd "$(dirname "$0")/.."
@@ -8,9 +8,14 @@ cd "$(dirname "$0")/.."
 database=${database:-build/flow/final/wave_packer.odb}
 out=build/scan_shift/good
 cut=0
+fault=
 case "${1:-}" in
     "") ;;
     --cut) cut=1; out=build/scan_shift/bad ;;
+    --spare-fault)
+        fault=${2:-}
+        [[ $fault == chain || $fault == clock ]] || { echo "scan-shift: FAIL, --spare-fault takes chain or clock"; exit 2; }
+        out=build/scan_shift/spare_$fault ;;
     *) echo "scan-shift: FAIL, unknown option $1"; exit 2 ;;
 esac
 openroad=(timeout 300 openroad -no_init -no_splash -exit -threads 4)
@@ -37,6 +42,15 @@ if (( cut )); then
     DATABASE=$database CUT_DATABASE=$out/wave_packer.odb \
         "${openroad[@]}" -log "$out/cut.log" scripts/scan_shift_cut.tcl \
         | sed -un '/^\(scan-shift:\|Error\|\[ERROR\)/p' || fail "could not cut the chain"
+    database=$out/wave_packer.odb
+fi
+
+# Put one spare flop on a chain or a clock in a copy of the database
+if [[ -n $fault ]]; then
+    echo "scan-shift: spare flop fault $fault in a copy of $database"
+    DATABASE=$database BAD_DATABASE=$out/wave_packer.odb SPARE_FAULT=$fault \
+        "${openroad[@]}" -log "$out/spare_bad.log" scripts/spare_bad.tcl \
+        | sed -un '/^\(spare-bad:\|Error\|\[ERROR\)/p' || fail "could not make the spare flop fault"
     database=$out/wave_packer.odb
 fi
 

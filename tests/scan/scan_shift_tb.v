@@ -73,6 +73,9 @@ module scan_shift_tb;
     integer ahb_flops;
     integer other_flops;
     integer loose_flops;
+    integer spare_flops;
+    integer spare_on_chain;
+    integer spare_on_clock;
     integer walked [0:7];
     integer walk_ok [0:7];
     integer length [0:7];
@@ -116,6 +119,9 @@ module scan_shift_tb;
         require("ahb_flops", ahb_flops);
         require("other_flops", other_flops);
         require("loose_flops", loose_flops);
+        require("spare_flops", spare_flops);
+        require("spare_on_chain", spare_on_chain);
+        require("spare_on_clock", spare_on_clock);
         for (chain = 0; chain < 8; chain = chain + 1) begin
             $sformat(name, "walked%0d", chain);
             require(name, walked[chain]);
@@ -190,8 +196,14 @@ module scan_shift_tb;
             $display("scan-shift: %0d scan flops on no chain", loose_flops);
         if (other_flops != 0)
             $display("scan-shift: %0d scan flops on neither clock", other_flops);
+        $display("scan-shift: %0d spare scan flops left out", spare_flops);
+        if (spare_on_chain != 0)
+            $display("scan-shift: %0d spare scan flops on a chain", spare_on_chain);
+        if (spare_on_clock != 0)
+            $display("scan-shift: %0d spare scan flops with CLK off a tie net", spare_on_clock);
 
-        if (failures == 0 && loose_flops == 0 && other_flops == 0 && core_flops + ahb_flops > 0) begin
+        if (failures == 0 && loose_flops == 0 && other_flops == 0 && spare_on_chain == 0 && spare_on_clock == 0
+            && core_flops + ahb_flops > 0) begin
             $display("scan-shift: PASS, %0d scan flops (%0d core_clk, %0d ahb_clk) shift through 8 chains",
                      flops, core_flops, ahb_flops);
             $finish(0);
