@@ -1,0 +1,238 @@
+# Tie net routing with every other net held
+
+source flow/setup.tcl
+
+# Route on eight threads
+# The router's result depends on the thread count, so it stays fixed here.
+set_thread_count 8
+
+set work $flow_dir/route
+file mkdir $work
+
+# Read the placed design from its DEF
+# Converting wires to special wiring in a session read from the .odb
+# crashes; one read from the DEF does not.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach library {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_32x46} {
+  read_lef $platform/lef/$library.lef
+}
+puts "route ties: reading $flow_dir/place/wave_packer.def"
+read_def $flow_dir/place/wave_packer.def
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Keep only the neighbourhood of each group
+# Each group's window is the box of its cells widened by 3 um. Cells and
+# held wires outside every window are left out of this session, which cuts
+# the router's pin access and memory to a fraction. The tie wires are
+# checked afterwards to lie 1 um inside their window, so that nothing that
+# the router could have met was left out.
+set margin [expr {3 * $dbu}]
+set windows {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} continue
+  set box [$inst getBBox]
+  if {[dict exists $windows $group]} {
+    lassign [dict get $windows $group] x1 y1 x2 y2
+    dict set windows $group [list [expr {min($x1, [$box xMin] - $margin)}] [expr {min($y1, [$box yMin] - $margin)}] \
+      [expr {max($x2, [$box xMax] + $margin)}] [expr {max($y2, [$box yMax] + $margin)}]]
+  } else {
+    dict set windows $group [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+
+# Index the windows in 10 um buckets
+set bucket [expr {10 * $dbu}]
+array set buckets {}
+dict for {group window} $windows {
+  lassign $window x1 y1 x2 y2
+  for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
+    for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+      lappend buckets($i,$j) $window
+    }
+  }
+}
+
+# Tell whether a box meets any window
+proc near_group {x1 y1 x2 y2} {
+  global buckets bucket
+  for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
+    for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+      if {![info exists buckets($i,$j)]} continue
+      foreach window $buckets($i,$j) {
+        lassign $window wx1 wy1 wx2 wy2
+        if {$x1 < $wx2 && $x2 > $wx1 && $y1 < $wy2 && $y2 > $wy1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match spare_g* [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {![near_group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "route ties: [dict size $windows] group windows, $removed cells outside them left out"
+
+# Hold every routed net as special wiring
+# The router then sees the existing wires as fixed shapes of their nets and
+# can neither move nor reroute them. The segments and vias come from the
+# path iterator. The router's patches are read from the DEF, since the
+# decoder's rectangle call takes reference arguments that Tcl cannot pass.
+set tech [[ord::get_db] getTech]
+array set patches {}
+set patch_count 0
+set handle [open $flow_dir/place/wave_packer.def]
+set in_nets 0
+while {[gets $handle line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS } $line]
+    continue
+  }
+  if {[regexp {^END NETS} $line]} break
+  if {[regexp {^\s*- (\S+)} $line -> net_name]} continue
+  if {[regexp {NEW (\S+) \( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+    lappend patches($net_name) [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    incr patch_count
+  }
+}
+close $handle
+puts "route ties: $patch_count patches on [array size patches] nets read from the DEF"
+
+proc hold_net {net} {
+  global tech
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set count 0
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![near_group [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} continue
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr count
+    }
+  }
+  global patches patches_used
+  set name [$net getName]
+  if {[info exists patches($name)]} {
+    foreach patch $patches($name) {
+      lassign $patch layer x1 y1 x2 y2
+      incr patches_used
+      if {![near_group $x1 $y1 $x2 $y2]} continue
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      incr count
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  return $count
+}
+
+set held 0
+set shapes 0
+set patches_used 0
+set ties {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[string match spare_g* [$net getName]]} {
+    lappend ties $net
+    continue
+  }
+  if {[$net getWire] eq "NULL"} continue
+  incr shapes [hold_net $net]
+  incr held
+}
+puts "route ties: $held nets held as $shapes special shapes, [llength $ties] tie nets to route"
+if {$patches_used != $patch_count} {
+  utl::error FLW 85 "only $patches_used of the DEF's $patch_count patches found their nets"
+}
+
+# Route the tie nets
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file $work/congestion.rpt -verbose
+detailed_route -output_drc $work/violations.rpt -or_seed 1 -drc_report_iter_step 5 -droute_end_iter 8 -verbose 1
+
+# Fail on an unrouted tie net
+set open 0
+foreach net $ties {
+  if {[$net getWire] eq "NULL"} {
+    incr open
+  }
+}
+if {$open} {
+  utl::error FLW 83 "$open tie nets have no wires"
+}
+set violations 0
+if {[file exists $work/violations.rpt]} {
+  set handle [open $work/violations.rpt]
+  set violations [regexp -all -line {violation type} [read $handle]]
+  close $handle
+}
+puts "route ties: [llength $ties] tie nets routed, $violations router violations"
+
+# Write the violations' boxes, widened by 0.5 um, for the next placement round
+set handle [open $work/avoid.txt w]
+if {[file exists $work/violations.rpt]} {
+  set report [open $work/violations.rpt]
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $report]] {
+    puts $handle [format "%d %d %d %d" [expr {round($x1 * $dbu) - $dbu / 2}] [expr {round($y1 * $dbu) - $dbu / 2}] \
+      [expr {round($x2 * $dbu) + $dbu / 2}] [expr {round($y2 * $dbu) + $dbu / 2}]]
+  }
+  close $report
+}
+close $handle
+
+# Check that every tie wire lies 1 um inside its group's window
+set outside 0
+foreach net $ties {
+  regexp {^(spare_g\d+)_} [$net getName] -> group
+  lassign [dict get $windows $group] x1 y1 x2 y2
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin [$net getWire]
+  set inside 1
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape xMin] < $x1 + $dbu || [$shape yMin] < $y1 + $dbu || [$shape xMax] > $x2 - $dbu || [$shape yMax] > $y2 - $dbu} {
+        set inside 0
+      }
+    }
+  }
+  if {!$inside} {
+    puts "route ties: [$net getName] reaches within 1 um of its window's edge"
+    incr outside
+  }
+}
+if {$outside} {
+  utl::error FLW 94 "$outside tie nets reach the edge of their windows"
+}
+if {$violations} {
+  utl::error FLW 84 "the router left $violations violations"
+}
+
+write_db $work/ties.odb
+write_def $work/ties.def
+puts "route ties: wrote $work/ties.odb"
