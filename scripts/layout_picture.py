@@ -1,9 +1,10 @@
 # Layout picture
 # Usage: klayout -zz -r scripts/layout_picture.py -rd def_file=DEF -rd png=PNG
-#   [-rd style=placement|routed] [-rd layers=NAME,...] [-rd size=WIDTHxHEIGHT]
-#   [-rd box=LEFT,BOTTOM,RIGHT,TOP] (um)
+#   [-rd style=placement|routed|spares] [-rd layers=NAME,...] [-rd size=WIDTHxHEIGHT]
+#   [-rd box=LEFT,BOTTOM,RIGHT,TOP] (um) [-rd numbers=yes|no] (spares)
 import fnmatch
 import os
+import re
 import sys
 import pya
 
@@ -32,6 +33,7 @@ lefs = [os.path.join(platform, name) for name in (
 defaults = {
     "placement": ("OUTLINE*,M7*,M8*,M9*,PLACEMENT_BLK*", "460x598"),
     "routed": ("OUTLINE,M2,M3,M4,M5,M6,M7,M8.SUPPLY,M9.SUPPLY,M4.OBS", "616x800"),
+    "spares": ("OUTLINE", "800x1040"),
 }
 style = globals().get("style", "placement")
 if style not in defaults:
@@ -82,6 +84,87 @@ if style == "placement":
         iterator.next()
     view.zoom_fit()
     view.save_image(png, width, height)
+elif style == "spares":
+    # Sort the placed cells
+    # Supply vias are instances too, but without a name. Fill, decap and taps
+    # are left out, or they would shade the whole core evenly. Anything over
+    # ten rows high is taken for a macro.
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    logic = []
+    macros = []
+    groups = {}
+    for instance in top.each_inst():
+        name = instance.property(1)
+        if name is None:
+            continue
+        box = instance.dbbox()
+        if name.startswith("spare_g"):
+            match = re.match(r"spare_g(\d\d)_", name)
+            if not match:
+                fail("spare cell %s named against the pattern spare_gNN_KIND_K" % name)
+            groups.setdefault(match.group(1), []).append(box)
+        elif re.match(r"(FILLER|DECAP|TAPCELL)", instance.cell.name):
+            continue
+        elif box.height() > 2.7:
+            macros.append(box)
+        else:
+            logic.append(box)
+    if not groups:
+        fail("no spare_g cells in " + def_file)
+    print("layout_picture: %d logic cells, %d macros, %d spare groups with %d cells" % (
+        len(logic), len(macros), len(groups), sum(len(boxes) for boxes in groups.values())))
+
+    # Draw each sort on a layer of its own
+    def drawing(name, boxes):
+        index = layout.layer(pya.LayerInfo("PICTURE." + name))
+        shapes = top.shapes(index)
+        for box in boxes:
+            shapes.insert(box)
+        return index
+
+    outline = layout.find_layer(pya.LayerInfo("OUTLINE"))
+    if outline is None:
+        fail("no die outline in " + def_file)
+    extents = {number: pya.DBox() for number in groups}
+    for number, boxes in groups.items():
+        for box in boxes:
+            extents[number] += box
+
+    # Frame each group 1.5 um out, so that a group of small cells still shows at 800 px
+    sorts = [
+        (drawing("LOGIC", logic), 0xC8C8C8, 0xC8C8C8, 0, 1),
+        (drawing("MACROS", macros), 0x808080, 0x808080, 1, 1),
+        (outline, 0x404040, 0x404040, 1, 1),
+        (drawing("GROUPS", [extent.enlarged(1.5, 1.5) for extent in extents.values()]), 0xD7191C, 0xD7191C, 1, 2),
+        (drawing("SPARES", [box for boxes in groups.values() for box in boxes]), 0xD7191C, 0xD7191C, 0, 1),
+    ]
+    if globals().get("numbers", "yes") == "yes":
+        index = layout.layer(pya.LayerInfo("PICTURE.NUMBERS"))
+        for number, extent in extents.items():
+            top.shapes(index).insert(pya.DText("g" + number, extent.left - 1.5, extent.top + 2.0))
+        sorts.append((index, 0x000000, 0x000000, 0, 1))
+
+    # Show the sorts, the spares on top
+    view.clear_layers()
+    for index, fill_colour, frame_colour, dither, line_width in sorts:
+        node = pya.LayerPropertiesNode()
+        node.source_cellview = 0
+        node.source_layer_index = index
+        node.fill_color = fill_colour
+        node.frame_color = frame_colour
+        node.dither_pattern = dither
+        node.width = line_width
+        node.upper_hier_level = 1
+        view.insert_layer(view.end_layers(), node)
+    view.set_config("text-font", "0")
+    view.set_config("default-text-size", "3")
+    view.zoom_fit()
+    target = pya.DBox()
+    if "box" in globals():
+        left, bottom, right, top_edge = (float(value) for value in box.split(","))
+        target = pya.DBox(left, bottom, right, top_edge)
+    view.save_image_with_options(png, width, height, 0, 3, 0, target, False)
 else:
     # Refuse a layer with nothing on it
     # Wires and the die outline are taken from the top cell only, because the
