@@ -7,6 +7,12 @@ SHELL := /bin/bash
 FLOW ?= build/flow
 export FLOW_DIR := $(FLOW)
 ORFS := $(FLOW)/orfs
+
+# Build folders of the later releases
+ECO := build/eco
+ECO_FLOW := $(ECO)/flow
+SPARE := build/spare
+SPARE_FLOW := $(SPARE)/flow
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 
@@ -107,11 +113,12 @@ VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(HAND
 VIEW_SDCS := $(HANDOFF)/wave_packer_func.sdc $(HANDOFF)/wave_packer_shift.sdc
 HANDOFF_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: handoff-load handoff-1.0 handoff-load-1.1 bench-1.0-on-1.1
+.PHONY: handoff-load handoff-load-1.0 handoff-1.0 handoff-load-1.1 bench-1.0-on-1.1
 
-# make handoff writes the views of both releases, release 1.1's by the rules
-# below run on the ECO's final database (handoff-1.1).
-handoff: handoff-1.0 handoff-1.1
+# make handoff writes the views of every release, those of releases 1.1 and
+# 1.2 by the rules below run on their own final databases (handoff-1.1 and
+# handoff-1.2).
+handoff: handoff-1.0 handoff-1.1 handoff-1.2
 
 handoff-1.0: $(HANDOFF)/wave_packer.gds $(HANDOFF)/wave_packer.lef $(HANDOFF)/wave_packer.v $(HANDOFF)/wave_packer.spef \
   $(VIEW_LIBS) $(VIEW_SDCS) $(HANDOFF)/wave_packer_bumps.csv $(HANDOFF)/ir/wave_packer_ir.rpt
@@ -159,7 +166,9 @@ $(HANDOFF)/ir/wave_packer_ir.rpt: $(HANDOFF_WORK)/workload/workload.vcd $(HANDOF
 	  $(@D)/ir_map.png --lef $(HANDOFF)/wave_packer.lef --title "Static IR drop of $(FINAL_DB) at the peak workload (estimate)"
 
 # Load the views once into the tools that consume them
-handoff-load: $(HANDOFF)/wave_packer.lef $(HANDOFF)/wave_packer.v $(HANDOFF)/wave_packer.spef $(VIEW_LIBS) $(VIEW_SDCS)
+handoff-load: handoff-load-1.0 handoff-load-1.1 handoff-load-1.2
+
+handoff-load-1.0: $(HANDOFF)/wave_packer.lef $(HANDOFF)/wave_packer.v $(HANDOFF)/wave_packer.spef $(VIEW_LIBS) $(VIEW_SDCS)
 	HANDOFF=$(HANDOFF) $(OPENROAD) -log $(HANDOFF)/load_openroad.log scripts/handoff_load.tcl | grep '^handoff-load'
 	for mode in func shift; do \
 	  MODE=$$mode HANDOFF=$(HANDOFF) sta -no_init -no_splash -exit -threads 4 scripts/handoff_load.tcl \
@@ -189,7 +198,10 @@ unit-sizes: $(RTL) design.json flow/config.mk scripts/unit_sizes.tcl scripts/uni
 	python3 scripts/unit_sizes.py build/unit_sizes/unit_sizes.json --flat-stat $(FLOW)/synth/synth_stat.txt --table build/unit_sizes/unit_sizes.txt
 
 # Clock tree targets at both corners
-clock-tree: $(FLOW)/final/wave_packer.odb
+# A later release's checks pass its own final database.
+FINAL_DATABASE ?= $(FLOW)/final/wave_packer.odb
+
+clock-tree: $(FINAL_DATABASE)
 	mkdir -p build/clock_tree
 	for corner in slow fast; do \
 	  CORNER=$$corner DATABASE=$< $(OPENROAD) -log build/clock_tree/$$corner.log scripts/check_clock_tree.tcl \
@@ -198,7 +210,7 @@ clock-tree: $(FLOW)/final/wave_packer.odb
 	done
 
 # Show the check failing with one memory clock pin moved to the clock port
-clock-tree-bad: $(FLOW)/final/wave_packer.odb
+clock-tree-bad: $(FINAL_DATABASE)
 	rm -rf build/clock_tree_bad
 	mkdir -p build/clock_tree_bad build/clock_tree
 	echo 'read_db $<; set block [ord::get_db_block]; set pin [[$$block findInst u_index_bank_0.u_macro] findITerm rclk];' \
@@ -224,20 +236,26 @@ early: $(FLOW)/place/wave_packer.odb build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer.toml --early $< --out build/signoff_early
 
 # Floorplan and scan targets on the globally placed database
-check-floorplan: $(FLOW)/place/wave_packer.odb $(FLOW)/scan/wave_packer.odb
-	DATABASE=$(FLOW)/place/wave_packer.odb SCAN_DATABASE=$(FLOW)/scan/wave_packer.odb \
+# A later release's checks pass a final database, with release 1.0's scan
+# database, which holds the flops before stitching.
+FLOORPLAN_DATABASE ?= $(FLOW)/place/wave_packer.odb
+FLOORPLAN_SCAN ?= $(FLOW)/scan/wave_packer.odb
+FLOORPLAN_BAD := $(dir $(FLOORPLAN_DATABASE))check_bad
+
+check-floorplan: $(FLOORPLAN_DATABASE) $(FLOORPLAN_SCAN)
+	DATABASE=$(FLOORPLAN_DATABASE) SCAN_DATABASE=$(FLOORPLAN_SCAN) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # Show the check failing on a copy with one memory mirrored
-check-floorplan-bad: $(FLOW)/place/wave_packer.odb $(FLOW)/scan/wave_packer.odb
-	rm -rf $(FLOW)/check_bad
-	mkdir -p $(FLOW)/check_bad
-	echo 'read_db $(FLOW)/place/wave_packer.odb; set bank [[ord::get_db_block] findInst u_index_bank_0.u_macro];' \
+check-floorplan-bad: $(FLOORPLAN_DATABASE) $(FLOORPLAN_SCAN)
+	rm -rf $(FLOORPLAN_BAD)
+	mkdir -p $(FLOORPLAN_BAD)
+	echo 'read_db $(FLOORPLAN_DATABASE); set bank [[ord::get_db_block] findInst u_index_bank_0.u_macro];' \
 	  '$$bank setPlacementStatus PLACED; $$bank setOrient MY; $$bank setPlacementStatus FIRM;' \
-	  'write_db $(FLOW)/check_bad/wave_packer.odb' | openroad -no_init -no_splash -exit
-	! DATABASE=$(FLOW)/check_bad/wave_packer.odb SCAN_DATABASE=$(FLOW)/scan/wave_packer.odb \
-	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(FLOW)/check_bad/check.log
-	grep -q '^FAIL macro orientation' $(FLOW)/check_bad/check.log
+	  'write_db $(FLOORPLAN_BAD)/wave_packer.odb' | openroad -no_init -no_splash -exit
+	! DATABASE=$(FLOORPLAN_BAD)/wave_packer.odb SCAN_DATABASE=$(FLOORPLAN_SCAN) \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(FLOORPLAN_BAD)/check.log
+	grep -q '^FAIL macro orientation' $(FLOORPLAN_BAD)/check.log
 	@echo "check-floorplan-bad: the mirrored memory was caught"
 
 clean-flow:
@@ -275,12 +293,15 @@ scan-shift-bad: $(SCAN_DATABASE)
 	@echo "scan-shift-bad: the cut chain was caught"
 
 # SLVT share at sign-off, and the same check failing on a copy with a third of the cells swapped to SLVT
-slvt: $(FLOW)/final/wave_packer.odb
+slvt: $(FINAL_DATABASE)
 	DATABASE=$< $(OPENROAD) scripts/check_slvt.tcl
 
-slvt-bad: $(FLOW)/place/wave_packer.odb
+SLVT_BAD_DATABASE ?= $(FLOW)/place/wave_packer.odb
+
+slvt-bad: $(SLVT_BAD_DATABASE)
 	mkdir -p build/slvt
-	echo 'read_db $<; read_lef -library $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef;' \
+	echo 'read_db $<; if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {' \
+	  'read_lef -library $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef};' \
 	  'set db [ord::get_db]; set seen 0; foreach inst [[ord::get_db_block] getInsts] {' \
 	  'if {![regexp {^(.*)_ASAP7_75t_[LR]$$} [[$$inst getMaster] getName] -> base] || [regexp {^(TAPCELL|FILLER|DECAP)} $$base]} continue;' \
 	  'set twin [$$db findMaster $${base}_ASAP7_75t_SL]; if {$$twin ne "NULL" && [incr seen] % 3 == 0} {$$inst swapMaster $$twin}};' \
@@ -311,10 +332,12 @@ close-latency-bad: close-latency
 	@echo "close-latency-bad: the late first vertex beat was caught"
 
 # Bump map, sign-off feed points and its guide page, and the check failing on a pad moved to VSS
-bumps: $(FLOW)/floorplan/wave_packer.odb
+BUMPS_DATABASE ?= $(FLOW)/floorplan/wave_packer.odb
+
+bumps: $(BUMPS_DATABASE)
 	DATABASE=$< $(OPENROAD) scripts/bump_map.tcl
 
-bumps-bad: $(FLOW)/floorplan/wave_packer.odb
+bumps-bad: $(BUMPS_DATABASE)
 	mkdir -p build/bumps
 	echo 'read_db $<; set block [ord::get_db_block];' \
 	  'set vdd [lindex [[$$block findNet VDD] getSWires] 0]; set vss [lindex [[$$block findNet VSS] getSWires] 0];' \
@@ -327,32 +350,61 @@ bumps-bad: $(FLOW)/floorplan/wave_packer.odb
 	@echo "bumps-bad: the pad moved to VSS was caught"
 
 # Whole sign-off from a clean checkout
-# Both releases are built, release 1.1 by its ECO on release 1.0's final
-# database. Each sign-off run starts as soon as its own release is built, so
-# that release 1.0's run goes beside the ECO and release 1.1's run. Every
-# check runs, and the target fails at the end if any of them failed. SIGNOFF
-# OPEN (exit 0) means that every miss stands in signoff/pending. SIGNOFF_ARGS
-# can add --record, which writes each run's figures to runs/, or --release.
+# make signoff builds the three releases, release 1.1 by its ECO on release
+# 1.0's final database and release 1.2 by its spare stage on release 1.1's,
+# and signs off the newest with one sign-off run and every project check,
+# each with its failing input (checks-1.2). The earlier releases' hand-off
+# views and sign-off runs are targets of their own, and signoff-releases
+# signs off all three. A target fails at the end if any run or check failed.
+# SIGNOFF OPEN (exit 0) means that every miss stands in signoff/pending.
+# SIGNOFF_ARGS can add --record, which writes a run's figures to runs/, or
+# --release.
 SIGNOFF_ARGS ?= -j 7
-.PHONY: signoff-run-1.0 signoff-run-1.1
+.PHONY: signoff-run-1.0 signoff-run-1.1 signoff-run-1.2 signoff-releases checks-1.0
 
-signoff-run-1.0: gds handoff-1.0 build/views/fakeregfile_32x46.lib
+signoff-run-1.0: gds build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer.toml $(SIGNOFF_ARGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
 	  echo $$? > build/signoff_full.status
 
-signoff-run-1.1: handoff-1.1 build/views/fakeregfile_32x46.lib
+signoff-run-1.1: $(ECO_FLOW)/final/wave_packer.gds $(ECO)/design.json build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer_1_1.toml $(SIGNOFF_ARGS) --out build/signoff_1.1 > build/signoff_1.1.log 2>&1; \
 	  echo $$? > build/signoff_1.1.status
 
-signoff: signoff-run-1.0 signoff-run-1.1
-	status=0; \
-	for run in full 1.1; do \
+signoff-run-1.2: $(SPARE_FLOW)/final/wave_packer.gds $(ECO)/design.json build/views/fakeregfile_32x46.lib
+	signoff run signoff/wave_packer_1_2.toml $(SIGNOFF_ARGS) --out build/signoff_1.2 > build/signoff_1.2.log 2>&1; \
+	  echo $$? > build/signoff_1.2.status
+
+# Print each named run's log and fail if any run did not exit 0
+SIGNOFF_VERDICTS = status=0; \
+	for run in $(1); do \
 	  cat build/signoff_$$run.log; \
 	  [ "$$(cat build/signoff_$$run.status)" = 0 ] || { echo "signoff: the $$run run exited $$(cat build/signoff_$$run.status)"; status=1; }; \
-	done; \
+	done
+
+signoff: signoff-run-1.2
+	$(call SIGNOFF_VERDICTS,1.2); \
+	$(MAKE) checks-1.2 || status=1; \
+	exit $$status
+
+# Release 1.0's project checks, each with its failing input
+checks-1.0: gds
+	status=0; \
 	for check in check-floorplan check-floorplan-bad clock-tree clock-tree-bad scan-shift scan-shift-bad \
-	  slvt slvt-bad close-latency close-latency-bad fourstate fourstate-bad clock-gates clock-gates-bad bumps bumps-bad checks-1.1; do \
-	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	  slvt slvt-bad close-latency close-latency-bad fourstate fourstate-bad clock-gates clock-gates-bad bumps bumps-bad; do \
+	  $(MAKE) $$check || { echo "checks-1.0: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Sign-off of every release
+# The runs go one after another, so that each run with --record rewrites
+# runs/signoff.csv alone and every release's rows stand in it afterwards.
+signoff-releases: gds $(ECO_FLOW)/final/wave_packer.gds $(SPARE_FLOW)/final/wave_packer.gds
+	$(MAKE) signoff-run-1.0
+	$(MAKE) signoff-run-1.1
+	$(MAKE) signoff-run-1.2
+	$(call SIGNOFF_VERDICTS,full 1.1 1.2); \
+	for checks in checks-1.0 checks-1.1 checks-1.2; do \
+	  $(MAKE) $$checks || { echo "signoff-releases: $$checks failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -382,7 +434,6 @@ picture: $(FLOW)/dplace/wave_packer.odb
 # Release 1.0's sources stay as they are. The change is a set of patches in
 # eco/, applied to a copy under build/eco/src, and the ECO works on release
 # 1.0's final database.
-ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
@@ -416,7 +467,6 @@ $(ECO)/synth/wave_packer.v: $(ECO)/design.json $(SDC) flow/config.mk
 # The ECO routes the changed nets into a routed database of its own, and the
 # flow's extraction, timing ECO, fill and stream stages continue from it with
 # FLOW_DIR set to the ECO's folder.
-ECO_FLOW := $(ECO)/flow
 ECO_START ?= $(FLOW)/final/wave_packer.odb
 ECO_NETLIST ?= $(ECO)/synth/wave_packer.v
 
@@ -503,7 +553,7 @@ bench-1.0-on-1.1: $(ECO)/design.json build/views/fakeregfile_32x46.lib
 
 # Load release 1.1's views once into the tools that consume them
 handoff-load-1.1: handoff-1.1
-	$(MAKE) $(ECO_MADE) handoff-load FLOW=$(ECO_FLOW) HANDOFF=$(HANDOFF_ECO) HANDOFF_WORK=$(HANDOFF_ECO)_work
+	$(MAKE) $(ECO_MADE) handoff-load-1.0 FLOW=$(ECO_FLOW) HANDOFF=$(HANDOFF_ECO) HANDOFF_WORK=$(HANDOFF_ECO)_work
 
 # The project's own checks on release 1.1
 # Their failing inputs are shown on release 1.0 by make signoff, with the same
@@ -529,3 +579,189 @@ checks-1.1: $(ECO_FLOW)/final/wave_packer.gds $(ECO)/design.json
 # Release 1.1's sign-off run alone
 signoff-1.1: $(ECO_FLOW)/final/wave_packer.gds build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer_1_1.toml $(SIGNOFF_ARGS) --out build/signoff_1.1
+
+# Release 1.2
+# Release 1.1's final database takes spare cell groups. The stage places
+# them in the fill beside each group point, routes their tie nets in a
+# session of its own with every other net held, and splices the tie wires
+# into the database. The flow's extraction and final stage follow in the
+# stage's own folder. The flow's timing ECO is left out, because it would
+# change existing cells.
+SPARE_START ?= $(ECO_FLOW)/final/wave_packer.odb
+SPARE_FINAL := $(SPARE_FLOW)/final/wave_packer.odb
+
+.PHONY: spare-route spare-gds spare-report handoff-1.2 handoff-load-1.2 checks-1.2 signoff-1.2
+
+spare-route: $(SPARE_FLOW)/route/wave_packer.odb
+spare-gds: $(SPARE_FLOW)/final/wave_packer.gds
+
+# Place the spare groups and route their tie nets, in up to three rounds
+# Each round places and ties the groups on the start database, fills the
+# gaps beside them, and routes the tie nets with every other net held. A
+# round whose routing leaves violations adds their boxes to the places to
+# avoid, and the next round starts again from the start database. The
+# first round starts from the boxes in spare/avoid.txt, which earlier
+# rounds found.
+SPARE_ROUNDS := 3
+
+$(SPARE_FLOW)/place/wave_packer.odb $(SPARE_FLOW)/route/ties.odb &: $(SPARE_START) spare/spare_cells.tcl spare/mix.tcl \
+  spare/route_ties.tcl spare/avoid.txt $(STAGE_DEPS)
+	mkdir -p $(SPARE_FLOW)/place $(SPARE_FLOW)/route
+	rm -f $(SPARE_FLOW)/route/ties.odb
+	grep -v '^#' spare/avoid.txt > $(SPARE_FLOW)/avoid.txt
+	for round in $$(seq $(SPARE_ROUNDS)); do \
+	  echo "spare stage: round $$round, $$(wc -l < $(SPARE_FLOW)/avoid.txt) boxes to avoid"; \
+	  FLOW_DIR=$(SPARE_FLOW) START_DB=$(SPARE_START) AVOID=$(SPARE_FLOW)/avoid.txt \
+	    $(OPENROAD) -log $(SPARE_FLOW)/place/spare_cells_$$round.log spare/spare_cells.tcl \
+	    | grep '^\(spare cells\|check\|\[ERROR\|Error\)' || exit 1; \
+	  rm -f $(SPARE_FLOW)/route/avoid.txt; \
+	  if FLOW_DIR=$(SPARE_FLOW) openroad -no_init -no_splash -exit -log $(SPARE_FLOW)/route/route_ties_$$round.log spare/route_ties.tcl \
+	    | grep '^\(route ties\|\[ERROR\|Error\)'; then exit 0; fi; \
+	  [ -s $(SPARE_FLOW)/route/avoid.txt ] || exit 1; \
+	  cat $(SPARE_FLOW)/route/avoid.txt >> $(SPARE_FLOW)/avoid.txt; \
+	done; \
+	echo "spare stage: tie nets not routed clean in $(SPARE_ROUNDS) rounds"; \
+	exit 1
+
+$(SPARE_FLOW)/place/wave_packer.def $(SPARE_FLOW)/route/ties.def: $(SPARE_FLOW)/route/ties.odb ;
+
+# Splice the tie wires into the placed database
+$(SPARE_FLOW)/route/wave_packer.odb: $(SPARE_FLOW)/place/wave_packer.odb $(SPARE_FLOW)/route/ties.odb spare/splice_ties.tcl \
+  $(STAGE_DEPS)
+	FLOW_DIR=$(SPARE_FLOW) $(OPENROAD) -log $(@D)/splice_ties.log spare/splice_ties.tcl \
+	  | grep '^\(splice ties\|\[ERROR\|Error\)'
+
+# Extract, and pass the routed database on without a timing ECO
+$(SPARE_FLOW)/eco/wave_packer.odb: $(SPARE_FLOW)/route/wave_packer.odb flow/extract.tcl flow/setup.tcl
+	mkdir -p $(@D)
+	STAGE=route FLOW_DIR=$(SPARE_FLOW) $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	cp $< $@
+
+# Final database, DEF and layout stream
+$(SPARE_FLOW)/final/wave_packer.odb: $(SPARE_FLOW)/eco/wave_packer.odb flow/fill.tcl flow/setup.tcl flow/checks.tcl
+	mkdir -p $(@D)
+	FLOW_DIR=$(SPARE_FLOW) $(OPENROAD) -log $(@D)/fill.log flow/fill.tcl
+
+$(SPARE_FLOW)/final/wave_packer.def: $(SPARE_FLOW)/final/wave_packer.odb ;
+
+$(SPARE_FLOW)/final/wave_packer.gds: $(SPARE_FLOW)/final/wave_packer.def scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd gds=$@ | tee $(@D)/gds.log
+
+# Extracted timing of release 1.1 and release 1.2 at both corners
+# The start database is linked into a folder of its own, because the report
+# writes its SPEF beside the database.
+spare-report: $(SPARE_FINAL) $(SPARE_START)
+	mkdir -p $(SPARE)/before/final
+	ln -sf $(abspath $(SPARE_START)) $(SPARE)/before/final/wave_packer.odb
+	for flow in $(SPARE)/before $(SPARE_FLOW); do \
+	  for corner in slow fast; do \
+	    CORNER=$$corner FLOW_DIR=$$flow $(OPENROAD) -log $$flow/final/report_$$corner.log flow/report.tcl > /dev/null; \
+	    echo "spare-report: $$flow"; grep -E '^(report|slvt share|clock )' $$flow/final/report_$$corner.log; \
+	  done; \
+	done
+
+# Release 1.2 hand-off views
+# The same rules as release 1.0's, run on the spare stage's final database,
+# and the spare cell table. The abstract, the pin table and the bump table
+# must equal release 1.1's, header lines aside.
+HANDOFF_SPARE := build/handoff_1.2
+SPARE_MADE := -o $(SPARE_FLOW)/eco/wave_packer.odb
+
+handoff-1.2: $(SPARE_FLOW)/final/wave_packer.gds $(ECO)/design.json handoff-1.1
+	DESIGN_JSON=$(ECO)/design.json $(MAKE) $(SPARE_MADE) handoff-1.0 FLOW=$(SPARE_FLOW) ECO_START=$(ECO_START) \
+	  HANDOFF=$(HANDOFF_SPARE) HANDOFF_WORK=$(HANDOFF_SPARE)_work \
+	  HANDOFF_BENCH="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["bench"]["files"]))')"
+	DATABASE=$(SPARE_FINAL) HANDOFF=$(HANDOFF_SPARE) $(OPENROAD) scripts/handoff_spares.tcl | grep '^handoff-spares'
+	status=0; \
+	for view in wave_packer.lef wave_packer_pins.csv wave_packer_pins.rst wave_packer_bumps.csv; do \
+	  diff -q <(grep -v '^\(#\|COMMENT\)' $(HANDOFF_ECO)/$$view) <(grep -v '^\(#\|COMMENT\)' $(HANDOFF_SPARE)/$$view) > /dev/null \
+	    && echo "handoff-1.2: $$view equals release 1.1's" \
+	    || { echo "handoff-1.2: $$view differs from release 1.1's"; status=1; }; \
+	done; \
+	exit $$status
+
+handoff-load-1.2: handoff-1.2
+	$(MAKE) $(SPARE_MADE) handoff-load-1.0 FLOW=$(SPARE_FLOW) ECO_START=$(ECO_START) HANDOFF=$(HANDOFF_SPARE) \
+	  HANDOFF_WORK=$(HANDOFF_SPARE)_work
+
+# Release 1.2's sign-off run alone
+signoff-1.2: $(SPARE_FLOW)/final/wave_packer.gds $(ECO)/design.json build/views/fakeregfile_32x46.lib
+	signoff run signoff/wave_packer_1_2.toml $(SIGNOFF_ARGS) --out build/signoff_1.2
+
+# Spare flops in the floorplan and scan shift checks
+# Both checks leave the spare flops out, and fail on a copy with one spare
+# flop stitched into chain 3 and on a copy with one spare's CLK on a clock
+# leaf.
+SPARE_DATABASE ?= $(SPARE_FINAL)
+SPARE_BAD := $(SPARE)/checks/spare_bad
+
+.PHONY: spare-checks spare-checks-bad
+
+spare-checks: $(SPARE_DATABASE)
+	DATABASE=$< SCAN_DATABASE=$(FLOW)/scan/wave_packer.odb $(OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$< scripts/check_scan_shift.sh
+
+spare-checks-bad: $(SPARE_DATABASE)
+	rm -rf $(SPARE_BAD)
+	mkdir -p $(SPARE_BAD)
+	for fault in chain clock; do \
+	  DATABASE=$< BAD_DATABASE=$(SPARE_BAD)/$$fault.odb SPARE_FAULT=$$fault $(OPENROAD) scripts/spare_bad.tcl | grep '^spare-bad' || exit 1; \
+	done
+	! DATABASE=$(SPARE_BAD)/chain.odb SCAN_DATABASE=$(FLOW)/scan/wave_packer.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(SPARE_BAD)/floorplan_chain.log
+	grep -q '^FAIL scan chains: .*spare scan flops on a chain' $(SPARE_BAD)/floorplan_chain.log
+	! DATABASE=$(SPARE_BAD)/clock.odb SCAN_DATABASE=$(FLOW)/scan/wave_packer.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(SPARE_BAD)/floorplan_clock.log
+	grep -q '^FAIL scan chains: .*spare scan flops with CLK off a tie net' $(SPARE_BAD)/floorplan_clock.log
+	! DATABASE=$< scripts/check_scan_shift.sh --spare-fault chain | tee $(SPARE_BAD)/scan_shift_chain.log
+	grep -q '^scan-shift: 1 spare scan flops on a chain' $(SPARE_BAD)/scan_shift_chain.log
+	! DATABASE=$< scripts/check_scan_shift.sh --spare-fault clock | tee $(SPARE_BAD)/scan_shift_clock.log
+	grep -q '^scan-shift: 1 spare scan flops with CLK off a tie net' $(SPARE_BAD)/scan_shift_clock.log
+	@echo "spare-checks-bad: the spare flop on a chain and the one on a clock were caught by both checks"
+
+# Spare spread check, and the same check failing on a copy with the groups of
+# the core's south-west quarter taken out
+.PHONY: spares spares-bad spare-picture
+
+spares: $(SPARE_DATABASE)
+	DATABASE=$< $(OPENROAD) scripts/check_spares.tcl | grep '^spares'
+
+spares-bad: $(SPARE_DATABASE)
+	rm -rf $(SPARE)/checks/spares_bad
+	mkdir -p $(SPARE)/checks/spares_bad
+	DATABASE=$< BAD_DATABASE=$(SPARE)/checks/spares_bad/wave_packer.odb $(OPENROAD) scripts/spare_cut.tcl \
+	  | grep '^spare-cut'
+	! DATABASE=$(SPARE)/checks/spares_bad/wave_packer.odb $(OPENROAD) scripts/check_spares.tcl \
+	  | tee $(SPARE)/checks/spares_bad/check.log | grep '^spares: \(FAIL\|PASS\|farthest\)'
+	grep -q '^spares: FAIL (.*logic cells beyond reach' $(SPARE)/checks/spares_bad/check.log
+	@echo "spares-bad: the south-west quarter without groups was caught"
+
+# Whole die with the spare groups over the placed cells, and a close-up
+spare-picture: $(SPARE_FLOW)/final/wave_packer.def
+	mkdir -p build/picture
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$< -rd png=build/picture/spares.png -rd style=spares
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$< -rd png=build/picture/spares_detail.png -rd style=spares \
+	  -rd box=20,20,80,80 -rd size=800x800
+
+# Release 1.2's project checks, each with its failing input
+# The layout checks read release 1.2's final database, the simulation checks
+# the sources of release 1.1, which release 1.2 keeps. The bump map is
+# written to the build folder and compared with the committed one, header
+# aside.
+checks-1.2: $(SPARE_FLOW)/final/wave_packer.gds $(ECO)/design.json
+	status=0; \
+	for check in check-floorplan check-floorplan-bad clock-tree clock-tree-bad scan-shift scan-shift-bad slvt slvt-bad \
+	  spare-checks-bad spares spares-bad bumps-bad; do \
+	  $(MAKE) $$check FINAL_DATABASE=$(SPARE_FINAL) FLOORPLAN_DATABASE=$(SPARE_FINAL) SCAN_DATABASE=$(SPARE_FINAL) \
+	    SLVT_BAD_DATABASE=$(SPARE_FINAL) BUMPS_DATABASE=$(SPARE_FINAL) || { echo "checks-1.2: $$check failed"; status=1; }; \
+	done; \
+	for check in fourstate fourstate-bad close-latency close-latency-bad clock-gates clock-gates-bad; do \
+	  DESIGN_JSON=$(ECO)/design.json CHECK_DIR=$(SPARE)/checks/$$check $(MAKE) $$check || { echo "checks-1.2: $$check failed"; status=1; }; \
+	done; \
+	BUMPS_OUT=$(SPARE)/checks/bumps DATABASE=$(SPARE_FINAL) $(OPENROAD) scripts/bump_map.tcl || status=1; \
+	for file in wave_packer.bumps.toml:signoff bump_map.rst:doc; do \
+	  diff <(tail -n +2 $(SPARE)/checks/bumps/$${file%%:*}) <(tail -n +2 $${file##*:}/$${file%%:*}) > /dev/null \
+	    && echo "checks-1.2: $${file%%:*} equals the committed one" \
+	    || { echo "checks-1.2: $${file%%:*} differs from the committed one"; status=1; }; \
+	done; \
+	exit $$status
