@@ -32,3 +32,8 @@ set spare_ties 2
 set spare_pitch 12.5
 set spare_offset 6.25
 set spare_reach 15.0
+
+# A group whose centre lands farther than this from its point is placed
+# again, steered back to it. Each point serves a diamond of Manhattan radius
+# spare_pitch, so a centre within spare_margin keeps every cell within reach.
+set spare_margin [expr {$spare_reach - $spare_pitch}]

@@ -324,18 +324,33 @@ proc take {left width row_y} {
 # The spares go first, widest first. They are then split at the median of
 # their x into two halves, and each half's tie cell goes to the middle of
 # its half, so that each tie net stays short and the two do not cross.
-proc place_group {group x y} {
-  global group_cells tie_master spare_ties
+#
+# With steer set, each spare is aimed at the place that keeps the mean of the
+# spares placed so far on the point, at most 4 um from it in x and in y.
+proc place_group {group x y {steer 0}} {
+  global group_cells tie_master spare_ties dbu row_height
   set placed {}
+  set sum_x 0
+  set sum_y 0
+  set limit [expr {4 * $dbu}]
   foreach entry $group_cells {
     lassign $entry suffix master
-    set best [best_place $master $x $y]
+    set target_x $x
+    set target_y $y
+    if {$steer} {
+      set count [expr {[llength $placed] + 1}]
+      set target_x [expr {min(max($count * $x - $sum_x, $x - $limit), $x + $limit)}]
+      set target_y [expr {min(max($count * $y - $sum_y, $y - $limit), $y + $limit)}]
+    }
+    set best [best_place $master $target_x $target_y]
     if {$best eq {}} {
       utl::error FLW 82 "group $group has no room for its $suffix cell within 20 um"
     }
     lassign $best cost left row_y orient
     take $left [$master getWidth] $row_y
     lappend placed [list $suffix $master $left $row_y $orient [expr {$left + [$master getWidth] / 2}]]
+    incr sum_x [expr {$left + [$master getWidth] / 2}]
+    incr sum_y [expr {$row_y + $row_height / 2}]
   }
   set placed [lsort -integer -index 5 $placed]
   set size [expr {([llength $placed] + $spare_ties - 1) / $spare_ties}]
@@ -359,6 +374,35 @@ proc place_group {group x y} {
     lappend cells [list tie_$k $tie_master $left $row_y $orient ""]
   }
   return $cells
+}
+
+# Give back the places of a group's cells
+proc untake {cells} {
+  global taken
+  foreach cell $cells {
+    lassign $cell suffix master left row_y
+    set index [lsearch -exact $taken($row_y) [list $left [expr {$left + [$master getWidth]}]]]
+    if {$index < 0} {
+      utl::error FLW 84 "no place taken for $suffix at $left $row_y"
+    }
+    set taken($row_y) [lreplace $taken($row_y) $index $index]
+  }
+}
+
+# Centre of a group's spares and its Manhattan distance from the point
+proc group_shift {cells x y} {
+  global row_height
+  set sum_x 0
+  set sum_y 0
+  set spares 0
+  foreach cell $cells {
+    lassign $cell suffix master left row_y
+    if {[string match tie_* $suffix]} continue
+    incr sum_x [expr {$left + [$master getWidth] / 2}]
+    incr sum_y [expr {$row_y + $row_height / 2}]
+    incr spares
+  }
+  return [expr {abs($sum_x / $spares - $x) + abs($sum_y / $spares - $y)}]
 }
 
 # Index the fill and decap cells by row
@@ -404,7 +448,28 @@ foreach point $points {
   set sum_x 0
   set sum_y 0
   set spares 0
-  foreach cell [place_group $group $x $y] {
+
+  # Place a group again, steered, if its centre is more than spare_margin
+  # from its point, and keep the closer of the two
+  set cells [place_group $group $x $y]
+  set shift [group_shift $cells $x $y]
+  if {$shift > $spare_margin * $dbu} {
+    untake $cells
+    set steered [place_group $group $x $y 1]
+    set steered_shift [group_shift $steered $x $y]
+    if {$steered_shift < $shift} {
+      set cells $steered
+    } else {
+      untake $steered
+      foreach cell $cells {
+        lassign $cell suffix master left row_y
+        take $left [$master getWidth] $row_y
+      }
+    }
+    puts [format "spare cells: %s placed again, steered: centre %.2f um from its point, %.2f um before" \
+      $name [expr {double($steered_shift) / $dbu}] [expr {double($shift) / $dbu}]]
+  }
+  foreach cell $cells {
     lassign $cell suffix master left row_y orient tie
     dict set tie_of ${name}_$suffix $tie
     clear_fill $left [expr {$left + [$master getWidth]}] $row_y
