@@ -303,7 +303,7 @@ slvt-bad: $(SLVT_BAD_DATABASE)
 	echo 'read_db $<; if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {' \
 	  'read_lef -library $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef};' \
 	  'set db [ord::get_db]; set seen 0; foreach inst [[ord::get_db_block] getInsts] {' \
-	  'if {![regexp {^(.*)_ASAP7_75t_[LR]$$} [[$$inst getMaster] getName] -> base] || [regexp {^(TAPCELL|FILLER|DECAP)} $$base]} continue;' \
+	  'if {![regexp {^(.*)_ASAP7_75t_[LR]$$} [[$$inst getMaster] getName] -> base] || [regexp {^(TAPCELL|FILLER|DECAP)} $$base] || [$$inst isDoNotTouch]} continue;' \
 	  'set twin [$$db findMaster $${base}_ASAP7_75t_SL]; if {$$twin ne "NULL" && [incr seen] % 3 == 0} {$$inst swapMaster $$twin}};' \
 	  'write_db build/slvt/bad.odb' | openroad -no_init -no_splash -exit
 	! DATABASE=build/slvt/bad.odb $(OPENROAD) scripts/check_slvt.tcl | tee build/slvt/bad.log

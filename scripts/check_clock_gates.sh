@@ -46,10 +46,17 @@ if [ -n "$mutant" ]; then
     name=clock_gates_$mutant
     mkdir -p "$out/$mutant"
     copy=$out/$mutant/wpk_reuse_lookup.v
-    sed 's/^\( *wire *pair_valid *= *\)|r2_tri_valid;/\11'"'"'b1;/' rtl/wpk_reuse_lookup.v > "$copy"
-    [ "$(diff rtl/wpk_reuse_lookup.v "$copy" | grep -c '^>')" = 1 ] || fail "mutant pair_valid not applied"
+    # The reuse lookup as the design's file list names it, which for a later
+    # release is its patched copy
+    lookup=
+    for file in $rtl; do
+        [ "$(basename "$file")" = wpk_reuse_lookup.v ] && lookup=$file
+    done
+    [ -n "$lookup" ] || fail "no wpk_reuse_lookup.v in the design's files"
+    sed 's/^\( *wire *pair_valid *= *\)|r2_tri_valid;/\11'"'"'b1;/' "$lookup" > "$copy"
+    [ "$(diff "$lookup" "$copy" | grep -c '^>')" = 1 ] || fail "mutant pair_valid not applied"
     grep -n "pair_valid *=" "$copy" | sed 's/^/clock-gates: mutant line /'
-    rtl=${rtl/rtl\/wpk_reuse_lookup.v/$copy}
+    rtl=${rtl/$lookup/$copy}
 fi
 
 # Build the RTL with the macro model and the clock gate cell

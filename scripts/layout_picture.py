@@ -98,18 +98,18 @@ elif style == "spares":
         name = instance.property(1)
         if name is None:
             continue
-        box = instance.dbbox()
+        cell_box = instance.dbbox()
         if name.startswith("spare_g"):
             match = re.match(r"spare_g(\d\d)_", name)
             if not match:
                 fail("spare cell %s named against the pattern spare_gNN_KIND_K" % name)
-            groups.setdefault(match.group(1), []).append(box)
+            groups.setdefault(match.group(1), []).append(cell_box)
         elif re.match(r"(FILLER|DECAP|TAPCELL)", instance.cell.name):
             continue
-        elif box.height() > 2.7:
-            macros.append(box)
+        elif cell_box.height() > 2.7:
+            macros.append(cell_box)
         else:
-            logic.append(box)
+            logic.append(cell_box)
     if not groups:
         fail("no spare_g cells in " + def_file)
     print("layout_picture: %d logic cells, %d macros, %d spare groups with %d cells" % (
@@ -128,8 +128,8 @@ elif style == "spares":
         fail("no die outline in " + def_file)
     extents = {number: pya.DBox() for number in groups}
     for number, boxes in groups.items():
-        for box in boxes:
-            extents[number] += box
+        for cell_box in boxes:
+            extents[number] += cell_box
 
     # Frame each group 1.5 um out, so that a group of small cells still shows at 800 px
     sorts = [

@@ -22,8 +22,8 @@ foreach inst [$block getInsts] {
 }
 
 # Remove the groups centred in the south-west quarter
-# The cells are dont_touch, which odb honours on destroy, so the flag is
-# cleared first. Nets left with no pins go with them.
+# The cells and their tie nets are dont_touch, which odb honours on destroy
+# and disconnect, so the flag is cleared first. Nets left with no pins go with them.
 set removed {}
 set cells 0
 foreach number [lsort [dict keys $sums]] {
@@ -40,6 +40,7 @@ foreach number [lsort [dict keys $sums]] {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
         lappend nets [$iterm getNet]
+        [$iterm getNet] setDoNotTouch 0
       }
     }
     $inst setDoNotTouch 0
