@@ -597,39 +597,41 @@ spare-gds: $(SPARE_FLOW)/final/wave_packer.gds
 
 # Place the spare groups and route their tie nets, in up to three rounds
 # Each round places and ties the groups on the start database, fills the
-# gaps beside them, and routes the tie nets with every other net held. A
-# round whose routing leaves violations adds their boxes to the places to
-# avoid, and the next round starts again from the start database. The
-# first round starts from the boxes in spare/avoid.txt, which earlier
-# rounds found.
+# gaps beside them, routes the tie nets with every other net held, splices
+# their wiring into the placed database, and runs the router's checker on
+# the whole spliced database. A round whose routing or check leaves markers
+# at the spares adds their boxes to the places to avoid, and the next round
+# starts again from the start database. The first round starts from the
+# boxes in spare/avoid.txt, which earlier rounds found.
 SPARE_ROUNDS := 3
 
-$(SPARE_FLOW)/place/wave_packer.odb $(SPARE_FLOW)/route/ties.odb &: $(SPARE_START) spare/spare_cells.tcl spare/mix.tcl \
-  spare/route_ties.tcl spare/avoid.txt $(STAGE_DEPS)
+$(SPARE_FLOW)/place/wave_packer.odb $(SPARE_FLOW)/route/ties.odb $(SPARE_FLOW)/route/wave_packer.odb &: $(SPARE_START) \
+  spare/spare_cells.tcl spare/mix.tcl spare/route_ties.tcl spare/splice_ties.tcl spare/check_ties.tcl spare/avoid.txt \
+  $(STAGE_DEPS)
 	mkdir -p $(SPARE_FLOW)/place $(SPARE_FLOW)/route
-	rm -f $(SPARE_FLOW)/route/ties.odb
+	rm -f $(SPARE_FLOW)/route/ties.odb $(SPARE_FLOW)/route/wave_packer.odb
 	grep -v '^#' spare/avoid.txt > $(SPARE_FLOW)/avoid.txt
 	for round in $$(seq $(SPARE_ROUNDS)); do \
 	  echo "spare stage: round $$round, $$(wc -l < $(SPARE_FLOW)/avoid.txt) boxes to avoid"; \
 	  FLOW_DIR=$(SPARE_FLOW) START_DB=$(SPARE_START) AVOID=$(SPARE_FLOW)/avoid.txt \
 	    $(OPENROAD) -log $(SPARE_FLOW)/place/spare_cells_$$round.log spare/spare_cells.tcl \
 	    | grep '^\(spare cells\|check\|\[ERROR\|Error\)' || exit 1; \
-	  rm -f $(SPARE_FLOW)/route/avoid.txt; \
-	  if FLOW_DIR=$(SPARE_FLOW) openroad -no_init -no_splash -exit -log $(SPARE_FLOW)/route/route_ties_$$round.log spare/route_ties.tcl \
-	    | grep '^\(route ties\|\[ERROR\|Error\)'; then exit 0; fi; \
+	  rm -f $(SPARE_FLOW)/route/avoid.txt $(SPARE_FLOW)/route/wave_packer.odb; \
+	  if FLOW_DIR=$(SPARE_FLOW) AVOID=$(SPARE_FLOW)/avoid.txt openroad -no_init -no_splash -exit \
+	    -log $(SPARE_FLOW)/route/route_ties_$$round.log spare/route_ties.tcl \
+	    | grep '^\(route ties\|\[ERROR\|Error\)'; then \
+	    FLOW_DIR=$(SPARE_FLOW) $(OPENROAD) -log $(SPARE_FLOW)/route/splice_ties_$$round.log spare/splice_ties.tcl \
+	      | grep '^\(splice ties\|\[ERROR\|Error\)' || exit 1; \
+	    if FLOW_DIR=$(SPARE_FLOW) openroad -no_init -no_splash -exit -log $(SPARE_FLOW)/route/check_ties_$$round.log \
+	      spare/check_ties.tcl | grep '^\(check ties\|\[ERROR\|Error\)'; then exit 0; fi; \
+	  fi; \
 	  [ -s $(SPARE_FLOW)/route/avoid.txt ] || exit 1; \
 	  cat $(SPARE_FLOW)/route/avoid.txt >> $(SPARE_FLOW)/avoid.txt; \
 	done; \
-	echo "spare stage: tie nets not routed clean in $(SPARE_ROUNDS) rounds"; \
+	echo "spare stage: tie nets not routed and checked clean in $(SPARE_ROUNDS) rounds"; \
 	exit 1
 
 $(SPARE_FLOW)/place/wave_packer.def $(SPARE_FLOW)/route/ties.def: $(SPARE_FLOW)/route/ties.odb ;
-
-# Splice the tie wires into the placed database
-$(SPARE_FLOW)/route/wave_packer.odb: $(SPARE_FLOW)/place/wave_packer.odb $(SPARE_FLOW)/route/ties.odb spare/splice_ties.tcl \
-  $(STAGE_DEPS)
-	FLOW_DIR=$(SPARE_FLOW) $(OPENROAD) -log $(@D)/splice_ties.log spare/splice_ties.tcl \
-	  | grep '^\(splice ties\|\[ERROR\|Error\)'
 
 # Extract, and pass the routed database on without a timing ECO
 $(SPARE_FLOW)/eco/wave_packer.odb: $(SPARE_FLOW)/route/wave_packer.odb flow/extract.tcl flow/setup.tcl
@@ -721,7 +723,7 @@ spare-checks-bad: $(SPARE_DATABASE)
 
 # Spare spread check, and the same check failing on a copy with the groups of
 # the core's south-west quarter taken out
-.PHONY: spares spares-bad spare-picture
+.PHONY: spares spares-bad spare-ties-bad spare-picture
 
 spares: $(SPARE_DATABASE)
 	DATABASE=$< $(OPENROAD) scripts/check_spares.tcl | grep '^spares'
@@ -735,6 +737,19 @@ spares-bad: $(SPARE_DATABASE)
 	  | tee $(SPARE)/checks/spares_bad/check.log | grep '^spares: \(FAIL\|PASS\|farthest\)'
 	grep -q '^spares: FAIL (.*logic cells beyond reach' $(SPARE)/checks/spares_bad/check.log
 	@echo "spares-bad: the south-west quarter without groups was caught"
+
+# Failing input of the spare stage's tie check: spare_g00_sdfh_0 moved onto a
+# logic scan flop in a copy of the spliced database
+spare-ties-bad: $(SPARE_FLOW)/route/wave_packer.odb
+	rm -rf $(SPARE)/checks/ties_bad
+	mkdir -p $(SPARE)/checks/ties_bad
+	DATABASE=$< BAD_DATABASE=$(SPARE)/checks/ties_bad/wave_packer.odb $(OPENROAD) scripts/spare_ties_bad.tcl \
+	  | grep '^spare-ties-bad'
+	! FLOW_DIR=$(SPARE_FLOW) DATABASE=$(SPARE)/checks/ties_bad/wave_packer.odb REPORT=$(SPARE)/checks/ties_bad/check.rpt \
+	  AVOID_OUT=$(SPARE)/checks/ties_bad/avoid.txt openroad -no_init -no_splash -exit spare/check_ties.tcl \
+	  | tee $(SPARE)/checks/ties_bad/check.log | grep '^check ties: [0-9]* markers'
+	grep -q 'checker markers name a spare cell or tie net' $(SPARE)/checks/ties_bad/check.log
+	@echo "spare-ties-bad: the spare flop moved onto a logic flop was caught"
 
 # Whole die with the spare groups over the placed cells, and a close-up
 spare-picture: $(SPARE_FLOW)/final/wave_packer.def
@@ -751,7 +766,7 @@ spare-picture: $(SPARE_FLOW)/final/wave_packer.def
 checks-1.2: $(SPARE_FLOW)/final/wave_packer.gds $(ECO)/design.json
 	status=0; \
 	for check in check-floorplan check-floorplan-bad clock-tree clock-tree-bad scan-shift scan-shift-bad slvt slvt-bad \
-	  spare-checks-bad spares spares-bad bumps-bad; do \
+	  spare-checks-bad spares spares-bad spare-ties-bad bumps-bad; do \
 	  $(MAKE) $$check FINAL_DATABASE=$(SPARE_FINAL) FLOORPLAN_DATABASE=$(SPARE_FINAL) SCAN_DATABASE=$(SPARE_FINAL) \
 	    SLVT_BAD_DATABASE=$(SPARE_FINAL) BUMPS_DATABASE=$(SPARE_FINAL) || { echo "checks-1.2: $$check failed"; status=1; }; \
 	done; \

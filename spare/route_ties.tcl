@@ -168,6 +168,28 @@ if {$patches_used != $patch_count} {
   utl::error FLW 85 "only $patches_used of the DEF's $patch_count patches found their nets"
 }
 
+# Keep the tie wires out of the places to avoid
+# Each box that an earlier round's routing or check marked becomes a routing
+# obstruction on M2 to M4, where tie wires run, so that no tie wire is
+# routed there again. Only tie nets are routed in this session, so no other
+# net feels them.
+set blocked 0
+if {[info exists ::env(AVOID)] && [file exists $::env(AVOID)]} {
+  set handle [open $::env(AVOID)]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*$} $line -> x1 y1 x2 y2]} {
+      foreach layer {M2 M3 M4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+      }
+      incr blocked
+    } elseif {![regexp {^\s*(#.*)?$} $line]} {
+      utl::error FLW 100 "unreadable line in $::env(AVOID): $line"
+    }
+  }
+  close $handle
+}
+puts "route ties: $blocked places to avoid blocked on M2 to M4"
+
 # Route the tie nets
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $work/congestion.rpt -verbose

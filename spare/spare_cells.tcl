@@ -152,17 +152,48 @@ set paths [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
 set track_shapes 0
+
+# Bar the sites under M2 shapes of other nets for cells that draw on M2
+# The scan flop draws its D, SE and SI pins and four obstructions on M2,
+# across the inner tracks of its row, so on a site under an M2 wire or via
+# pad of another net it shorts. Each M2 shape that meets a row's inner band
+# (from 0.018 um above its lower edge to 0.018 um below its upper edge, the
+# flop's M2 shapes in either orientation plus one spacing) bars the sites
+# that it covers, widened by 0.072 um (two M2 pitches) at each end for the
+# line-end rules. A cell with M2 shapes goes only on unbarred sites.
+set bar_margin [expr {round(0.072 * $dbu)}]
+set band [expr {round(0.018 * $dbu)}]
+array set bar_steps {}
+proc bar_shape {shape} {
+  global bar_steps bar_margin band row_height site_width
+  set first [expr {max(0, ([$shape xMin] - $bar_margin) / $site_width)}]
+  set last [expr {([$shape xMax] + $bar_margin - 1) / $site_width + 1}]
+  for {set row [expr {[$shape yMin] / $row_height}]} {$row <= ([$shape yMax] - 1) / $row_height} {incr row} {
+    set low [expr {$row * $row_height + $band}]
+    set high [expr {($row + 1) * $row_height - $band}]
+    if {[$shape yMax] > $low && [$shape yMin] < $high} {
+      lappend bar_steps($row) $first 1 $last -1
+    }
+  }
+}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   $paths begin [$net getWire]
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set on_m2 0
       if {[$shape isVia]} {
         set via [$shape getTechVia]
-        if {$via eq "NULL" || [$via getBottomLayer] ni [list $m2 $m3] && [$via getTopLayer] ni [list $m2 $m3]} continue
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[$via getBottomLayer] ni [list $m2 $m3] && [$via getTopLayer] ni [list $m2 $m3]} continue
+        set on_m2 [expr {[$via getBottomLayer] eq $m2 || [$via getTopLayer] eq $m2}]
       } elseif {[$shape getTechLayer] ni [list $m2 $m3]} {
         continue
+      } else {
+        set on_m2 [expr {[$shape getTechLayer] eq $m2}]
       }
       set first [expr {[$shape xMin] / $site_width}]
       set last [expr {([$shape xMax] - 1) / $site_width + 1}]
@@ -173,6 +204,9 @@ foreach net [$block getNets] {
       }
       if {[$shape isVia] || [$shape getTechLayer] eq $m2} {
         lappend m2_steps($low_row) $first 1 $last -1
+      }
+      if {$on_m2} {
+        bar_shape $shape
       }
       incr track_shapes
     }
@@ -204,8 +238,10 @@ proc prefix_sums {steps_name} {
 }
 array set used [prefix_sums steps]
 array set m2_used [prefix_sums m2_steps]
+array set barred [prefix_sums bar_steps]
 array unset steps
 array unset m2_steps
+array unset bar_steps
 puts "spare cells: $track_shapes M2 and M3 wires and via pads of other nets measured"
 
 # Find the site columns of each signal pin of a master
@@ -229,6 +265,34 @@ proc pin_columns {master} {
     lappend columns [list [expr {$low / $site_width}] [expr {($high - 1) / $site_width + 1}]]
   }
   return $columns
+}
+
+# Tell whether a master has M2 shapes in its pins or obstructions
+proc master_draws_m2 {master} {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+          return 1
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Tell whether a place has a barred site under it
+proc is_barred {master left row_y} {
+  global barred site_width row_height
+  set sums $barred([expr {$row_y / $row_height}])
+  set first [expr {$left / $site_width}]
+  set count [expr {[$master getWidth] / $site_width}]
+  return [expr {[lindex $sums [expr {$first + $count}]] - [lindex $sums $first] > 0}]
 }
 
 # Price one place by its track use
@@ -264,18 +328,24 @@ foreach {kind cell count} $spare_mix {
 }
 set tie_master [$db findMaster $spare_tie_cell]
 array set columns_of {}
+array set draws_m2 {}
 foreach master [concat [lmap entry $group_cells {lindex $entry 1}] $tie_master] {
   set columns_of([$master getName]) [pin_columns $master]
+  set draws_m2([$master getName]) [master_draws_m2 $master]
 }
+puts "spare cells: cells with M2 shapes, placed on unbarred sites only:\
+  [lsort [lmap name [array names draws_m2] {expr {$draws_m2($name) ? $name : [continue]}}]]"
 set group_cells [lsort -decreasing -integer -command {apply {{a b} {
   expr {[[lindex $a 1] getWidth] - [[lindex $b 1] getWidth]}}}} $group_cells]
 
 # Find the cheapest free place for one cell near a point
 # Every site of every free run within reach is priced by its Manhattan
-# distance to the point plus its track use. The reach widens until the cell fits.
+# distance to the point plus its track use. The reach widens in steps of
+# 3 um until the cell fits, up to 20 um, or 40 um for a cell with M2 shapes.
 proc best_place {master x y} {
-  global site_width row_height dbu avoid
+  global site_width row_height dbu avoid draws_m2
   set width [$master getWidth]
+  set check_bar $draws_m2([$master getName])
   set near {}
   foreach box $avoid {
     lassign $box x1 y1 x2 y2
@@ -284,7 +354,9 @@ proc best_place {master x y} {
     }
   }
   set best {}
-  for {set reach [expr {3 * $dbu}]} {$reach <= 20 * $dbu && $best eq {}} {incr reach [expr {3 * $dbu}]} {
+  # A cell that draws on M2 may look twice as far for an unbarred place
+  set limit [expr {($check_bar ? 40 : 20) * $dbu}]
+  for {set reach [expr {3 * $dbu}]} {$reach <= $limit && $best eq {}} {incr reach [expr {3 * $dbu}]} {
     set low_row [expr {(($y - $reach) / $row_height) * $row_height}]
     for {set row_y $low_row} {$row_y <= $y + $reach} {incr row_y $row_height} {
       set row_distance [expr {abs($row_y + $row_height / 2 - $y)}]
@@ -301,7 +373,7 @@ proc best_place {master x y} {
               break
             }
           }
-          if {!$clear} continue
+          if {!$clear || ($check_bar && [is_barred $master $left $row_y])} continue
           set cost [expr {abs($left + $width / 2 - $x) + $row_distance + [track_cost $master $left $row_y]}]
           if {$best eq {} || $cost < [lindex $best 0]} {
             set best [list $cost $left $row_y $orient]
@@ -344,7 +416,7 @@ proc place_group {group x y {steer 0}} {
     }
     set best [best_place $master $target_x $target_y]
     if {$best eq {}} {
-      utl::error FLW 82 "group $group has no room for its $suffix cell within 20 um"
+      utl::error FLW 82 "group $group has no room for its $suffix cell within reach"
     }
     lassign $best cost left row_y orient
     take $left [$master getWidth] $row_y

@@ -1,0 +1,29 @@
+# Failing input of the spare stage's tie check
+# A copy of the spliced database with spare_g00_sdfh_0 moved onto the first
+# logic scan flop of the same cell, so that its M2 pins and obstructions
+# meet that flop's pins and wires. The tie check must fail on it.
+
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set spare [$block findInst spare_g00_sdfh_0]
+if {$spare eq "NULL"} {
+  error "spare-ties-bad: no spare_g00_sdfh_0 in $::env(DATABASE)"
+}
+set target ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq [[$spare getMaster] getName] && ![string match spare_g* [$inst getName]]} {
+    set target $inst
+    break
+  }
+}
+if {$target eq ""} {
+  error "spare-ties-bad: no logic [[$spare getMaster] getName] to move the spare onto"
+}
+# The spare is dont_touch, which odb honours on a move
+$spare setDoNotTouch 0
+lassign [$target getLocation] x y
+$spare setOrient [$target getOrient]
+$spare setLocation $x $y
+$spare setDoNotTouch 1
+puts "spare-ties-bad: spare_g00_sdfh_0 moved onto [$target getName] at ($x, $y)"
+write_db $::env(BAD_DATABASE)
