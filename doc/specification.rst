@@ -225,7 +225,10 @@ section is of release 1.0. Run r07 holds 55,764 logic cells in its final
 database, 16% over the estimate, and run r09, the release build, holds 55,853.
 Taps, fill and the memories are not counted. Release 1.1 adds its counter by an
 ECO on release 1.0's final database, and its run record gives the cells that
-the ECO adds and removes.
+the ECO adds and removes. Release 1.2 adds 1,078 spare cells and 154 tie
+cells for them (see `Spare cells`_), counted apart: they are in no logic cell
+count of this document, and release 1.2's logic cells are release 1.1's
+56,417.
 
 .. list-table::
    :header-rows: 1
@@ -663,6 +666,122 @@ copy, because the extra 1.75 mW only adds current. The IR drop is then judged
 on more power than the specification asks for, and release 1.0's signed-off
 figures stand. All of these figures rest on an abstract model, so the IR
 result is an estimate.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a later change can be
+made in the metal layers alone. They are added by a stage of their own on
+release 1.1's final database (``spare/spare_cells.tcl``), and no cell of
+release 1.1 is moved, resized or removed. Every spare is named
+``spare_gNN_KIND_K`` after its group and kind, and has ``dont_touch`` set.
+
+Each group holds one full set of the mix below, 14 spares. The mix follows
+the netlist's own use of cell functions, among the cells that repair may use
+(no ``x1p``, ``xp`` or other barred cell). Inverters, NAND2 and the AND/OR-
+INVERT cells mend most logic changes, and the netlist's XOR and XNOR cells
+are the x2 drives. The scan flop is the kind that the chains use, although
+synthesis bars every SDF cell, because scan insertion swaps each flop for
+this cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 10 38
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in release 1.1's netlist
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 3,446 INVx1
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 5,377 BUFx2
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 1
+     - 3,202 NAND2x1
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - 1,052 NOR2x1
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - 1,937 and 522
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - 83 and 1,930
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+     - 1 each
+     - 2,301 and 5,864
+   * - ``sdfh``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 5,764 scan flops of the chains
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - 374 TIEHIx1 and 1 TIELOx1
+
+The groups sit on every other point of a square grid of 12.5 um that starts
+6.25 um in from the core's south-west corner, so that each point serves a
+diamond of Manhattan radius 12.5 um. Points up to half a pitch outside the
+core are pulled 2 um inside it, and a point on a memory moves to 1.5 um beside
+it. This gives 77 groups, 1,078 spares, about 1.9% of release 1.1's 56,417
+logic cells. Each logic cell then has a complete group within 15 um, cell
+centre to group centre (the mean of the group's spare centres), with the
+margin left for groups that sit off their point.
+
+Spares take the place of fill and decap only. Each goes to the free site that
+is cheapest by its Manhattan distance to the group's point plus the M2 and M3
+wires of other nets above it, because the spare's pins are reached from M2
+and its tie wires run on M2 and M3. A pin under several M2 wires adds the
+square of that use, since such a pin may have no access point left. The scan
+flop draws pins and obstructions of its own on M2, across the inner tracks
+of its row, so it goes only where no M2 wire or via of another net meets
+those tracks within two M2 pitches of the cell; the other spares and the tie
+cells draw nothing above M1. The fill and decap that a spare covers are taken
+out, and the gaps beside it are filled again.
+
+A group whose centre lands more than 2.5 um from its point is placed again,
+each spare aimed so that the mean of the spares placed so far stays on the
+point (at most 4 um off it in x and in y), and the closer of the two
+placements stands. A centre within 2.5 um of its point keeps every cell of
+its diamond within the 15 um reach.
+
+Every spare input is held low by a ``TIELOx1_ASAP7_75t_L`` of its own group,
+never by a rail. The group is split at the median x of its spares into two
+halves of seven, and each half has its own tie cell at its middle, on a net
+``spare_gNN_tie_net_K``. A group has 29 spare inputs, so the 77 groups tie
+2,233 inputs on 154 nets, about 15 on each, with the tie cell's output as the
+only driver. The spare outputs are open.
+
+The tie nets are routed in a session of their own in which every other net
+is held as special wiring, so that no existing wire moves, and their wires
+are spliced into the database. The router's checker then runs on the whole
+spliced database. A round whose routing or check leaves a marker at a spare
+or tie net adds the marker's box, widened by 0.5 um, to the places that no
+spare takes and no tie wire crosses, and the stage starts again from
+release 1.1's database, for at most three rounds. A later change that uses a spare takes its input pins off
+the tie net and leaves the tie in place for the other spares.
+
+The spare flop has CLK, D, SI and SE tied low and is on no clock tree and no
+scan chain. A flop on a clock leaf would load the tree and shift its skew, and
+one on a chain would change the chain lengths and the test program, for a
+flop that holds nothing. The floorplan check and the scan shift check leave
+the spare flops out, report their number, and fail if one is on a clock net
+or a chain. A later change that uses a spare flop must connect its CLK to a
+leaf of the clock tree within reach (a leaf net of ``core_clk`` or
+``ahb_clk`` whose flops lie near the group), check that leaf's slew and
+skew, and either stitch the flop into a chain of its clock between two
+neighbours, regenerating the test program, or tie SE low and leave SI tied
+and state the flop's test coverage.
 
 Timing
 ------
