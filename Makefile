@@ -42,8 +42,11 @@ gds: $(FLOW)/final/wave_packer.gds
 final: gds
 
 # Synthesis
+# The flow makes its netlist and its SDC by one rule with two targets, which a
+# parallel make runs twice into the same folder; two runs at once failed on a
+# half-written memory report. The flow's make therefore runs one job at a time.
 $(FLOW)/synth/wave_packer.v: $(RTL) $(SDC) flow/config.mk design.json
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(CURDIR)/$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=4 synth
 	mkdir -p $(@D)
 	cp $(ORFS)/results/asap7/wave_packer/base/1_2_yosys.v $@
@@ -454,9 +457,10 @@ $(ECO)/design.json: $(RTL) $(HANDOFF_BENCH) design.json $(wildcard model/*.py te
 	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -s -p1 -d $(ECO_SRC) < $$patch; done
 	python3 eco/design_json.py $(ECO_SRC) $@
 
-# Synthesize the patched copy with the flow's own settings
+# Synthesize the patched copy with the flow's own settings, one job at a time
+# as for release 1.0
 $(ECO)/synth/wave_packer.v: $(ECO)/design.json $(SDC) flow/config.mk
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(CURDIR)/$(ECO)/orfs VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SRC)/,$(RTL))" \
 	  DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=4 synth
 	mkdir -p $(@D)
