@@ -165,9 +165,9 @@ set bar_margin [expr {round(0.072 * $dbu)}]
 set band [expr {round(0.018 * $dbu)}]
 array set bar_steps {}
 proc bar_shape {shape} {
-  global bar_steps bar_margin band row_height site_width
+  global bar_steps bar_margin band row_height site_width site_count
   set first [expr {max(0, ([$shape xMin] - $bar_margin) / $site_width)}]
-  set last [expr {([$shape xMax] + $bar_margin - 1) / $site_width + 1}]
+  set last [expr {min($site_count - 1, ([$shape xMax] + $bar_margin - 1) / $site_width + 1)}]
   for {set row [expr {[$shape yMin] / $row_height}]} {$row <= ([$shape yMax] - 1) / $row_height} {incr row} {
     set low [expr {$row * $row_height + $band}]
     set high [expr {($row + 1) * $row_height - $band}]
