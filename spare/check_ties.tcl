@@ -2,10 +2,11 @@
 
 # The tie nets are routed in a session of their own, which sees every other
 # net only as held special wiring. This check runs the router's checker on
-# the whole spliced database, with every net as it is, and fails on any
-# marker that names a spare cell or a tie net. Markers that name neither
-# are counted and listed apart: the checker also reports false markers at
-# the edges of its tiles, and release 1.1 passed sign-off's routing check.
+# the spliced database, with every net as it is, over each group's window,
+# and fails on any marker that names a spare cell or a tie net. Markers that
+# name neither are counted and listed apart: the checker also reports false
+# markers at the edges of its tiles, and release 1.1 passed sign-off's
+# routing check.
 # Each failing marker's box, widened by 0.5 um, goes to the places that the
 # next round avoids.
 
@@ -32,41 +33,112 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-file delete -force $report
-drt::check_drc -output_file $report
-if {![file exists $report]} {
-  utl::error FLW 95 "the checker wrote no report $report"
+# Read the markers of one report
+# Each marker is a 'violation type' line, a 'srcs' line and a 'bbox' line.
+proc read_markers {text name} {
+  set markers {}
+  set type ""
+  set sources ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*violation type:\s*(\S.*)$} $line -> type]} {
+      set type [string map {" " _} [string trim $type]]
+      set sources ""
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    } elseif {[regexp {^\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)(?: on Layer (\S+))?} $line -> x1 y1 x2 y2 layer]} {
+      if {$layer eq ""} {
+        set layer "no layer"
+      }
+      if {$type eq ""} {
+        utl::error FLW 96 "marker box without a violation type in $name"
+      }
+      lappend markers [list $type $layer [string trim $sources] $x1 $y1 $x2 $y2]
+      set type ""
+    } elseif {[string trim $line] ne "" && ![regexp {^\s*(congestion|comment)} $line]} {
+      utl::error FLW 97 "unread line in $name: $line"
+    }
+  }
+  if {$type ne ""} {
+    utl::error FLW 98 "the last marker in $name has no box"
+  }
+  return $markers
 }
 
-# Read the markers
-# Each marker is a 'violation type' line, a 'srcs' line and a 'bbox' line.
-set handle [open $report]
-set lines [split [read $handle] "\n"]
-close $handle
-set markers {}
-set type ""
-set sources ""
-foreach line $lines {
-  if {[regexp {^\s*violation type:\s*(\S.*)$} $line -> type]} {
-    set type [string map {" " _} [string trim $type]]
-    set sources ""
-  } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-  } elseif {[regexp {^\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)(?: on Layer (\S+))?} $line -> x1 y1 x2 y2 layer]} {
-    if {$layer eq ""} {
-      set layer "no layer"
+# Check each group's window
+# A check of the whole die takes more memory than the machine has (46 GB,
+# seen), so the checker runs on each group's window: the box of its cells
+# and tie wires, widened by 1.5 um. The checker also reports false markers
+# where shapes are cut at a box's edge, so a marker counts only where it lies
+# 0.5 um or more inside its window, which keeps every spare and tie wire of
+# the group 1 um clear of that band.
+proc widen {window x1 y1 x2 y2} {
+  if {$window eq {}} {
+    return [list $x1 $y1 $x2 $y2]
+  }
+  lassign $window a1 b1 a2 b2
+  return [list [expr {min($a1, $x1)}] [expr {min($b1, $y1)}] [expr {max($a2, $x2)}] [expr {max($b2, $y2)}]]
+}
+set windows {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} continue
+  set box [$inst getBBox]
+  set window [expr {[dict exists $windows $group] ? [dict get $windows $group] : {}}]
+  dict set windows $group [widen $window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set paths [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+  if {![regexp {^(spare_g\d+)_} [$net getName] -> group]} continue
+  if {[$net getWire] eq "NULL"} {
+    utl::error FLW 101 "tie net [$net getName] has no wire"
+  }
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      dict set windows $group [widen [dict get $windows $group] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
-    if {$type eq ""} {
-      utl::error FLW 96 "marker box without a violation type in $report"
-    }
-    lappend markers [list $type $layer [string trim $sources] $x1 $y1 $x2 $y2]
-    set type ""
-  } elseif {[string trim $line] ne "" && ![regexp {^\s*(congestion|comment)} $line]} {
-    utl::error FLW 97 "unread line in $report: $line"
   }
 }
-if {$type ne ""} {
-  utl::error FLW 98 "the last marker in $report has no box"
+set margin [expr {round(1.5 * $dbu)}]
+set band [expr {round(0.5 * $dbu)}]
+file delete -force $report
+set all [open $report w]
+set markers {}
+array set seen {}
+set cut 0
+dict for {group window} $windows {
+  lassign $window x1 y1 x2 y2
+  set x1 [expr {$x1 - $margin}]
+  set y1 [expr {$y1 - $margin}]
+  set x2 [expr {$x2 + $margin}]
+  set y2 [expr {$y2 + $margin}]
+  set part $report.$group
+  file delete -force $part
+  drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $part
+  if {![file exists $part]} {
+    utl::error FLW 95 "the checker wrote no report $part"
+  }
+  set handle [open $part]
+  set text [read $handle]
+  close $handle
+  file delete $part
+  puts $all [format "# %s window (%.3f, %.3f) - (%.3f, %.3f)" $group [expr {double($x1) / $dbu}] \
+    [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+  puts -nonewline $all $text
+  foreach marker [read_markers $text $part] {
+    lassign $marker type layer sources mx1 my1 mx2 my2
+    if {$mx1 * $dbu < $x1 + $band || $my1 * $dbu < $y1 + $band || $mx2 * $dbu > $x2 - $band || $my2 * $dbu > $y2 - $band} {
+      incr cut
+      continue
+    }
+    if {[info exists seen($marker)]} continue
+    set seen($marker) 1
+    lappend markers $marker
+  }
 }
+close $all
+puts "check ties: [dict size $windows] group windows checked, $cut markers within 0.5 um of a window's edge left out"
 
 # Sort them into those of the spares and the rest
 set spare_markers {}

@@ -127,6 +127,16 @@ proc hold_net {net} {
           set via [$shape getVia]
         }
         odb::dbSBox_create $swire $via $x $y NONE
+        # The via's metal pads as plain rectangles too: the router did not
+        # keep corner and line-end spacing to the pads of held vias (run
+        # r15's first check found tie wires 0.018 um from their corners)
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+          odb::dbSBox_create $swire $layer [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+            [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}] NONE
+          incr count
+        }
       } else {
         odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
