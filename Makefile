@@ -750,10 +750,11 @@ spare-ties-bad: $(SPARE_FLOW)/route/wave_packer.odb
 	DATABASE=$< BAD_DATABASE=$(SPARE)/checks/ties_bad/wave_packer.odb $(OPENROAD) scripts/spare_ties_bad.tcl \
 	  | grep '^spare-ties-bad'
 	! FLOW_DIR=$(SPARE_FLOW) DATABASE=$(SPARE)/checks/ties_bad/wave_packer.odb REPORT=$(SPARE)/checks/ties_bad/check.rpt \
-	  AVOID_OUT=$(SPARE)/checks/ties_bad/avoid.txt openroad -no_init -no_splash -exit spare/check_ties.tcl \
-	  | tee $(SPARE)/checks/ties_bad/check.log | grep '^check ties: [0-9]* markers'
+	  AVOID_OUT=$(SPARE)/checks/ties_bad/avoid.txt CHECK_GROUPS='^spare_g00$$' openroad -no_init -no_splash -exit \
+	  spare/check_ties.tcl | tee $(SPARE)/checks/ties_bad/check.log | grep '^check ties: [0-9]* markers'
 	grep -q 'checker markers name a spare cell or tie net' $(SPARE)/checks/ties_bad/check.log
-	@echo "spare-ties-bad: the spare flop moved onto a logic flop was caught"
+	grep -A1 '^violation type: Short' $(SPARE)/checks/ties_bad/check.rpt | grep -q 'spare_g00_'
+	@echo "spare-ties-bad: the spare flop moved onto a logic flop was caught as a short"
 
 # Whole die with the spare groups over the placed cells, and a close-up
 spare-picture: $(SPARE_FLOW)/final/wave_packer.def

@@ -1,5 +1,5 @@
 # Failing input of the spare stage's tie check
-# A copy of the spliced database with spare_g00_sdfh_0 moved onto the first
+# A copy of the spliced database with spare_g00_sdfh_0 moved onto the nearest
 # logic scan flop of the same cell, so that its M2 pins and obstructions
 # meet that flop's pins and wires. The tie check must fail on it.
 
@@ -9,11 +9,17 @@ set spare [$block findInst spare_g00_sdfh_0]
 if {$spare eq "NULL"} {
   error "spare-ties-bad: no spare_g00_sdfh_0 in $::env(DATABASE)"
 }
+# The nearest such flop, so that the group's window stays small
 set target ""
+set best 0
+lassign [$spare getLocation] spare_x spare_y
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq [[$spare getMaster] getName] && ![string match spare_g* [$inst getName]]} {
+  if {[[$inst getMaster] getName] ne [[$spare getMaster] getName] || [string match spare_g* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+  if {$target eq "" || $distance < $best} {
     set target $inst
-    break
+    set best $distance
   }
 }
 if {$target eq ""} {

@@ -107,7 +107,17 @@ set all [open $report w]
 set markers {}
 array set seen {}
 set cut 0
+# CHECK_GROUPS, a regular expression, limits the check to the groups it
+# matches (the failing input checks group g00 alone)
+set only {.}
+if {[info exists ::env(CHECK_GROUPS)]} {
+  set only $::env(CHECK_GROUPS)
+}
 dict for {group window} $windows {
+  if {![regexp -- $only $group]} {
+    dict unset windows $group
+    continue
+  }
   lassign $window x1 y1 x2 y2
   set x1 [expr {$x1 - $margin}]
   set y1 [expr {$y1 - $margin}]
