@@ -3,7 +3,10 @@ Wave Packer Design Review
 
 The design was worked through case by case against its targets before the
 RTL was written, and the synthesis and placement runs found R12 and R13 in the
-built design. E1 is the review of the change made for release 1.1. Every
+built design. E1 is the review of the change made for release 1.1, and SP1
+to SP10 that of the spare cells of release 1.2, whose plan was read against
+the checks that release 1.1 passes and against the time that a clean build
+takes. Every
 fault found is listed below with a case that shows it, and the design
 described in the Wave Packer Design Specification and the Wave Packer
 Interface already contains each fix. A serious fault breaks the
@@ -233,3 +236,114 @@ Testbench runs are named by their ``+test`` argument.
        stall alone, both and neither, ``+test=registers`` with reads while
        BUSY, ``+test=reset_ahb`` and ``+test=reset_core`` with an access in
        the first cycle after each reset.
+   * - SP1
+     - A spare scan flop on no chain and no clock fails the floorplan check
+       (scan flops on no chain) and the scan shift check, whose bench
+       requires no flop off the chains and none off the clocks.
+     - serious
+     - Both checks leave out the flops named as spares, report their number,
+       and fail if a spare is on a clock net or a chain.
+     - ``make checks-1.2``: the floorplan and scan shift checks on release
+       1.2's final database, and ``make spare-checks-bad``, in which both fail
+       on a copy with a spare flop stitched into chain 3 and on one with a
+       spare's CLK on a clock leaf.
+   * - SP2
+     - The flow's timing ECO swaps and resizes existing cells. That breaks
+       the ``netlist`` keep of sign-off's frozen table, the cells-added goal
+       and the rule that no existing cell changes. Hold at FF has 6.0 ps to
+       spare, and a threshold swap cannot mend hold.
+     - serious
+     - The spare stage runs no timing ECO on existing cells. A miss is
+       answered by moving spares or tie wires near the failing path.
+     - Sign-off's slack at SS, TT and FF in both modes, with ``frozen``
+       passing: run r14 met both (hold at FF +5.0 ps) with ``frozen``
+       passing, on a build that failed routing; not yet on a clean one.
+   * - SP3
+     - The detailed router also moves neighbouring nets and clock trunks, so
+       the nets rerouted cannot be bounded, and a moved trunk is not counted
+       by the ``clock_tree`` keep, while ``core_clk`` skew is 52.9 ps against
+       55 ps.
+     - serious
+     - The tie nets are routed in a session of their own in which every
+       other net is held as special wiring, and their wires are spliced
+       into the database and compared with the routed ones. A later
+       metal-only change routes the same way.
+     - The ``nets_rerouted`` goal of release 1.2's sign-off, and the clock
+       tree plan check at SS and FF: both passed in run r14. The held
+       wiring did not stand for the router's rules, and the spliced wires
+       broke spacing to existing wires (runs r14 and r15), which SP10
+       answers; open.
+   * - SP4
+     - Release 1.0's build alone took 3 h 14 min to its views and 4 h 43 min
+       with sign-off (run r09). The release 1.1 ECO, the spare stage and a
+       sign-off run in series exceed five hours.
+     - serious
+     - ``make signoff`` builds only what release 1.2's sign-off needs, and
+       aims at six hours. Each release's build time is recorded.
+     - The clean-checkout ``make signoff`` of the release commit, with its
+       stage times in its run record: run r14's clone built all three
+       releases in 1 h 41 min and its sign-off and checks by 2 h 3 min;
+       no clean-checkout run of a later commit has ended (run r15); open.
+   * - SP5
+     - Two sign-off runs with ``--record`` that end close together each
+       rewrite runs/signoff.csv, so one release's rows can be lost and its
+       next release run fails the record check.
+     - serious
+     - ``make signoff-releases`` runs the three releases' sign-off runs one
+       after another.
+     - runs/signoff.csv holds every release's rows after that target.
+   * - SP6
+     - The spare mix must serve a later change with the cells that the
+       netlist uses and repair may use. A mix of NAND2 and inverters alone
+       turns a two-level change into a chain of gates, and a flop cannot be
+       built from spares without a flop.
+     - minor
+     - Each group holds two inverters, a buffer, NAND2, NOR2, AOI21, OAI21,
+       AOI22, OAI22, XOR2, XNOR2, the chains' scan flop, and a tie-high and
+       a tie-low cell, chosen by the netlist's own use (the Wave Packer
+       Design Specification, section Spare cells).
+     - ``make spares``: every group complete, count by cell type.
+   * - SP7
+     - A spare input tied straight to a rail, or through a tie cell of
+       another group, leaves a gate input on a supply or a long tie net
+       across the die.
+     - minor
+     - Every spare input is held low by one of its own group's two tie
+       cells, each serving half the group.
+     - ``make spares``: every spare input on a tie net of its own group,
+       every output open; sign-off's electrical checks.
+   * - SP8
+     - A spare flop on a clock leaf loads the tree and moves its skew, and
+       one on a chain changes the chain lengths and the test program.
+     - minor
+     - Spare flops keep CLK, D, SI and SE tied and are on no tree and no
+       chain. A later change connects CLK to a leaf within reach and places
+       the flop in a chain, as the specification says.
+     - The floorplan and scan shift checks (SP1), with chain lengths of
+       release 1.1, and sign-off's ``clock_tree`` keep.
+   * - SP9
+     - With groups on a square grid of 15 um, a cell at a corner of a grid
+       square lies 15 um from four groups, and any group that sits off its
+       point leaves it out of reach.
+     - minor
+     - The groups sit on every other point of a 12.5 um grid, which gives a
+       Manhattan reach of 12.5 um and leaves 2.5 um for groups off their
+       points.
+     - ``make spares`` on the final database, and ``make spares-bad``, which
+       fails on a copy with a quarter of the core's groups taken out.
+   * - SP10
+     - The routing session of the tie nets holds every other net as special
+       wiring, and the router keeps neither corner spacing nor every
+       line-end rule to it: it reported 0 violations where the whole
+       database has corner spacing and line-end faults at the tie wires.
+       The scan flop's own M2 shapes short against M2 wires above its
+       site.
+     - serious
+     - The scan flop goes only on sites with no M2 of another net over its
+       inner tracks. Each round splices the tie wires and runs the router's
+       checker over each group's window; a marker at a spare fails the
+       round, and its box is kept clear of spares and tie wires in the
+       next.
+     - ``spare/check_ties.tcl`` in the spare stage, and ``make
+       spare-ties-bad``. Run r15: no short after the bar, 63 spacing
+       markers at tie wires in round 1; open.

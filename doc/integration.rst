@@ -660,6 +660,68 @@ both modes at SS, TT and FF). Take release 1.1's views for a new integration,
 and release 1.0's only where the block is already integrated and the new
 register is not needed.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with spare cells, so that a change after
+tape-out can be made in the metal layers alone. Its function, ports, pins,
+outline, clock trees and the place of every cell of release 1.1 are those
+of release 1.1, and ID.VERSION still reads 0x02. Your connections,
+constraints and test program stay as they are for release 1.1.
+
+The spares are 77 groups of 14 cells spread over the core, as the Wave
+Packer Design Specification, section Spare cells, describes: two
+inverters, a buffer, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2,
+the chains' scan flop, and a tie-high and a tie-low cell. Every logic cell
+has a complete group within 15 um. Each spare is named
+``spare_gNN_KIND_K`` and has ``dont_touch`` set, its inputs are held low by
+one of the group's two tie cells (``spare_gNN_tie_K``, on the nets
+``spare_gNN_tie_net_K``) and its output is open. ``make handoff`` writes
+release 1.2's views into build/handoff_1.2/, with the same names as those
+of the earlier releases, and adds the spare cell table
+``wave_packer_spares.csv``: every spare and tie cell with its cell, group,
+kind, place and orientation, generated from the final database by
+``scripts/handoff_spares.tcl``.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change after tape-out keeps the base layers and changes only metal and
+vias. In ASAP7's stack the base is everything up to the cells' own
+contacts: well, fin, gate and gate cut, active, the N and P selects, the
+threshold layers, the local interconnects LIG and LISD, and V0. The cells'
+M1, which holds their pins, stays as drawn as well, because every cell stays
+where it is. The change itself is made on V1 and above, within the signal
+layers M2 to M7.
+
+To use spares you:
+
+#. Pick the spares of the nearest complete group from the spare cell table.
+#. Take each input of a spare that you use off its tie net and connect it,
+   and connect its output. Leave the tie cells in place for the spares that
+   you do not use.
+#. For a spare flop, connect CLK to a leaf net of the clock tree within
+   reach and check that leaf's slew and skew, and put the flop on a chain
+   of its clock between two neighbours, or leave SE and SI tied and state
+   its test coverage. Regenerate the test program if a chain changes.
+#. Route only the nets that you changed, in a session in which every other
+   net is held as special wiring, and splice their wires into the database,
+   as ``spare/route_ties.tcl`` and ``spare/splice_ties.tcl`` do for the tie
+   nets. The detailed router otherwise also moves neighbouring nets and
+   clock trunks, and the change is no longer metal-only. Hold each via of
+   the held nets with its metal pads as plain rectangles too, as
+   ``spare/route_ties.tcl`` does. Then run the router's checker on the
+   spliced database around the change, as ``spare/check_ties.tcl`` does: the
+   routing session sees the held nets only as special wiring, and did not
+   report every fault that the whole database shows (runs r14 and r15).
+#. Sign off the change with a configuration of its own whose ``[frozen]``
+   table has ``keep = ["base_layers", "ports", "pins", "pin_order",
+   "outline", "clock_tree"]`` against release 1.2's final database. With
+   ``base_layers`` kept, sign-off's ``frozen`` check fails on any change to
+   the base layers against that database, and its pass is what proves the
+   change metal-only. Release 1.2's own sign-off cannot keep
+   ``base_layers``, since its spares are new cells on every layer.
+
 Estimates
 ---------
 

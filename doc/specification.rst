@@ -764,8 +764,8 @@ only driver. The spare outputs are open.
 
 The tie nets are routed in a session of their own in which every other net
 is held as special wiring, so that no existing wire moves, and their wires
-are spliced into the database. The router's checker then runs on the whole
-spliced database. A round whose routing or check leaves a marker at a spare
+are spliced into the database. The router's checker then runs on the
+spliced database, over each group's window. A round whose routing or check leaves a marker at a spare
 or tie net adds the marker's box, widened by 0.5 um, to the places that no
 spare takes and no tie wire crosses, and the stage starts again from
 release 1.1's database, for at most three rounds. A later change that uses a spare takes its input pins off

@@ -161,3 +161,25 @@ flow's constraints. A dash means the stage was not reached.
      - 0 router
      - 8,943 and 9,016
      - r13_clean_checkout_1_1.rst
+   * - r14
+     - 463cf3e, 07d214b
+     - 32
+     - release 1.2 spare stage, GDS and sign-off (SIGNOFF FAIL: routing, DRC and LVS, on shorts of the spare scan flops and tie wires), project checks
+     - +7.8 sign-off
+     - -
+     - +5.0 FF sign-off
+     - -
+     - 132 M2 shorts and 78 spacing markers at sign-off
+     - 7,808.3 sign-off
+     - r14_spare_cells_1_2.rst
+   * - r15
+     - 9fd1c23
+     - 32
+     - releases 1.0 and 1.1 again, release 1.2 spare stage round 1 and 2 (stopped by the stage's own check: 63 spacing markers at tie wires, no short)
+     - -
+     - -
+     - -
+     - -
+     - 63 checker markers at tie wires, round 1
+     - -
+     - r15_spare_cells_1_2.rst

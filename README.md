@@ -140,6 +140,62 @@ the run stands as a listed miss. Release 1.1's bench keeps release 1.0's tests
 and changes only the version, the unmapped list and the counter loops, as the
 amended interface does.
 
+## Release 1.2
+
+Release 1.2 is meant to be release 1.1 with spare cells, so that a change after
+tape-out can be made in the metal layers alone: 77 groups of 14 spares (two
+inverters, a buffer, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, the
+chains' scan flop, a tie-high and a tie-low cell), each input held low by one of
+its group's two tie cells, placed by a stage of their own on release 1.1's final
+database (`spare/`), with the tie wires routed while every other net is held and
+spliced into the database. It has its own sign-off configuration,
+signoff/wave_packer_1_2.toml, with a `[frozen]` table against release 1.1's
+final database and goals for the spares and the tie nets. The specification's
+section Spare cells gives the mix and its reasons, and the integration guide's
+section Release 1.2 how a later change uses the spares.
+
+**Release 1.2 is not signed off.** No build of it has given SIGNOFF PASS, and
+`make signoff` from a clean checkout has not run to its end on a commit with the
+current spare stage.
+
+- Run r14 ([runs/r14_spare_cells_1_2.rst](runs/r14_spare_cells_1_2.rst),
+  commits 463cf3e and 07d214b) built all three releases from a clean checkout
+  in 1 h 41 min and signed release 1.2 off with SIGNOFF FAIL: routing, DRC and
+  LVS failed on 132 M2 shorts, 78 spacing markers and 61 LVS shorts between the
+  spare scan flops or the tie wires and existing wires. Everything else passed,
+  `frozen` (1,078 cells added, none moved, resized or removed, 154 nets
+  rerouted) and release 1.2's goals among them.
+- Run r15 ([runs/r15_spare_cells_1_2.rst](runs/r15_spare_cells_1_2.rst),
+  commit 9fd1c23) bars the scan flop, which draws on M2, from sites under other
+  nets' M2, and checks each round's spliced database with the router's checker
+  over each group's window. Its first round had no short, but 63 corner
+  spacing, line-end and spacing markers between tie wires and existing wires,
+  which the routing session had not reported; the stage stopped there, and its
+  later rounds had not ended when this README was written.
+
+Figures of run r14 beside release 1.1's, from the failing sign-off run, so not
+signed off:
+
+| target | release 1.1 (r13) | release 1.2 (r14, SIGNOFF FAIL) |
+|---|---|---|
+| setup in `func` at SS, TT, FF | +7.9, +166.6, +228.5 ps | +7.8, +166.6, +227.5 ps |
+| hold in `func` at SS, TT, FF | +16.5, +11.7, +6.0 ps | +16.5, +11.7, +5.0 ps |
+| `core_clk` skew at SS | 52.9 ps | 52.9 ps |
+| cell area, sign-off | 7,675.9 um2 | 7,808.3 um2 |
+| power at the workload | 41.66 mW | 41.67 mW |
+| static IR drop (an estimate) | 1.93% VDD | 1.93% VDD |
+| spares | none | 1,078 spares and 154 tie cells, counted apart from the 56,417 logic cells; farthest logic cell 13.99 um from a complete group (r15, round 2's placement) |
+
+![Spare groups of run r15](doc/images/spares_r15.png)
+
+*Run r15, first round of the spare stage at commit 9fd1c23: the whole die with
+the logic cells grey and the stage's spares and tie cells red, each group's box
+and number drawn over them (`scripts/layout_picture.py`, `style=spares`, from
+that round's spliced DEF; `make spare-picture` draws the same from the final
+DEF). In about a third of the groups the scan flop stands far from the other
+spares, up to about 40 um, where the M2 bar found its nearest free site. A
+close-up is in [doc/images/spares_detail_r15.png](doc/images/spares_detail_r15.png).*
+
 ## Status
 
 RTL freeze was declared at commit 869ef4f, and the RTL has not changed since. The
@@ -176,6 +232,28 @@ minutes. CI also runs release 1.1's bench on its patched sources
 20c5abc, which adds it, passed in 11.7 minutes (704 s) at the lowest scheduling
 priority, beside a 12-thread detailed routing run.
 
+Open in release 1.2, each failing its sign-off or stopping its build:
+- The spliced tie wires break corner spacing and line-end rules against
+  existing wires (63 markers in run r15's first round). The routing session,
+  which holds every other net as special wiring, does not keep those rules
+  to held wiring, even with each held via's pads as plain rectangles. The
+  stage's rounds feed the markers back as places to avoid; whether they
+  converge in three rounds has not been seen.
+- In run r14, before the bar, the spare scan flops shorted against M2 wires
+  above them; run r15's check found no short after the bar, but no sign-off
+  run has judged a database with it.
+- The scan flop of some groups stands up to about 40 um from the group's other
+  spares. The spread check measures to the group's centre, so it passes, but a
+  later change that needs a flop may find it farther than 15 um away.
+- No release 1.2 final database, hand-off view (`make handoff-1.2`), timing
+  report (`make spare-report`), project check run (`make checks-1.2`) or
+  release run with `--release` has come from the current stage, and
+  runs/signoff.csv has no release 1.2 row.
+- No `make signoff` from a clean checkout has ended on a commit with the
+  current stage; the three clones of run r15 were stopped (one by the
+  synthesis race below, now fixed).
+- Hold at FF fell from +6.0 to +5.0 ps in run r14; that path was not read.
+
 Open in release 1.1, none of which fails a check:
 - Release 1.0's bench cannot pass unchanged on release 1.1, because each of its
   tests expects ID.VERSION 0x01 (`make bench-1.0-on-1.1`, a listed miss).
@@ -201,8 +279,9 @@ Open in release 1.0, none of which fails a check:
 
 Weaknesses of the build, none of which has changed a result:
 - The flow's synthesis makes its netlist and its SDC by one ORFS rule with two
-  targets, so a parallel make runs Yosys twice into the same folder (seen in CI).
-  Both runs write the same netlist.
+  targets, so a parallel make ran Yosys twice into the same folder (seen in CI),
+  and in run r15 two such runs stopped release 1.1's synthesis. The flow's make
+  now runs one job at a time.
 - The release 1.1 targets depend on release 1.0's final database. Where that
   database is older than a flow script, as after a checkout of a later commit,
   make rebuilds release 1.0 first. Run them right after `make signoff`, or name
@@ -232,8 +311,8 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 | `make ci` | the test command: model tests, the four-state, clock gate and close-latency checks, bench, mutants and coverage, release 1.1's bench on its patched sources, the flow through global placement, `signoff --early`, and the floorplan, SLVT and bump checks, each check also shown failing on a bad input; 12 minutes in a clean-clone rehearsal at commit 20c5abc |
 | `make synth`, `floorplan`, `scan`, `place`, `dplace` | the flow stages to detailed placement, each saving its database under `build/flow/`; `place` ends after global placement and the scan chains |
 | `make cts`, `grt`, `route`, `eco`, `fill`, `gds` (`final`) | the clock tree, global routing, fill and detailed routing, the timing ECO on the routed database, the final database and the GDS |
-| `make signoff` | everything from a clean checkout to GDS and the hand-off views of both releases, release 1.1 by its ECO, each release's `signoff run` as soon as that release is built, so that release 1.0's goes beside the ECO and release 1.1's run (into `build/signoff_full/` and `build/signoff_1.1/`, options in `SIGNOFF_ARGS`, `-j 7` by default), and the project's own checks with their failing inputs on release 1.0 and without them on release 1.1; it fails at the end if any of them failed |
-| `make handoff` | the hand-off views of both releases, release 1.0's (`make handoff-1.0`) in `build/handoff/` and release 1.1's in `build/handoff_1.1/`: GDS, LEF abstract, netlist, SPEF, Liberty for each mode at SS, TT and FF, SDC for each mode, the pin and bump tables, and the static IR report at the peak workload with its drop map; `make handoff-load` and `handoff-load-1.1` read each view once into OpenROAD and OpenSTA |
+| `make signoff` | everything from a clean checkout to release 1.2's GDS: release 1.0, release 1.1 by its ECO and release 1.2 by its spare stage, then release 1.2's `signoff run` (into `build/signoff_1.2/`, options in `SIGNOFF_ARGS`, `-j 7` by default) and every project check on release 1.2 with its failing input (`checks-1.2`); it fails at the end if any of them failed. The earlier releases' hand-off views and sign-off runs are targets of their own |
+| `make handoff` | the hand-off views of the three releases, release 1.0's (`make handoff-1.0`) in `build/handoff/`, release 1.1's in `build/handoff_1.1/` and release 1.2's in `build/handoff_1.2/`: GDS, LEF abstract, netlist, SPEF, Liberty for each mode at SS, TT and FF, SDC for each mode, the pin and bump tables, and the static IR report at the peak workload with its drop map; release 1.2 adds the spare cell table `wave_packer_spares.csv`; `make handoff-load`, `handoff-load-1.1` and `handoff-load-1.2` read each view once into OpenROAD and OpenSTA |
 | `make report` | the flow's own final timing at SS and FF, one corner a session |
 | `make clock-tree`, `scan-shift`, `slvt`, `close-latency`, `check-floorplan`, `fourstate`, `clock-gates`, `bumps` | the project's own checks of the clock tree plan, the scan chains, the SLVT share, the close latency, the floorplan and scan targets, the reset state, the tag group clock gates and the bump map; each has a `-bad` target that shows it failing |
 | `make congestion`, `routed-picture`, `picture`, `paths RUN=rNN` | the congestion map, the routed and the placed layout pictures in `build/picture/`, and the worst path excerpts of the whole sign-off run in `runs/` |
@@ -241,6 +320,9 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 | `make unit-sizes` | the synthesized cells by unit, with the hierarchy kept |
 | `make eco-sources`, `eco-synth` | release 1.1's sources, patched from `eco/` into `build/eco/src/`, and their netlist synthesized with the flow's settings |
 | `make eco-route`, `eco-timing`, `eco-fill`, `eco-gds`, `eco-report` | release 1.1's functional ECO on release 1.0's final database: the new registers and the changed read path placed and routed into `build/eco/flow/route/`, then the flow's own extraction, timing ECO, fill and stream with `FLOW_DIR=build/eco/flow`, and the extracted timing of the start and of the ECO at SS and FF |
+| `make spare-route`, `spare-gds`, `spare-report` | release 1.2's spare stage on release 1.1's final database in `build/spare/flow/`: up to three rounds of placing the groups, routing the tie nets with every other net held, splicing their wires and checking each group's window with the router's checker, then extraction, fill and stream; and the flow's timing of release 1.1 and release 1.2 at SS and FF |
+| `make handoff-1.2`, `checks-1.2`, `signoff-1.2`, `signoff-releases` | release 1.2's hand-off views in `build/handoff_1.2/` with the spare cell table, compared with release 1.1's abstract, pin and bump tables; the project's checks on release 1.2 with their failing inputs; its `signoff run` alone; and the sign-off of all three releases one after another with every release's checks |
+| `make spares`, `spares-bad`, `spare-ties-bad`, `spare-checks-bad`, `spare-picture` | the spread check (every logic cell within 15 um of a complete group, spares by type) and its failing input with a quarter of the groups taken out, the tie check's failing input, the spare flop faults of the floorplan and scan shift checks, and the spare picture |
 | `make eco-frozen`, `handoff-1.1`, `checks-1.1`, `signoff-1.1`, `bench-1.0-on-1.1` | release 1.1's frozen table for sign-off (signoff/wave_packer_1_1.frozen.toml), its hand-off views in `build/handoff_1.1/`, the project's own checks on it, its `signoff run` alone, and release 1.0's unchanged bench on release 1.1 (which fails at the ID check, a listed miss) |
 
 `.ci/run` installs pytest and runs `make ci`.
@@ -257,6 +339,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 | constraints/ | SDC by mode |
 | flow/ | synthesis settings and the Tcl stages |
 | eco/ | release 1.1's patches, its functional ECO stage and the generator of its frozen table |
+| spare/ | release 1.2's spare stage: the mix, placement, tie routing, splice and check |
 | scripts/ | the project's own checks, the hand-off and IR scripts and the picture scripts |
 | signoff/ | the sign-off configuration, the locked limits, the bump feed points and the pending list |
 | doc/ | specification, interface, design review, bump map, integration guide |
