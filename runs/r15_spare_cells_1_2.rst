@@ -142,6 +142,16 @@ The spread check (``scripts/check_spares.tcl``) on that placement::
 with 77 complete groups of 14 spares (154 INVx1, 77 each of the other twelve
 kinds) and 154 tie cells against 56,417 logic cells.
 
+Its routing, with the 77 boxes as obstructions on M2 to M4, left one
+violation, and the round ended there without a splice::
+
+    route ties: 57275 nets held as 2389363 special shapes, 154 tie nets to route
+    route ties: 77 places to avoid blocked on M2 to M4
+    route ties: 154 tie nets routed, 1 router violations
+
+a short on M2 between ``spare_g29_tie_net_1`` and ``_003144_`` at (35.779,
+55.764). The third round began at 21:09 with 78 boxes to avoid.
+
 The picture
 -----------
 
@@ -162,7 +172,6 @@ Not checked
   check, hand-off view or timing report of release 1.2 was made in this
   run.
 * No clean-checkout ``make signoff`` ran to its end (above).
-* The rounds after the first: the second round's routing and check and a
-  third round were still to run when this record was written; their result
-  is not in this record.
+* The third round was still running when this record was written; its
+  result is not in this record unless given below.
 * The 530 markers between existing nets in the group windows were not read.

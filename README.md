@@ -170,8 +170,9 @@ current spare stage.
   nets' M2, and checks each round's spliced database with the router's checker
   over each group's window. Its first round had no short, but 63 corner
   spacing, line-end and spacing markers between tie wires and existing wires,
-  which the routing session had not reported; the stage stopped there, and its
-  later rounds had not ended when this README was written.
+  which the routing session had not reported. Its second round, with those
+  places blocked, left one short in the routing session itself; the third
+  round had not ended when this README was written.
 
 Figures of run r14 beside release 1.1's, from the failing sign-off run, so not
 signed off:
