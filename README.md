@@ -231,7 +231,9 @@ checks took the last 3.3. The bench, mutants and coverage ended within 6.2
 minutes. CI also runs release 1.1's bench on its patched sources
 (`make function-1.1`, 2.4 minutes on 4 cores). A clean-clone rehearsal of commit
 20c5abc, which adds it, passed in 11.7 minutes (704 s) at the lowest scheduling
-priority, beside a 12-thread detailed routing run.
+priority, beside a 12-thread detailed routing run. A clean-clone rehearsal of
+commit 7c6772b, with the flow's synthesis make at one job, passed in 12.1
+minutes (723 s) at a lowered priority beside the 8-thread spare stage.
 
 Open in release 1.2, each failing its sign-off or stopping its build:
 - The spliced tie wires break corner spacing and line-end rules against
