@@ -346,4 +346,4 @@ Testbench runs are named by their ``+test`` argument.
        next.
      - ``spare/check_ties.tcl`` in the spare stage, and ``make
        spare-ties-bad``. Run r15: no short after the bar, 63 spacing
-       markers at tie wires in round 1; open.
+       markers at tie wires in round 1 and 14 in round 3; open.

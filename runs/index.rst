@@ -175,11 +175,11 @@ flow's constraints. A dash means the stage was not reached.
    * - r15
      - 9fd1c23
      - 32
-     - releases 1.0 and 1.1 again, release 1.2 spare stage round 1 and 2 (stopped by the stage's own check: 63 spacing markers at tie wires, no short)
+     - releases 1.0 and 1.1 again, release 1.2 spare stage in three rounds (stopped by the stage's own check: 63, then 14 spacing markers at tie wires, no short)
      - -
      - -
      - -
      - -
-     - 63 checker markers at tie wires, round 1
+     - 63 checker markers at tie wires in round 1, 14 in round 3
      - -
      - r15_spare_cells_1_2.rst

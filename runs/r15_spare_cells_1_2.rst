@@ -28,8 +28,8 @@ All on one 15-core machine with 47 GB, machine clock:
 #. The spare stage ran on the working build's release 1.1 final database:
    once by hand at commit 24ff2a8 (place, route the ties, splice) with a
    separate run of the windowed check, and then by ``make -j 4 spare-gds`` at
-   commit 9fd1c23 from 20:06. Its first round ended at 20:38 and its second
-   began; what the second and third rounds gave is below if it was read.
+   commit 9fd1c23 from 20:06. Its first round ended at 20:38, its second at
+   21:09 and its third at 21:47, each failing (below).
 
 What changed since run r14
 --------------------------
@@ -150,7 +150,18 @@ violation, and the round ended there without a splice::
     route ties: 154 tie nets routed, 1 router violations
 
 a short on M2 between ``spare_g29_tie_net_1`` and ``_003144_`` at (35.779,
-55.764). The third round began at 21:09 with 78 boxes to avoid.
+55.764). The third round began at 21:09 with 78 boxes to avoid, routed its
+tie nets with 0 router violations, spliced them, and its check found 14
+markers at tie wires, all corner spacing (6 on M2, 8 on M3), against 63 in
+the first round::
+
+    check ties: 558 markers, 14 naming a spare cell or tie net, 544 others
+    [ERROR FLW-0099] 14 checker markers name a spare cell or tie net
+    spare stage: tie nets not routed and checked clean in 3 rounds
+
+The stage then stopped (``make spare-gds`` exit 2 at 21:39 on the routing
+step's clock, 21:47 with the check). Three rounds are the stage's limit; the
+markers fell from 63 to 14, but did not reach 0.
 
 The picture
 -----------
@@ -172,6 +183,5 @@ Not checked
   check, hand-off view or timing report of release 1.2 was made in this
   run.
 * No clean-checkout ``make signoff`` ran to its end (above).
-* The third round was still running when this record was written; its
-  result is not in this record unless given below.
+* The 14 markers of the third round were not read one by one.
 * The 530 markers between existing nets in the group windows were not read.

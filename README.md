@@ -171,8 +171,10 @@ current spare stage.
   over each group's window. Its first round had no short, but 63 corner
   spacing, line-end and spacing markers between tie wires and existing wires,
   which the routing session had not reported. Its second round, with those
-  places blocked, left one short in the routing session itself; the third
-  round had not ended when this README was written.
+  places blocked, left one short in the routing session itself, and its third
+  routed clean but its check found 14 corner spacing markers at tie wires, so
+  the stage stopped after its three rounds. The best figure is those 14
+  markers.
 
 Figures of run r14 beside release 1.1's, from the failing sign-off run, so not
 signed off:
@@ -240,8 +242,8 @@ Open in release 1.2, each failing its sign-off or stopping its build:
   existing wires (63 markers in run r15's first round). The routing session,
   which holds every other net as special wiring, does not keep those rules
   to held wiring, even with each held via's pads as plain rectangles. The
-  stage's rounds feed the markers back as places to avoid; whether they
-  converge in three rounds has not been seen.
+  stage's rounds feed the markers back as places to avoid, and took them from
+  63 to 14 corner spacing markers in three rounds, not to 0 (run r15).
 - In run r14, before the bar, the spare scan flops shorted against M2 wires
   above them; run r15's check found no short after the bar, but no sign-off
   run has judged a database with it.
