@@ -608,24 +608,34 @@ spare-gds: $(SPARE_FLOW)/final/wave_packer.gds
 # starts again from the start database. The first round starts from the
 # boxes in spare/avoid.txt, which earlier rounds found.
 SPARE_ROUNDS := 3
+# The tie nets can be routed in several sessions of a share of the groups
+# each, to bound the router's memory; one session holds all 77 groups
+SPARE_BATCHES := 1
 
-$(SPARE_FLOW)/place/wave_packer.odb $(SPARE_FLOW)/route/ties.odb $(SPARE_FLOW)/route/wave_packer.odb &: $(SPARE_START) \
+$(SPARE_FLOW)/place/wave_packer.odb $(SPARE_FLOW)/route/wave_packer.odb &: $(SPARE_START) \
   spare/spare_cells.tcl spare/mix.tcl spare/route_ties.tcl spare/splice_ties.tcl spare/check_ties.tcl spare/avoid.txt \
   $(STAGE_DEPS)
 	mkdir -p $(SPARE_FLOW)/place $(SPARE_FLOW)/route
-	rm -f $(SPARE_FLOW)/route/ties.odb $(SPARE_FLOW)/route/wave_packer.odb
+	rm -f $(SPARE_FLOW)/route/wave_packer.odb
 	grep -v '^#' spare/avoid.txt > $(SPARE_FLOW)/avoid.txt
 	for round in $$(seq $(SPARE_ROUNDS)); do \
 	  echo "spare stage: round $$round, $$(wc -l < $(SPARE_FLOW)/avoid.txt) boxes to avoid"; \
 	  FLOW_DIR=$(SPARE_FLOW) START_DB=$(SPARE_START) AVOID=$(SPARE_FLOW)/avoid.txt \
 	    $(OPENROAD) -log $(SPARE_FLOW)/place/spare_cells_$$round.log spare/spare_cells.tcl \
 	    | grep '^\(spare cells\|check\|\[ERROR\|Error\)' || exit 1; \
-	  rm -f $(SPARE_FLOW)/route/avoid.txt $(SPARE_FLOW)/route/wave_packer.odb; \
-	  if FLOW_DIR=$(SPARE_FLOW) AVOID=$(SPARE_FLOW)/avoid.txt openroad -no_init -no_splash -exit \
-	    -log $(SPARE_FLOW)/route/route_ties_$$round.log spare/route_ties.tcl \
-	    | grep '^\(route ties\|\[ERROR\|Error\)'; then \
-	    FLOW_DIR=$(SPARE_FLOW) $(OPENROAD) -log $(SPARE_FLOW)/route/splice_ties_$$round.log spare/splice_ties.tcl \
-	      | grep '^\(splice ties\|\[ERROR\|Error\)' || exit 1; \
+	  rm -f $(SPARE_FLOW)/route/avoid*.txt $(SPARE_FLOW)/route/violations*.rpt $(SPARE_FLOW)/route/ties_* \
+	    $(SPARE_FLOW)/route/wave_packer.odb; \
+	  routed=1; \
+	  for batch in $$(seq $(SPARE_BATCHES)); do \
+	    FLOW_DIR=$(SPARE_FLOW) AVOID=$(SPARE_FLOW)/avoid.txt BATCH=$$batch BATCHES=$(SPARE_BATCHES) \
+	      openroad -no_init -no_splash -exit -log $(SPARE_FLOW)/route/route_ties_$${round}_$$batch.log \
+	      spare/route_ties.tcl | grep '^\(route ties\|\[ERROR\|Error\)' || routed=0; \
+	  done; \
+	  cat $(SPARE_FLOW)/route/violations_*.rpt > $(SPARE_FLOW)/route/violations.rpt; \
+	  cat $(SPARE_FLOW)/route/avoid_*.txt > $(SPARE_FLOW)/route/avoid.txt; \
+	  if [ $$routed = 1 ]; then \
+	    FLOW_DIR=$(SPARE_FLOW) BATCHES=$(SPARE_BATCHES) $(OPENROAD) -log $(SPARE_FLOW)/route/splice_ties_$$round.log \
+	      spare/splice_ties.tcl | grep '^\(splice ties\|\[ERROR\|Error\)' || exit 1; \
 	    if FLOW_DIR=$(SPARE_FLOW) openroad -no_init -no_splash -exit -log $(SPARE_FLOW)/route/check_ties_$$round.log \
 	      spare/check_ties.tcl | grep '^\(check ties\|\[ERROR\|Error\)'; then exit 0; fi; \
 	  fi; \
@@ -635,7 +645,7 @@ $(SPARE_FLOW)/place/wave_packer.odb $(SPARE_FLOW)/route/ties.odb $(SPARE_FLOW)/r
 	echo "spare stage: tie nets not routed and checked clean in $(SPARE_ROUNDS) rounds"; \
 	exit 1
 
-$(SPARE_FLOW)/place/wave_packer.def $(SPARE_FLOW)/route/ties.def: $(SPARE_FLOW)/route/ties.odb ;
+$(SPARE_FLOW)/place/wave_packer.def: $(SPARE_FLOW)/route/wave_packer.odb ;
 
 # Extract, and pass the routed database on without a timing ECO
 $(SPARE_FLOW)/eco/wave_packer.odb: $(SPARE_FLOW)/route/wave_packer.odb flow/extract.tcl flow/setup.tcl

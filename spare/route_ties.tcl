@@ -42,6 +42,70 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Split the groups into batches
+# The groups may be routed in BATCHES sessions, this one taking batch BATCH,
+# to bound the router's memory. Groups whose windows meet, widened by 1 um, go into
+# the same batch; such clusters go, largest first, to the batch with the
+# fewest groups so far. Windows of different batches are then apart, and
+# each tie wire lies 1 um inside its own window (checked below), so no tie
+# wire of one batch comes within 2 um of a tie wire of another.
+set batches 1
+set batch 1
+if {[info exists ::env(BATCHES)]} {
+  set batches $::env(BATCHES)
+}
+if {[info exists ::env(BATCH)]} {
+  set batch $::env(BATCH)
+}
+set groups [lsort [dict keys $windows]]
+foreach group $groups {
+  set parent($group) $group
+}
+proc root {group} {
+  global parent
+  while {$parent($group) ne $group} {
+    set group $parent($group)
+  }
+  return $group
+}
+foreach a $groups {
+  lassign [dict get $windows $a] a1 b1 a2 b2
+  foreach b $groups {
+    if {[string compare $a $b] >= 0} continue
+    lassign [dict get $windows $b] c1 d1 c2 d2
+    if {$a1 < $c2 + $dbu && $c1 < $a2 + $dbu && $b1 < $d2 + $dbu && $d1 < $b2 + $dbu} {
+      set parent([root $b]) [root $a]
+    }
+  }
+}
+set clusters {}
+foreach group $groups {
+  dict lappend clusters [root $group] $group
+}
+set clusters [lsort -command {apply {{a b} {
+  set order [expr {[llength $b] - [llength $a]}]
+  expr {$order ? $order : [string compare [lindex $a 0] [lindex $b 0]]}}}} [dict values $clusters]]
+set sizes [lrepeat $batches 0]
+array set batch_of {}
+foreach cluster $clusters {
+  set lightest 0
+  for {set k 1} {$k < $batches} {incr k} {
+    if {[lindex $sizes $k] < [lindex $sizes $lightest]} {
+      set lightest $k
+    }
+  }
+  lset sizes $lightest [expr {[lindex $sizes $lightest] + [llength $cluster]}]
+  foreach group $cluster {
+    set batch_of($group) [expr {$lightest + 1}]
+  }
+}
+foreach group $groups {
+  if {$batch_of($group) != $batch} {
+    dict unset windows $group
+  }
+}
+puts "route ties: batch $batch of $batches, [dict size $windows] of [llength $groups] groups in [llength $clusters] clusters"
+
 # Index the windows in 10 um buckets
 set bucket [expr {10 * $dbu}]
 array set buckets {}
@@ -82,11 +146,20 @@ foreach inst [$block getInsts] {
 }
 puts "route ties: [dict size $windows] group windows, $removed cells outside them left out"
 
-# Hold every routed net as special wiring
-# The router then sees the existing wires as fixed shapes of their nets and
-# can neither move nor reroute them. The segments and vias come from the
-# path iterator. The router's patches are read from the DEF, since the
-# decoder's rectangle call takes reference arguments that Tcl cannot pass.
+# Hold every routed net as special wiring, and as obstructions near the ties
+# Each existing wire, via and patch near a group becomes special wiring of
+# its net, so that the router can neither move nor reroute it. The router
+# keeps plain spacing to special wiring but not corner spacing: in run r15
+# this session's checker found nothing at (58.050, 109.679) on M3, where the
+# same wires in the spliced database gave a corner spacing marker between
+# spare_g52_tie_net_0 and net7352, and with the held shapes as obstructions
+# the same check reported it. Obstructions for every held shape took the
+# router 43 GB of the machine's 47 (run r16, stopped), so after global
+# routing only the held shapes within 0.6 um of a tie net's route guides
+# are added again as obstructions of their layers (below). The segments and
+# vias come from the path iterator. The router's patches are read from the
+# DEF, since the decoder's rectangle call takes reference arguments that Tcl
+# cannot pass.
 set tech [[ord::get_db] getTech]
 array set patches {}
 set patch_count 0
@@ -106,6 +179,21 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 puts "route ties: $patch_count patches on [array size patches] nets read from the DEF"
+
+# Index of held shapes in 2 um buckets, for the obstructions near the ties
+set held_shapes {}
+array set held_buckets {}
+set held_bucket [expr {2 * $dbu}]
+proc keep {layer x1 y1 x2 y2} {
+  global held_shapes held_buckets held_bucket
+  set index [llength $held_shapes]
+  lappend held_shapes [list $layer $x1 $y1 $x2 $y2]
+  for {set i [expr {$x1 / $held_bucket}]} {$i <= $x2 / $held_bucket} {incr i} {
+    for {set j [expr {$y1 / $held_bucket}]} {$j <= $y2 / $held_bucket} {incr j} {
+      lappend held_buckets($i,$j) $index
+    }
+  }
+}
 
 proc hold_net {net} {
   global tech
@@ -127,18 +215,16 @@ proc hold_net {net} {
           set via [$shape getVia]
         }
         odb::dbSBox_create $swire $via $x $y NONE
-        # The via's metal pads as plain rectangles too: the router did not
-        # keep corner and line-end spacing to the pads of held vias (run
-        # r15's first check found tie wires 0.018 um from their corners)
+        # Every box of the via, its cut and both metal pads
         foreach via_box [$via getBoxes] {
           set layer [$via_box getTechLayer]
-          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-          odb::dbSBox_create $swire $layer [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
-            [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}] NONE
-          incr count
+          if {$layer eq "NULL"} continue
+          keep $layer [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+            [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]
         }
       } else {
         odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        keep [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
       }
       incr count
     }
@@ -151,6 +237,7 @@ proc hold_net {net} {
       incr patches_used
       if {![near_group $x1 $y1 $x2 $y2]} continue
       odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      keep [$tech findLayer $layer] $x1 $y1 $x2 $y2
       incr count
     }
   }
@@ -165,8 +252,14 @@ set patches_used 0
 set ties {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {[string match spare_g* [$net getName]]} {
-    lappend ties $net
+  if {[regexp {^(spare_g\d+)_} [$net getName] -> group]} {
+    # Tie nets of other batches are marked special, so that the router
+    # leaves them for their own session
+    if {[dict exists $windows $group]} {
+      lappend ties $net
+    } else {
+      $net setSpecial
+    }
     continue
   }
   if {[$net getWire] eq "NULL"} continue
@@ -202,8 +295,40 @@ puts "route ties: $blocked places to avoid blocked on M2 to M4"
 
 # Route the tie nets
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_report_file $work/congestion.rpt -verbose
-detailed_route -output_drc $work/violations.rpt -or_seed 1 -drc_report_iter_step 5 -droute_end_iter 8 -verbose 1
+global_route -congestion_report_file $work/congestion_$batch.rpt -verbose
+
+# Add the held shapes near the tie nets' guides again as obstructions
+set guide_margin [expr {round(0.6 * $dbu)}]
+array set obstructed {}
+set guides 0
+foreach net $ties {
+  foreach guide [$net getGuides] {
+    incr guides
+    set box [$guide getBox]
+    set x1 [expr {[$box xMin] - $guide_margin}]
+    set y1 [expr {[$box yMin] - $guide_margin}]
+    set x2 [expr {[$box xMax] + $guide_margin}]
+    set y2 [expr {[$box yMax] + $guide_margin}]
+    for {set i [expr {max(0, $x1) / $held_bucket}]} {$i <= $x2 / $held_bucket} {incr i} {
+      for {set j [expr {max(0, $y1) / $held_bucket}]} {$j <= $y2 / $held_bucket} {incr j} {
+        if {![info exists held_buckets($i,$j)]} continue
+        foreach index $held_buckets($i,$j) {
+          if {[info exists obstructed($index)]} continue
+          lassign [lindex $held_shapes $index] layer a1 b1 a2 b2
+          if {$a1 < $x2 && $a2 > $x1 && $b1 < $y2 && $b2 > $y1} {
+            odb::dbObstruction_create $block $layer $a1 $b1 $a2 $b2
+            set obstructed($index) 1
+          }
+        }
+      }
+    }
+  }
+}
+if {!$guides} {
+  utl::error FLW 106 "global routing left the tie nets no guides"
+}
+puts "route ties: [array size obstructed] held shapes within 0.6 um of $guides guides added as obstructions"
+detailed_route -output_drc $work/violations_$batch.rpt -or_seed 1 -drc_report_iter_step 5 -droute_end_iter 8 -verbose 1
 
 # Fail on an unrouted tie net
 set open 0
@@ -216,17 +341,17 @@ if {$open} {
   utl::error FLW 83 "$open tie nets have no wires"
 }
 set violations 0
-if {[file exists $work/violations.rpt]} {
-  set handle [open $work/violations.rpt]
+if {[file exists $work/violations_$batch.rpt]} {
+  set handle [open $work/violations_$batch.rpt]
   set violations [regexp -all -line {violation type} [read $handle]]
   close $handle
 }
 puts "route ties: [llength $ties] tie nets routed, $violations router violations"
 
 # Write the violations' boxes, widened by 0.5 um, for the next placement round
-set handle [open $work/avoid.txt w]
-if {[file exists $work/violations.rpt]} {
-  set report [open $work/violations.rpt]
+set handle [open $work/avoid_$batch.txt w]
+if {[file exists $work/violations_$batch.rpt]} {
+  set report [open $work/violations_$batch.rpt]
   foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $report]] {
     puts $handle [format "%d %d %d %d" [expr {round($x1 * $dbu) - $dbu / 2}] [expr {round($y1 * $dbu) - $dbu / 2}] \
       [expr {round($x2 * $dbu) + $dbu / 2}] [expr {round($y2 * $dbu) + $dbu / 2}]]
@@ -265,6 +390,11 @@ if {$violations} {
   utl::error FLW 84 "the router left $violations violations"
 }
 
-write_db $work/ties.odb
-write_def $work/ties.def
-puts "route ties: wrote $work/ties.odb"
+write_db $work/ties_$batch.odb
+write_def $work/ties_$batch.def
+set handle [open $work/ties_$batch.txt w]
+foreach net $ties {
+  puts $handle [$net getName]
+}
+close $handle
+puts "route ties: wrote $work/ties_$batch.odb"

@@ -10,10 +10,14 @@ read_db $flow_dir/place/wave_packer.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# Read the routed tie nets
-set scratch [odb::dbDatabase_create]
-odb::read_db $scratch $work/ties.odb
-set scratch_block [[$scratch getChip] getBlock]
+# The routing sessions
+# The tie nets are routed in BATCHES sessions (spare/route_ties.tcl), each
+# writing its database, its DEF and the list of the tie nets that it routed.
+# Its DEF also names the other sessions' tie nets, unrouted.
+set batches 1
+if {[info exists ::env(BATCHES)]} {
+  set batches $::env(BATCHES)
+}
 
 # Read the tie nets' wires from the routing session's DEF
 # The decoder's rectangle call takes reference arguments that Tcl cannot
@@ -43,15 +47,30 @@ proc tie_nets_of {path} {
   close $handle
   return $found
 }
-set routed_text [tie_nets_of $work/ties.def]
 array set patches {}
-dict for {name text} $routed_text {
-  set patches($name) {}
-  foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $text] {
-    lappend patches($name) [list $x1 $y1 $x2 $y2]
+set routed_text {}
+proc read_batch {path list} {
+  global patches routed_text
+  set text [tie_nets_of $path]
+  set handle [open $list]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $names {
+    if {![dict exists $text $name]} {
+      utl::error FLW 105 "tie net $name of $list is not in $path"
+    }
+    if {[dict exists $routed_text $name]} {
+      utl::error FLW 102 "tie net $name is routed in two sessions"
+    }
+    set net_text [dict get $text $name]
+    dict set routed_text $name $net_text
+    set patches($name) {}
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $net_text] {
+      lappend patches($name) [list $x1 $y1 $x2 $y2]
+    }
   }
+  return $names
 }
-puts "splice ties: [dict size $routed_text] tie nets in $work/ties.def"
 
 # Copy one wire opcode by opcode
 # Junction numbers of the routed wire are mapped to those that the encoder
@@ -116,18 +135,37 @@ proc copy_wire {net source} {
 }
 
 set spliced 0
+for {set batch 1} {$batch <= $batches} {incr batch} {
+  set names [read_batch $work/ties_$batch.def $work/ties_$batch.txt]
+  set scratch [odb::dbDatabase_create]
+  odb::read_db $scratch $work/ties_$batch.odb
+  set scratch_block [[$scratch getChip] getBlock]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 103 "tie net $name of session $batch is not in the database"
+    }
+    set source [$scratch_block findNet $name]
+    if {$source eq "NULL" || [$source getWire] eq "NULL"} {
+      utl::error FLW 90 "tie net $name has no routed wire"
+    }
+    if {[$net getWire] ne "NULL"} {
+      utl::error FLW 91 "tie net $name is already routed"
+    }
+    copy_wire $net $source
+    incr spliced
+  }
+  odb::dbDatabase_destroy $scratch
+  puts "splice ties: session $batch, [llength $names] tie nets spliced"
+}
+set unrouted 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {![string match spare_g* $name]} continue
-  set source [$scratch_block findNet $name]
-  if {$source eq "NULL" || [$source getWire] eq "NULL"} {
-    utl::error FLW 90 "tie net $name has no routed wire"
+  if {[string match spare_g* [$net getName]] && [$net getWire] eq "NULL"} {
+    incr unrouted
   }
-  if {[$net getWire] ne "NULL"} {
-    utl::error FLW 91 "tie net $name is already routed"
-  }
-  copy_wire $net $source
-  incr spliced
+}
+if {$unrouted} {
+  utl::error FLW 104 "$unrouted tie nets were routed in no session"
 }
 puts "splice ties: $spliced tie nets spliced"
 
