@@ -1,12 +1,13 @@
 # Router's design rule check on the spliced database
 
 # The tie nets are routed in a session of their own, which sees every other
-# net only as held special wiring. This check runs the router's checker on
-# the spliced database, with every net as it is, over each group's window,
-# and fails on any marker that names a spare cell or a tie net. Markers that
-# name neither are counted and listed apart: the checker also reports false
-# markers at the edges of its tiles, and release 1.1 passed sign-off's
-# routing check.
+# net only as held special wiring and obstructions. This check runs the
+# router's checker on the spliced database, with every net as it is, over
+# each group's window, and fails on any marker that names a spare cell or a
+# tie net and that the checker reports again in a 2 um box around it (below).
+# Markers that name neither are counted and listed apart: the checker also
+# reports false markers at the edges of its tiles, and release 1.1 passed
+# sign-off's routing check.
 # Each failing marker's box, widened by 0.5 um, goes to the places that the
 # next round avoids.
 
@@ -151,12 +152,50 @@ close $all
 puts "check ties: [dict size $windows] group windows checked, $cut markers within 0.5 um of a window's edge left out"
 
 # Sort them into those of the spares and the rest
+# Each marker that names a spare or a tie net is checked again in a box of
+# 2 um around its centre. The checker works in tiles of seven routing cells
+# (3.99 um), laid from the routing cell below the box's lower left corner,
+# and reports false markers along their edges: in run r16 a marker at
+# spare_g19_tie_net_1 on the tile edge y = 31.92 um came back in a 7 um box
+# from (56.16, 28.43) but not in 4 um boxes from (57.66, 29.93) or
+# (58.36, 30.63). A 2 um box lies inside one tile, so only a marker that the
+# checker reports again there, with the same rule, layer and box, counts.
+proc confirmed {marker} {
+  global dbu report
+  lassign $marker type layer sources x1 y1 x2 y2
+  set cx [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
+  set cy [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+  set part $report.confirm
+  file delete -force $part
+  drt::check_drc -box [list [expr {$cx - $dbu}] [expr {$cy - $dbu}] [expr {$cx + $dbu}] [expr {$cy + $dbu}]] \
+    -output_file $part
+  if {![file exists $part]} {
+    utl::error FLW 107 "the checker wrote no report $part"
+  }
+  set handle [open $part]
+  set text [read $handle]
+  close $handle
+  file delete $part
+  foreach again [read_markers $text $part] {
+    lassign $again type2 layer2 sources2 a1 b1 a2 b2
+    if {$type2 eq $type && $layer2 eq $layer && $a1 == $x1 && $b1 == $y1 && $a2 == $x2 && $b2 == $y2} {
+      return 1
+    }
+  }
+  return 0
+}
 set spare_markers {}
+set unconfirmed 0
 set other 0
 array set by_rule {}
 foreach marker $markers {
   lassign $marker type layer sources x1 y1 x2 y2
   if {[regexp {(net|inst|iterm):spare_g\d+_} $sources]} {
+    if {![confirmed $marker]} {
+      incr unconfirmed
+      puts "check ties: not found again in a 2 um box, at a tile edge: $type on $layer, $sources at ($x1, $y1) - ($x2, $y2)"
+      continue
+    }
     lappend spare_markers $marker
     if {![info exists by_rule($type/$layer)]} {
       set by_rule($type/$layer) 0
@@ -169,6 +208,7 @@ foreach marker $markers {
     }
   }
 }
+puts "check ties: $unconfirmed markers at a spare or tie net not found again in a 2 um box around them"
 foreach rule [lsort [array names by_rule]] {
   puts "check ties: $by_rule($rule) markers $rule"
 }
@@ -186,7 +226,7 @@ foreach marker $spare_markers {
 }
 close $handle
 
-puts "check ties: [llength $markers] markers, [llength $spare_markers] naming a spare cell or tie net, $other others"
+puts "check ties: [llength $markers] markers, [llength $spare_markers] found again and naming a spare cell or tie net, $unconfirmed not found again, $other others"
 if {[llength $spare_markers]} {
   utl::error FLW 99 "[llength $spare_markers] checker markers name a spare cell or tie net"
 }
