@@ -670,11 +670,24 @@ spare-report: $(SPARE_FINAL) $(SPARE_START)
 	mkdir -p $(SPARE)/before/final
 	ln -sf $(abspath $(SPARE_START)) $(SPARE)/before/final/wave_packer.odb
 	for flow in $(SPARE)/before $(SPARE_FLOW); do \
+	  script=flow/report.tcl; [ $$flow = $(SPARE)/before ] || script=spare/report.tcl; \
 	  for corner in slow fast; do \
-	    CORNER=$$corner FLOW_DIR=$$flow $(OPENROAD) -log $$flow/final/report_$$corner.log flow/report.tcl > /dev/null; \
+	    CORNER=$$corner FLOW_DIR=$$flow $(OPENROAD) -log $$flow/final/report_$$corner.log $$script > /dev/null; \
 	    echo "spare-report: $$flow"; grep -E '^(report|slvt share|clock )' $$flow/final/report_$$corner.log; \
 	  done; \
 	done
+
+# Failing input of the release 1.2 report's constraint check: the copy of
+# spare-checks-bad with one spare flop's CLK on a clock leaf
+.PHONY: spare-report-bad
+spare-report-bad: spare-checks-bad
+	rm -rf $(SPARE)/checks/report_bad
+	mkdir -p $(SPARE)/checks/report_bad/final
+	cp $(SPARE_BAD)/clock.odb $(SPARE)/checks/report_bad/final/wave_packer.odb
+	! CORNER=slow FLOW_DIR=$(SPARE)/checks/report_bad $(OPENROAD) -log $(SPARE)/checks/report_bad/report.log \
+	  spare/report.tcl > /dev/null
+	grep -q 'FLW-0108' $(SPARE)/checks/report_bad/report.log
+	@echo "spare-report-bad: the spare flop on a clock leaf was caught"
 
 # Release 1.2 hand-off views
 # The same rules as release 1.0's, run on the spare stage's final database,
