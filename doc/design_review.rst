@@ -269,10 +269,11 @@ Testbench runs are named by their ``+test`` argument.
        into the database and compared with the routed ones. A later
        metal-only change routes the same way.
      - The ``nets_rerouted`` goal of release 1.2's sign-off, and the clock
-       tree plan check at SS and FF: both passed in run r14. The held
-       wiring did not stand for the router's rules, and the spliced wires
-       broke spacing to existing wires (runs r14 and r15), which SP10
-       answers; open.
+       tree plan check at SS and FF: both passed in runs r14 and r16. The
+       held wiring did not stand for the router's rules, and the spliced
+       wires broke spacing to existing wires (runs r14 and r15), which SP10
+       answers; sign-off's routing, DRC and LVS checks passed on run r16's
+       working build.
    * - SP4
      - Release 1.0's build alone took 3 h 14 min to its views and 4 h 43 min
        with sign-off (run r09). The release 1.1 ECO, the spare stage and a
@@ -340,10 +341,15 @@ Testbench runs are named by their ``+test`` argument.
        site.
      - serious
      - The scan flop goes only on sites with no M2 of another net over its
-       inner tracks. Each round splices the tie wires and runs the router's
-       checker over each group's window; a marker at a spare fails the
-       round, and its box is kept clear of spares and tie wires in the
-       next.
+       inner tracks. The routing session adds the held shapes near the tie
+       nets' route guides again as obstructions, to which the router keeps
+       corner spacing. Each round splices the tie wires and runs the
+       router's checker over each group's window; a marker at a spare that
+       the checker reports again in a 2 um box around it fails the round,
+       and its box is kept clear of spares and tie wires in the next.
      - ``spare/check_ties.tcl`` in the spare stage, and ``make
        spare-ties-bad``. Run r15: no short after the bar, 63 spacing
-       markers at tie wires in round 1 and 14 in round 3; open.
+       markers at tie wires in round 1 and 14 in round 3. Run r16: 16
+       markers in round 1, all on the checker's tile edges and not found
+       again, none in round 2 of the working build, and sign-off's routing,
+       DRC and LVS checks passed on that build.

@@ -708,12 +708,14 @@ To use spares you:
    net is held as special wiring, and splice their wires into the database,
    as ``spare/route_ties.tcl`` and ``spare/splice_ties.tcl`` do for the tie
    nets. The detailed router otherwise also moves neighbouring nets and
-   clock trunks, and the change is no longer metal-only. Hold each via of
-   the held nets with its metal pads as plain rectangles too, as
-   ``spare/route_ties.tcl`` does. Then run the router's checker on the
-   spliced database around the change, as ``spare/check_ties.tcl`` does: the
-   routing session sees the held nets only as special wiring, and did not
-   report every fault that the whole database shows (runs r14 and r15).
+   clock trunks, and the change is no longer metal-only. The router keeps
+   plain spacing to special wiring but not corner spacing, so after global
+   routing add the held shapes near the changed nets' route guides again as
+   obstructions of their layers, as ``spare/route_ties.tcl`` does within
+   0.6 um of each guide (run r16). Then run the router's checker on the
+   spliced database around the change, as ``spare/check_ties.tcl`` does, and
+   check each marker again in a 2 um box around it: the checker works in
+   tiles of 3.99 um and reports false markers along their edges (run r16).
 #. Sign off the change with a configuration of its own whose ``[frozen]``
    table has ``keep = ["base_layers", "ports", "pins", "pin_order",
    "outline", "clock_tree"]`` against release 1.2's final database. With

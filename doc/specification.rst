@@ -764,11 +764,17 @@ only driver. The spare outputs are open.
 
 The tie nets are routed in a session of their own in which every other net
 is held as special wiring, so that no existing wire moves, and their wires
-are spliced into the database. The router's checker then runs on the
-spliced database, over each group's window. A round whose routing or check leaves a marker at a spare
-or tie net adds the marker's box, widened by 0.5 um, to the places that no
-spare takes and no tie wire crosses, and the stage starts again from
-release 1.1's database, for at most three rounds. A later change that uses a spare takes its input pins off
+are spliced into the database. Since the router keeps corner spacing to
+obstructions but not to special wiring, the held shapes within 0.6 um of
+the tie nets' route guides are added again as obstructions after global
+routing. The router's checker then runs on the spliced database, over each
+group's window, and each marker at a spare or tie net is checked again in a
+2 um box around it, which lies inside one of the checker's tiles: markers
+on tile edges that the second look does not find are reported and left
+out. A round whose routing or check leaves a marker at a spare or tie net
+adds the marker's box, widened by 0.5 um, to the places that no spare
+takes and no tie wire crosses, and the stage starts again from release
+1.1's database, for at most three rounds. A later change that uses a spare takes its input pins off
 the tie net and leaves the tie in place for the other spares.
 
 The spare flop has CLK, D, SI and SE tied low and is on no clock tree and no
