@@ -183,3 +183,14 @@ flow's constraints. A dash means the stage was not reached.
      - 63 checker markers at tie wires in round 1, 14 in round 3
      - -
      - r15_spare_cells_1_2.rst
+   * - r16
+     - 42bda5c, b501430
+     - 32
+     - release 1.2 spare stage with obstructions near the tie guides and a second look at each marker (working build: round 2 clean, sign-off all but record, every project check), clean checkout of b501430
+     - +7.8 sign-off
+     - -
+     - +6.1 FF sign-off
+     - -
+     - 0 router, 0 DRC beyond the stock classes
+     - 7,808.3 sign-off
+     - r16_spare_cells_1_2.rst

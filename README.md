@@ -142,62 +142,68 @@ amended interface does.
 
 ## Release 1.2
 
-Release 1.2 is meant to be release 1.1 with spare cells, so that a change after
-tape-out can be made in the metal layers alone: 77 groups of 14 spares (two
-inverters, a buffer, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, the
-chains' scan flop, a tie-high and a tie-low cell), each input held low by one of
-its group's two tie cells, placed by a stage of their own on release 1.1's final
-database (`spare/`), with the tie wires routed while every other net is held and
-spliced into the database. It has its own sign-off configuration,
+Release 1.2 is release 1.1 with spare cells, so that a change after tape-out
+can be made in the metal layers alone: 77 groups of 14 spares (two inverters,
+a buffer, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, the chains'
+scan flop, a tie-high and a tie-low cell), each input held low by one of its
+group's two tie cells, placed by a stage of their own on release 1.1's final
+database (`spare/`), with the tie wires routed while every other net is held
+and spliced into the database. It has its own sign-off configuration,
 signoff/wave_packer_1_2.toml, with a `[frozen]` table against release 1.1's
 final database and goals for the spares and the tie nets. The specification's
 section Spare cells gives the mix and its reasons, and the integration guide's
 section Release 1.2 how a later change uses the spares.
 
-**Release 1.2 is not signed off.** No build of it has given SIGNOFF PASS, and
-`make signoff` from a clean checkout has not run to its end on a commit with the
-current spare stage.
+**Release 1.2 is not signed off yet.** On run r16's working build, whose
+spare stage ran at commits 42bda5c and b501430 on run r15's release 1.1
+database, sign-off gave SIGNOFF FAIL on `record` alone, since that run was
+made without `--record` and runs/signoff.csv had no release 1.2 row; every
+other check passed, routing, DRC, LVS, `frozen` and the goals among them, and
+so did every project check. The clean-checkout `make signoff` of commit
+b501430 with `--record`, and the release run after it, decide the verdict.
 
 - Run r14 ([runs/r14_spare_cells_1_2.rst](runs/r14_spare_cells_1_2.rst),
-  commits 463cf3e and 07d214b) built all three releases from a clean checkout
-  in 1 h 41 min and signed release 1.2 off with SIGNOFF FAIL: routing, DRC and
-  LVS failed on 132 M2 shorts, 78 spacing markers and 61 LVS shorts between the
-  spare scan flops or the tie wires and existing wires. Everything else passed,
-  `frozen` (1,078 cells added, none moved, resized or removed, 154 nets
-  rerouted) and release 1.2's goals among them.
-- Run r15 ([runs/r15_spare_cells_1_2.rst](runs/r15_spare_cells_1_2.rst),
-  commit 9fd1c23) bars the scan flop, which draws on M2, from sites under other
-  nets' M2, and checks each round's spliced database with the router's checker
-  over each group's window. Its first round had no short, but 63 corner
-  spacing, line-end and spacing markers between tie wires and existing wires,
-  which the routing session had not reported. Its second round, with those
-  places blocked, left one short in the routing session itself, and its third
-  routed clean but its check found 14 corner spacing markers at tie wires, so
-  the stage stopped after its three rounds. The best figure is those 14
-  markers.
+  commits 463cf3e and 07d214b) failed sign-off's routing, DRC and LVS checks
+  on shorts and spacing faults between the spare scan flops or the tie wires
+  and existing wires. Run r15
+  ([runs/r15_spare_cells_1_2.rst](runs/r15_spare_cells_1_2.rst), commit
+  9fd1c23) barred the scan flop from sites under other nets' M2, which ended
+  the shorts, but its stage stopped after three rounds with 14 corner spacing
+  markers at tie wires.
+- Run r16 ([runs/r16_spare_cells_1_2.rst](runs/r16_spare_cells_1_2.rst))
+  found the cause: the router keeps corner spacing to obstructions but not
+  to the special wiring that holds the other nets. The routing session now
+  adds the held shapes within 0.6 um of the tie nets' route guides again as
+  obstructions (commit 42bda5c), and the stage's check counts a marker at a
+  spare only if the router's checker reports it again in a 2 um box around
+  it, since the checker reports false markers on the edges of its 3.99 um
+  tiles (commit b501430). The commit after it (2e6a583) gives `make
+  spare-report` a constraint check that allows the spare flops' tied clock
+  pins; it changes nothing that `make signoff` builds.
 
-Figures of run r14 beside release 1.1's, from the failing sign-off run, so not
-signed off:
+Figures of run r16's working build beside release 1.1's (sign-off, not
+signed off, since `record` failed):
 
-| target | release 1.1 (r13) | release 1.2 (r14, SIGNOFF FAIL) |
+| target | release 1.1 (r13) | release 1.2 (r16 working build) |
 |---|---|---|
-| setup in `func` at SS, TT, FF | +7.9, +166.6, +228.5 ps | +7.8, +166.6, +227.5 ps |
-| hold in `func` at SS, TT, FF | +16.5, +11.7, +6.0 ps | +16.5, +11.7, +5.0 ps |
+| setup in `func` at SS, TT, FF | +7.9, +166.6, +228.5 ps | +7.8, +166.6, +228.6 ps |
+| hold in `func` at SS, TT, FF | +16.5, +11.7, +6.0 ps | +16.6, +11.7, +6.1 ps |
 | `core_clk` skew at SS | 52.9 ps | 52.9 ps |
 | cell area, sign-off | 7,675.9 um2 | 7,808.3 um2 |
-| power at the workload | 41.66 mW | 41.67 mW |
+| power at the workload (an estimate) | 41.66 mW | 41.67 mW |
 | static IR drop (an estimate) | 1.93% VDD | 1.93% VDD |
-| spares | none | 1,078 spares and 154 tie cells, counted apart from the 56,417 logic cells; farthest logic cell 13.99 um from a complete group (r15, round 2's placement) |
+| `frozen` | - | 1,078 cells added, none moved, resized or removed, 154 nets rerouted (the tie nets) |
+| spares | none | 1,078 spares and 154 tie cells in 77 groups, counted apart from the 56,417 logic cells; farthest logic cell 14.78 um from a complete group (`make spares`) |
 
-![Spare groups of run r15](doc/images/spares_r15.png)
+![Spare groups of run r16](doc/images/spares_r16.png)
 
-*Run r15, first round of the spare stage at commit 9fd1c23: the whole die with
-the logic cells grey and the stage's spares and tie cells red, each group's box
-and number drawn over them (`scripts/layout_picture.py`, `style=spares`, from
-that round's spliced DEF; `make spare-picture` draws the same from the final
-DEF). In about a third of the groups the scan flop stands far from the other
-spares, up to about 40 um, where the M2 bar found its nearest free site. A
-close-up is in [doc/images/spares_detail_r15.png](doc/images/spares_detail_r15.png).*
+*Run r16's working build, the spare stage's second round: the whole die with
+the logic cells grey and the stage's spares and tie cells red, each group's
+box and number drawn over them (`make spare-picture`, from the final DEF).
+In about a third of the groups the scan flop stands far from the other
+spares, up to about 40 um, where the M2 bar found its nearest free site, and
+in some the other spares spread over 20 um or more where free sites are few.
+A close-up is in [doc/images/spares_detail_r16.png](doc/images/spares_detail_r16.png).*
 
 ## Status
 
@@ -237,27 +243,26 @@ priority, beside a 12-thread detailed routing run. A clean-clone rehearsal of
 commit 7c6772b, with the flow's synthesis make at one job, passed in 12.1
 minutes (723 s) at a lowered priority beside the 8-thread spare stage.
 
-Open in release 1.2, each failing its sign-off or stopping its build:
-- The spliced tie wires break corner spacing and line-end rules against
-  existing wires (63 markers in run r15's first round). The routing session,
-  which holds every other net as special wiring, does not keep those rules
-  to held wiring, even with each held via's pads as plain rectangles. The
-  stage's rounds feed the markers back as places to avoid, and took them from
-  63 to 14 corner spacing markers in three rounds, not to 0 (run r15).
-- In run r14, before the bar, the spare scan flops shorted against M2 wires
-  above them; run r15's check found no short after the bar, but no sign-off
-  run has judged a database with it.
+Open in release 1.2:
+- No sign-off run with `--record` and no release run with `--release` of
+  release 1.2 has ended, so runs/signoff.csv has no release 1.2 row and
+  release 1.2 is not signed off. The clean-checkout `make signoff` of commit
+  b501430 (run r16) is to give them.
 - The scan flop of some groups stands up to about 40 um from the group's other
-  spares. The spread check measures to the group's centre, so it passes, but a
-  later change that needs a flop may find it farther than 15 um away.
-- No release 1.2 final database, hand-off view (`make handoff-1.2`), timing
-  report (`make spare-report`), project check run (`make checks-1.2`) or
-  release run with `--release` has come from the current stage, and
-  runs/signoff.csv has no release 1.2 row.
-- No `make signoff` from a clean checkout has ended on a commit with the
-  current stage; the three clones of run r15 were stopped (one by the
-  synthesis race below, now fixed).
-- Hold at FF fell from +6.0 to +5.0 ps in run r14; that path was not read.
+  spares, and in some groups the other spares spread over 20 um or more. The
+  spread check measures to the group's centre, so it passes (14.78 um
+  against the 15 um reach on run r16's working build), but a later change
+  that needs a flop may find it farther than 15 um away.
+- The stage's tie check leaves out markers at a spare that the router's
+  checker does not report again in a 2 um box around them, on the reasoning
+  that the checker reports false markers on its tile edges (seven routing
+  cells, found by trial in run r16). Sign-off's routing and DRC checks are
+  the judges of the spliced wires.
+- The 536 markers between existing nets in the stage's group windows were
+  not read one by one; the ten read lie on a tile edge.
+- Release 1.2's hand-off views and timing report (`make handoff-1.2`,
+  `make spare-report`) were made on run r16's working build, not on the
+  clean checkout.
 
 Open in release 1.1, none of which fails a check:
 - Release 1.0's bench cannot pass unchanged on release 1.1, because each of its
@@ -325,7 +330,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 | `make unit-sizes` | the synthesized cells by unit, with the hierarchy kept |
 | `make eco-sources`, `eco-synth` | release 1.1's sources, patched from `eco/` into `build/eco/src/`, and their netlist synthesized with the flow's settings |
 | `make eco-route`, `eco-timing`, `eco-fill`, `eco-gds`, `eco-report` | release 1.1's functional ECO on release 1.0's final database: the new registers and the changed read path placed and routed into `build/eco/flow/route/`, then the flow's own extraction, timing ECO, fill and stream with `FLOW_DIR=build/eco/flow`, and the extracted timing of the start and of the ECO at SS and FF |
-| `make spare-route`, `spare-gds`, `spare-report` | release 1.2's spare stage on release 1.1's final database in `build/spare/flow/`: up to three rounds of placing the groups, routing the tie nets with every other net held, splicing their wires and checking each group's window with the router's checker, then extraction, fill and stream; and the flow's timing of release 1.1 and release 1.2 at SS and FF |
+| `make spare-route`, `spare-gds`, `spare-report` | release 1.2's spare stage on release 1.1's final database in `build/spare/flow/`: up to three rounds of placing the groups, routing the tie nets with every other net held, splicing their wires and checking each group's window with the router's checker, then extraction, fill and stream; and the flow's timing of release 1.1 and release 1.2 at SS and FF (`spare-report-bad`: its constraint check fails on a spare flop put on a clock leaf) |
 | `make handoff-1.2`, `checks-1.2`, `signoff-1.2`, `signoff-releases` | release 1.2's hand-off views in `build/handoff_1.2/` with the spare cell table, compared with release 1.1's abstract, pin and bump tables; the project's checks on release 1.2 with their failing inputs; its `signoff run` alone; and the sign-off of all three releases one after another with every release's checks |
 | `make spares`, `spares-bad`, `spare-ties-bad`, `spare-checks-bad`, `spare-picture` | the spread check (every logic cell within 15 um of a complete group, spares by type) and its failing input with a quarter of the groups taken out, the tie check's failing input, the spare flop faults of the floorplan and scan shift checks, and the spare picture |
 | `make eco-frozen`, `handoff-1.1`, `checks-1.1`, `signoff-1.1`, `bench-1.0-on-1.1` | release 1.1's frozen table for sign-off (signoff/wave_packer_1_1.frozen.toml), its hand-off views in `build/handoff_1.1/`, the project's own checks on it, its `signoff run` alone, and release 1.0's unchanged bench on release 1.1 (which fails at the ID check, a listed miss) |
@@ -344,7 +349,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 | constraints/ | SDC by mode |
 | flow/ | synthesis settings and the Tcl stages |
 | eco/ | release 1.1's patches, its functional ECO stage and the generator of its frozen table |
-| spare/ | release 1.2's spare stage: the mix, placement, tie routing, splice and check |
+| spare/ | release 1.2's spare stage: the mix, placement, tie routing, splice and check, and release 1.2's timing report |
 | scripts/ | the project's own checks, the hand-off and IR scripts and the picture scripts |
 | signoff/ | the sign-off configuration, the locked limits, the bump feed points and the pending list |
 | doc/ | specification, interface, design review, bump map, integration guide |
