@@ -257,7 +257,9 @@ Testbench runs are named by their ``+test`` argument.
        answered by moving spares or tie wires near the failing path.
      - Sign-off's slack at SS, TT and FF in both modes, with ``frozen``
        passing: run r14 met both (hold at FF +5.0 ps) with ``frozen``
-       passing, on a build that failed routing; not yet on a clean one.
+       passing, on a build that failed routing; run r16's clean checkout
+       met both (hold at FF +6.1 ps) with ``frozen`` passing and SIGNOFF
+       PASS.
    * - SP3
      - The detailed router also moves neighbouring nets and clock trunks, so
        the nets rerouted cannot be bounded, and a moved trunk is not counted
@@ -272,8 +274,7 @@ Testbench runs are named by their ``+test`` argument.
        tree plan check at SS and FF: both passed in runs r14 and r16. The
        held wiring did not stand for the router's rules, and the spliced
        wires broke spacing to existing wires (runs r14 and r15), which SP10
-       answers; sign-off's routing, DRC and LVS checks passed on run r16's
-       working build.
+       answers; sign-off's routing, DRC and LVS checks passed in run r16.
    * - SP4
      - Release 1.0's build alone took 3 h 14 min to its views and 4 h 43 min
        with sign-off (run r09). The release 1.1 ECO, the spare stage and a
@@ -284,7 +285,9 @@ Testbench runs are named by their ``+test`` argument.
      - The clean-checkout ``make signoff`` of the release commit, with its
        stage times in its run record: run r14's clone built all three
        releases in 1 h 41 min and its sign-off and checks by 2 h 3 min;
-       no clean-checkout run of a later commit has ended (run r15); open.
+       run r16's clone of commit b501430 built them in 3 h 48 min and
+       ended its sign-off and checks at 4 h 31 min, sharing the machine
+       with another build for its first three hours.
    * - SP5
      - Two sign-off runs with ``--record`` that end close together each
        rewrite runs/signoff.csv, so one release's rows can be lost and its
@@ -351,5 +354,6 @@ Testbench runs are named by their ``+test`` argument.
        spare-ties-bad``. Run r15: no short after the bar, 63 spacing
        markers at tie wires in round 1 and 14 in round 3. Run r16: 16
        markers in round 1, all on the checker's tile edges and not found
-       again, none in round 2 of the working build, and sign-off's routing,
-       DRC and LVS checks passed on that build.
+       again, none in round 2 of the working build; sign-off's routing,
+       DRC and LVS checks passed on that build and on the clean checkout
+       of commit b501430, whose round 1 passed.

@@ -186,7 +186,7 @@ flow's constraints. A dash means the stage was not reached.
    * - r16
      - 42bda5c, b501430
      - 32
-     - release 1.2 spare stage with obstructions near the tie guides and a second look at each marker (working build: round 2 clean, sign-off all but record, every project check), clean checkout of b501430
+     - release 1.2 spare stage with obstructions near the tie guides and a second look at each marker (working build: round 2 clean, sign-off all but record, every project check); clean checkout of b501430: SIGNOFF PASS with --record and with --release, every project check)
      - +7.8 sign-off
      - -
      - +6.1 FF sign-off

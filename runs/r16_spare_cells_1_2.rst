@@ -8,8 +8,10 @@ and finds that the markers that the stage's check still reported lie on the
 checker's tile edges and are not found again. The working build's spare
 stage then passed in its second round, and sign-off of that database passed
 every check but ``record``, since it ran without ``--record``.
-The clean-checkout ``make signoff`` of commit b501430 (below) decides
-release 1.2's verdict.
+The clean-checkout ``make signoff`` of commit b501430 built all three
+releases in 3 h 48 min, gave SIGNOFF PASS on release 1.2 with ``--record``
+and passed every project check with its failing input; the release run on
+that build passed the release bars. Release 1.2 is commit b501430.
 
 How it ran
 ----------
@@ -261,9 +263,109 @@ The LEF abstract, the pin tables and the bump table equal release 1.1's.
 Clean checkout
 --------------
 
-The clone of commit b501430 started at 23:27:40 and had routed release 1.0
-by 02:08 (detailed routing from 00:47), beside the working build's stage,
-sign-off, checks and views.
+Commit b501430 was cloned into an empty folder beside a copy of the locked
+limits, with an empty HOME, and ``make -j 8 signoff SIGNOFF_ARGS="-j 7
+--record"`` ran in it from 23:27:40 to 03:59:14 (4 h 31 min) and exited 0.
+Until about 02:25 it shared the machine with the working build's stage,
+sign-off, checks and views. Its milestones, from the files' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished at
+     - from the start
+   * - release 1.0 and release 1.1 synthesis
+     - 23:32
+     - 5 min
+   * - release 1.0 detailed routing (0 violations)
+     - 01:48
+     - 2 h 21 min
+   * - release 1.0 ECO and final database
+     - 01:53
+     - 2 h 25 min
+   * - release 1.1 ECO and final database
+     - 02:40
+     - 3 h 12 min
+   * - release 1.2 spare stage, round 1 placed
+     - 02:42
+     - 3 h 15 min
+   * - release 1.2 tie nets routed and spliced
+     - 03:02
+     - 3 h 35 min
+   * - release 1.2 GDS
+     - 03:16
+     - 3 h 48 min
+   * - sign-off run with ``--record``
+     - 03:46
+     - 4 h 18 min
+   * - project checks of release 1.2
+     - 03:59
+     - 4 h 31 min
+
+The spare stage passed in its first round, whose routing and check lines are
+those of the working build's first round, figure for figure::
+
+    spare stage: round 1, 14 boxes to avoid
+    spare cells: 77 groups placed, group centres at most 2.44 um from their points
+    spare cells: 387 fill and 1132 decap cells taken out
+    spare cells: 2233 spare inputs on 154 tie nets
+    spare cells: 1738 fill and decap cells put back in the gaps
+    route ties: 57275 nets held as 1169819 special shapes, 154 tie nets to route
+    route ties: 561072 held shapes within 0.6 um of 3172 guides added as obstructions
+    route ties: 154 tie nets routed, 0 router violations
+    splice ties: 154 tie nets spliced
+    splice ties: every tie net's DEF text equals the routed one
+    check ties: 16 markers at a spare or tie net not found again in a 2 um box around them
+    check ties: 546 markers, 0 found again and naming a spare cell or tie net, 16 not found again, 530 others
+    check ties: PASS
+
+Its sign-off run, ``build/signoff_1.2``::
+
+    SIGNOFF PASS wave_packer_1_2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the figures of the working build's run: setup in ``func`` +7.8, +166.6
+and +228.6 ps at SS, TT and FF, hold +16.6, +11.7 and +6.1 ps, setup in
+``shift`` at SS +5,703.1 ps, ``core_clk`` skew 52.9 ps, clock pin slew 19.2
+ps, cell area 7,808.3 um2, 0 router violations, 0 DRC violations beyond the
+stock classes, LVS clean, power 41.67 mW and IR drop 1.93% (13.5 mV) on VDD,
+both estimates; ``frozen`` 8 of 8 (1,078 cells added, 0 removed, resized or
+moved, 154 nets rerouted) and the goals 8 of 8. Only the wire length
+differs, 463,397 um against 463,418 um, since the tie wires of the two
+builds' rounds differ. It wrote release 1.2's 23 rows to runs/signoff.csv,
+committed as written.
+
+``checks-1.2`` then passed every check and every failing input, with the
+lines of the working build's run: the floorplan, the clock tree plan
+(``core_clk`` skew 52.9 ps at SS, 44.2 ps at FF), scan shift through the
+eight chains with release 1.1's lengths and 77 spares left out, the SLVT
+share (0.68%), the spare flop faults, the spread (farthest logic cell 14.78
+um, and the quarter without groups caught), the tie check's failing input
+(a short at group g00), four-state, close latency (8 cycles), the tag group
+clock gates and the bump map, each also seen failing on its bad input.
+
+The release run, ``signoff run signoff/wave_packer_1_2.toml --release -j 7``
+on the same build, was started by hand at 03:47 once the record run had
+written its rows, beside the project checks; the one that the run's script
+starts after ``make signoff`` began at 03:59 and was stopped, so that only
+one ran. It ended::
+
+    SIGNOFF PASS wave_packer_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+at 04:20:50, after 34 minutes. Its record check found all 25 items equal to
+the rows that the record run had written to runs/signoff.csv, and the lock
+check compared the locked limits.
+
+The picture
+-----------
+
+``doc/images/spares_r16.png`` is the whole die of the clone's final DEF,
+drawn by ``scripts/layout_picture.py`` with ``style=spares``: logic cells
+grey, the stage's spares and tie cells red, and each group's box with its
+number. ``doc/images/spares_detail_r16.png`` is the 60 um square from (20,
+20). The placement is that of run r15's first round, since the placement
+script and its places to avoid did not change; the scan flops of about a
+third of the groups stand far from their groups, as there.
 
 Not checked
 -----------
@@ -276,3 +378,9 @@ Not checked
   router's documentation or source.
 * The working build's release 1.0 and release 1.1 came from run r15's
   build; only the clone built them again.
+* ``make handoff-1.2``, ``make spare-report`` and ``make spare-picture``
+  ran on the working build, not on the clone; the README's picture is drawn
+  from the clone's final DEF with the same script.
+* No CI rehearsal was run on the commits of this run; the last one was of
+  commit 7c6772b (run r15). The commits change no target that ``make ci``
+  runs.

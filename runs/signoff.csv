@@ -44,3 +44,26 @@ wave_packer_1_1,setup_slack_ns,0.007899
 wave_packer_1_1,synth_cells,55599
 wave_packer_1_1,timed_endpoints,26022
 wave_packer_1_1,wire_length_um,461500
+wave_packer_1_2,bench_close_latency_cycles,8
+wave_packer_1_2,bench_cycles,2399
+wave_packer_1_2,bench_triangle_stall_phases,4
+wave_packer_1_2,bench_triangles_per_cycle,2.001
+wave_packer_1_2,bench_triangles_per_cycle_degenerate,2.003
+wave_packer_1_2,bench_triangles_per_cycle_fan,2.003
+wave_packer_1_2,bench_triangles_per_cycle_mixed,2.003
+wave_packer_1_2,bench_triangles_per_cycle_pool,2.003
+wave_packer_1_2,bench_triangles_per_cycle_strip,2.003
+wave_packer_1_2,bench_triangles_per_cycle_unique,2.003
+wave_packer_1_2,cell_area_um2,7808.35
+wave_packer_1_2,core_area_um2,17873
+wave_packer_1_2,die_area_um2,19071.6
+wave_packer_1_2,excepted_endpoints,4230
+wave_packer_1_2,exceptions,9
+wave_packer_1_2,hold_slack_ns,0.006136
+wave_packer_1_2,max_delays_ns,13.611
+wave_packer_1_2,period_ns,1.111
+wave_packer_1_2,power_mw,41.669
+wave_packer_1_2,setup_slack_ns,0.007844
+wave_packer_1_2,synth_cells,55599
+wave_packer_1_2,timed_endpoints,26022
+wave_packer_1_2,wire_length_um,463397

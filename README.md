@@ -154,13 +154,16 @@ final database and goals for the spares and the tie nets. The specification's
 section Spare cells gives the mix and its reasons, and the integration guide's
 section Release 1.2 how a later change uses the spares.
 
-**Release 1.2 is not signed off yet.** On run r16's working build, whose
-spare stage ran at commits 42bda5c and b501430 on run r15's release 1.1
-database, sign-off gave SIGNOFF FAIL on `record` alone, since that run was
-made without `--record` and runs/signoff.csv had no release 1.2 row; every
-other check passed, routing, DRC, LVS, `frozen` and the goals among them, and
-so did every project check. The clean-checkout `make signoff` of commit
-b501430 with `--record`, and the release run after it, decide the verdict.
+Release 1.2 is commit **b501430**, and it is signed off. Run r16
+([runs/r16_spare_cells_1_2.rst](runs/r16_spare_cells_1_2.rst)) cloned that
+commit into an empty folder and ran `make -j 8 signoff SIGNOFF_ARGS="-j 7
+--record"` in 4 h 31 min: it built release 1.0, release 1.1 and release 1.2
+(GDS at 3 h 48 min), gave SIGNOFF PASS on release 1.2 (29 passed; routing,
+DRC, LVS, `frozen` and the goals among them) and passed every project check
+with its failing input. The release run with `--release` on that build
+passed (SIGNOFF PASS, 30 passed, its record check against
+release 1.2's rows in runs/signoff.csv among them). Later commits (2e6a583 and the documents) change nothing
+that `make signoff` builds.
 
 - Run r14 ([runs/r14_spare_cells_1_2.rst](runs/r14_spare_cells_1_2.rst),
   commits 463cf3e and 07d214b) failed sign-off's routing, DRC and LVS checks
@@ -181,15 +184,15 @@ b501430 with `--record`, and the release run after it, decide the verdict.
   spare-report` a constraint check that allows the spare flops' tied clock
   pins; it changes nothing that `make signoff` builds.
 
-Figures of run r16's working build beside release 1.1's (sign-off, not
-signed off, since `record` failed):
+Figures of run r16's clean checkout beside release 1.1's, from sign-off:
 
-| target | release 1.1 (r13) | release 1.2 (r16 working build) |
+| target | release 1.1 (r13) | release 1.2 (r16) |
 |---|---|---|
 | setup in `func` at SS, TT, FF | +7.9, +166.6, +228.5 ps | +7.8, +166.6, +228.6 ps |
 | hold in `func` at SS, TT, FF | +16.5, +11.7, +6.0 ps | +16.6, +11.7, +6.1 ps |
 | `core_clk` skew at SS | 52.9 ps | 52.9 ps |
 | cell area, sign-off | 7,675.9 um2 | 7,808.3 um2 |
+| wire length | 461,500 um | 463,397 um |
 | power at the workload (an estimate) | 41.66 mW | 41.67 mW |
 | static IR drop (an estimate) | 1.93% VDD | 1.93% VDD |
 | `frozen` | - | 1,078 cells added, none moved, resized or removed, 154 nets rerouted (the tie nets) |
@@ -197,9 +200,10 @@ signed off, since `record` failed):
 
 ![Spare groups of run r16](doc/images/spares_r16.png)
 
-*Run r16's working build, the spare stage's second round: the whole die with
+*Run r16's clean checkout of commit b501430, the spare stage's first round: the whole die with
 the logic cells grey and the stage's spares and tie cells red, each group's
-box and number drawn over them (`make spare-picture`, from the final DEF).
+box and number drawn over them (`scripts/layout_picture.py` with
+`style=spares`, as `make spare-picture` runs it, on the final DEF).
 In about a third of the groups the scan flop stands far from the other
 spares, up to about 40 um, where the M2 bar found its nearest free site, and
 in some the other spares spread over 20 um or more where free sites are few.
@@ -228,6 +232,11 @@ bad input. The release run on that build passed the release bars. The causes and
 fixes of the last misses are recorded in [runs/r08_closure.rst](runs/r08_closure.rst),
 and the clean run in [runs/r09_clean_checkout.rst](runs/r09_clean_checkout.rst).
 
+Release 1.1 (commit 20c5abc, run r13) and release 1.2 (commit b501430, run
+r16), release 1.1 with 77 groups of spare cells added by a scripted stage on
+its final database, are signed off in the same way; their sections above
+give their runs and figures.
+
 CI runs every target from one make, side by side on the 15 cores. The bench's
 tests build as processes of their own, and CI's own global placement stops at
 70% overflow, ahead of the placer's timing-driven and routability passes, which
@@ -243,15 +252,11 @@ priority, beside a 12-thread detailed routing run. A clean-clone rehearsal of
 commit 7c6772b, with the flow's synthesis make at one job, passed in 12.1
 minutes (723 s) at a lowered priority beside the 8-thread spare stage.
 
-Open in release 1.2:
-- No sign-off run with `--record` and no release run with `--release` of
-  release 1.2 has ended, so runs/signoff.csv has no release 1.2 row and
-  release 1.2 is not signed off. The clean-checkout `make signoff` of commit
-  b501430 (run r16) is to give them.
+Open in release 1.2, none of which fails a check:
 - The scan flop of some groups stands up to about 40 um from the group's other
   spares, and in some groups the other spares spread over 20 um or more. The
   spread check measures to the group's centre, so it passes (14.78 um
-  against the 15 um reach on run r16's working build), but a later change
+  against the 15 um reach in run r16), but a later change
   that needs a flop may find it farther than 15 um away.
 - The stage's tie check leaves out markers at a spare that the router's
   checker does not report again in a 2 um box around them, on the reasoning
@@ -261,8 +266,11 @@ Open in release 1.2:
 - The 536 markers between existing nets in the stage's group windows were
   not read one by one; the ten read lie on a tile edge.
 - Release 1.2's hand-off views and timing report (`make handoff-1.2`,
-  `make spare-report`) were made on run r16's working build, not on the
-  clean checkout.
+  `make spare-report`) were made on run r16's working build, whose spare
+  stage passed in its second round, not on the clean checkout; its LEF
+  abstract, pin tables and bump table equal release 1.1's.
+- No CI rehearsal ran on the commits of run r16; they change no target that
+  `make ci` runs.
 
 Open in release 1.1, none of which fails a check:
 - Release 1.0's bench cannot pass unchanged on release 1.1, because each of its
