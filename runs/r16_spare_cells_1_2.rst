@@ -381,6 +381,6 @@ Not checked
 * ``make handoff-1.2``, ``make spare-report`` and ``make spare-picture``
   ran on the working build, not on the clone; the README's picture is drawn
   from the clone's final DEF with the same script.
-* No CI rehearsal was run on the commits of this run; the last one was of
-  commit 7c6772b (run r15). The commits change no target that ``make ci``
-  runs.
+* CI was rehearsed once, on commit 6f158f1 (``.ci/run`` in a clean clone
+  with an empty HOME): it passed in 736 s. The commits before it were not
+  rehearsed one by one.

@@ -250,7 +250,9 @@ minutes. CI also runs release 1.1's bench on its patched sources
 20c5abc, which adds it, passed in 11.7 minutes (704 s) at the lowest scheduling
 priority, beside a 12-thread detailed routing run. A clean-clone rehearsal of
 commit 7c6772b, with the flow's synthesis make at one job, passed in 12.1
-minutes (723 s) at a lowered priority beside the 8-thread spare stage.
+minutes (723 s) at a lowered priority beside the 8-thread spare stage. A
+clean-clone rehearsal of commit 6f158f1, release 1.2's signed-off documents,
+passed in 12.3 minutes (736 s) with the machine otherwise idle.
 
 Open in release 1.2, none of which fails a check:
 - The scan flop of some groups stands up to about 40 um from the group's other
@@ -269,8 +271,6 @@ Open in release 1.2, none of which fails a check:
   `make spare-report`) were made on run r16's working build, whose spare
   stage passed in its second round, not on the clean checkout; its LEF
   abstract, pin tables and bump table equal release 1.1's.
-- No CI rehearsal ran on the commits of run r16; they change no target that
-  `make ci` runs.
 
 Open in release 1.1, none of which fails a check:
 - Release 1.0's bench cannot pass unchanged on release 1.1, because each of its
