@@ -267,7 +267,7 @@ Commit b501430 was cloned into an empty folder beside a copy of the locked
 limits, with an empty HOME, and ``make -j 8 signoff SIGNOFF_ARGS="-j 7
 --record"`` ran in it from 23:27:40 to 03:59:14 (4 h 31 min) and exited 0.
 Until about 02:25 it shared the machine with the working build's stage,
-sign-off, checks and views. Its milestones, from the files' times:
+sign-off, checks and views. Its steps, from the files' times:
 
 .. list-table::
    :header-rows: 1
