@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads 4
 STAGE_DEPS := flow/setup.tcl flow/checks.tcl $(SDC)
 
 .PHONY: synth floorplan scan place dplace cts grt route eco fill gds final report early check-floorplan check-floorplan-bad clean-flow handoff \
-  clock-tree clock-tree-bad signoff slvt slvt-bad close-latency close-latency-bad bumps bumps-bad \
+  clock-tree clock-tree-bad signoff slvt slvt-bad slvt-spares-bad close-latency close-latency-bad bumps bumps-bad \
   scan-shift scan-shift-bad congestion routed-picture paths unit-sizes clock-gates clock-gates-bad \
   ci test model-test fourstate fourstate-bad function function-1.1 coverage views picture
 
@@ -312,6 +312,15 @@ slvt-bad: $(SLVT_BAD_DATABASE)
 	! DATABASE=build/slvt/bad.odb $(OPENROAD) scripts/check_slvt.tcl | tee build/slvt/bad.log
 	grep -q '^slvt: FAIL (SLVT on' build/slvt/bad.log
 	@echo "slvt-bad: the SLVT share over 32% was caught"
+
+# The same check failing on a copy of a database with spares, whose logic
+# cells are just under the limit and whose spares take the share over it
+slvt-spares-bad: $(SLVT_BAD_DATABASE)
+	mkdir -p build/slvt
+	DATABASE=$< BAD_DATABASE=build/slvt/spares_bad.odb $(OPENROAD) scripts/slvt_spares_bad.tcl | grep '^slvt-spares-bad'
+	! DATABASE=build/slvt/spares_bad.odb $(OPENROAD) scripts/check_slvt.tcl | tee build/slvt/spares_bad.log
+	grep -q '^slvt: FAIL (SLVT on .* of logic cells and spares' build/slvt/spares_bad.log
+	@echo "slvt-spares-bad: the SLVT share over 32% with the spares was caught"
 
 # Tag group clock gates, and the same check failing with pair_valid tied to 1
 # The sign-off bench may not look inside the design, so this harness checks
@@ -794,7 +803,7 @@ spare-picture: $(SPARE_FLOW)/final/wave_packer.def
 checks-1.2: $(SPARE_FLOW)/final/wave_packer.gds $(ECO)/design.json
 	status=0; \
 	for check in check-floorplan check-floorplan-bad clock-tree clock-tree-bad scan-shift scan-shift-bad slvt slvt-bad \
-	  spare-checks-bad spares spares-bad spare-ties-bad bumps-bad; do \
+	  slvt-spares-bad spare-checks-bad spares spares-bad spare-ties-bad bumps-bad; do \
 	  $(MAKE) $$check FINAL_DATABASE=$(SPARE_FINAL) FLOORPLAN_DATABASE=$(SPARE_FINAL) SCAN_DATABASE=$(SPARE_FINAL) \
 	    SLVT_BAD_DATABASE=$(SPARE_FINAL) BUMPS_DATABASE=$(SPARE_FINAL) || { echo "checks-1.2: $$check failed"; status=1; }; \
 	done; \

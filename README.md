@@ -164,6 +164,12 @@ with its failing input. The release run with `--release` on that build
 passed (SIGNOFF PASS, 30 passed, its record check against
 release 1.2's rows in runs/signoff.csv among them). Later commits (2e6a583 and the documents) change nothing
 that `make signoff` builds.
+Run r17 ([runs/r17_views_releases_1_2.rst](runs/r17_views_releases_1_2.rst))
+made release 1.2's hand-off views and its timing report on the same clean
+build, moved to commit b9a1380, and signed off all three releases one after
+another with `make signoff-releases SIGNOFF_ARGS="-j 7 --record"`: SIGNOFF
+PASS on each, every project check of each release passing, and every
+release's rows still in runs/signoff.csv, unchanged.
 
 - Run r14 ([runs/r14_spare_cells_1_2.rst](runs/r14_spare_cells_1_2.rst),
   commits 463cf3e and 07d214b) failed sign-off's routing, DRC and LVS checks
@@ -195,6 +201,7 @@ Figures of run r16's clean checkout beside release 1.1's, from sign-off:
 | wire length | 461,500 um | 463,397 um |
 | power at the workload (an estimate) | 41.66 mW | 41.67 mW |
 | static IR drop (an estimate) | 1.93% VDD | 1.93% VDD |
+| SLVT share | 0.69% of 56,417 logic cells | 0.69% of the same 56,417 logic cells, and 0.68% with the 1,232 spares and tie cells, none of which is SLVT (`make slvt`, run r17) |
 | `frozen` | - | 1,078 cells added, none moved, resized or removed, 154 nets rerouted (the tie nets) |
 | spares | none | 1,078 spares and 154 tie cells in 77 groups, counted apart from the 56,417 logic cells; farthest logic cell 14.78 um from a complete group (`make spares`) |
 
@@ -267,10 +274,6 @@ Open in release 1.2, none of which fails a check:
   the judges of the spliced wires.
 - The 536 markers between existing nets in the stage's group windows were
   not read one by one; the ten read lie on a tile edge.
-- Release 1.2's hand-off views and timing report (`make handoff-1.2`,
-  `make spare-report`) were made on run r16's working build, whose spare
-  stage passed in its second round, not on the clean checkout; its LEF
-  abstract, pin tables and bump table equal release 1.1's.
 
 Open in release 1.1, none of which fails a check:
 - Release 1.0's bench cannot pass unchanged on release 1.1, because each of its
@@ -281,7 +284,9 @@ Open in release 1.1, none of which fails a check:
   same scripts as on release 1.1.
 - Release 1.0's build in run r13 came from commit e1baf3e and its sign-off from
   commit 20c5abc in the same clone. No release 1.0 flow input differs between
-  the two, but `make signoff` did not run in one piece from 20c5abc.
+  the two, but `make signoff` did not run in one piece from 20c5abc. Run r16
+  built releases 1.0 and 1.1 again in one piece from commit b501430, and run
+  r17 signed both off on that build with `--record`, not with `--release`.
 
 Open in release 1.0, none of which fails a check:
 - The routed database misses setup by 9.2 ps on one path before the ECO (the fanout
@@ -306,10 +311,10 @@ Weaknesses of the build, none of which has changed a result:
   the databases as made with `-o`.
 - With `FLOW` set to the ECO's folder for the hand-off and check targets, make
   warns that the ECO's rules replace the flow's for the routed and ECO stages.
-- With `--record`, both sign-off runs of `make signoff` rewrite runs/signoff.csv
-  when they end. Release 1.0's run starts as soon as release 1.0 is built, about
-  an hour ahead of release 1.1's, but whether two ends close together can lose
-  one run's rows has not been checked.
+- Sign-off runs with `--record` that end close together may each rewrite
+  runs/signoff.csv and lose the other's rows. Only one run is started by `make
+  signoff`, and `make signoff-releases` runs the three releases' runs one after
+  another, after each of which run r17 found every release's rows in place.
 - OpenSTA's `read_vcd` takes a vector or real value's code that starts with
   '#' for a time step. The IR report's dump converter leaves out the bench's
   own variables and stops if a kept code starts with '#' (seen on release
@@ -340,7 +345,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 | `make eco-route`, `eco-timing`, `eco-fill`, `eco-gds`, `eco-report` | release 1.1's functional ECO on release 1.0's final database: the new registers and the changed read path placed and routed into `build/eco/flow/route/`, then the flow's own extraction, timing ECO, fill and stream with `FLOW_DIR=build/eco/flow`, and the extracted timing of the start and of the ECO at SS and FF |
 | `make spare-route`, `spare-gds`, `spare-report` | release 1.2's spare stage on release 1.1's final database in `build/spare/flow/`: up to three rounds of placing the groups, routing the tie nets with every other net held, splicing their wires and checking each group's window with the router's checker, then extraction, fill and stream; and the flow's timing of release 1.1 and release 1.2 at SS and FF (`spare-report-bad`: its constraint check fails on a spare flop put on a clock leaf) |
 | `make handoff-1.2`, `checks-1.2`, `signoff-1.2`, `signoff-releases` | release 1.2's hand-off views in `build/handoff_1.2/` with the spare cell table, compared with release 1.1's abstract, pin and bump tables; the project's checks on release 1.2 with their failing inputs; its `signoff run` alone; and the sign-off of all three releases one after another with every release's checks |
-| `make spares`, `spares-bad`, `spare-ties-bad`, `spare-checks-bad`, `spare-picture` | the spread check (every logic cell within 15 um of a complete group, spares by type) and its failing input with a quarter of the groups taken out, the tie check's failing input, the spare flop faults of the floorplan and scan shift checks, and the spare picture |
+| `make spares`, `spares-bad`, `spare-ties-bad`, `spare-checks-bad`, `slvt-spares-bad`, `spare-picture` | the spread check (every logic cell within 15 um of a complete group, spares by type) and its failing input with a quarter of the groups taken out, the tie check's failing input, the spare flop faults of the floorplan and scan shift checks, the SLVT check failing where only the spares take the share over 32%, and the spare picture |
 | `make eco-frozen`, `handoff-1.1`, `checks-1.1`, `signoff-1.1`, `bench-1.0-on-1.1` | release 1.1's frozen table for sign-off (signoff/wave_packer_1_1.frozen.toml), its hand-off views in `build/handoff_1.1/`, the project's own checks on it, its `signoff run` alone, and release 1.0's unchanged bench on release 1.1 (which fails at the ID check, a listed miss) |
 
 `.ci/run` installs pytest and runs `make ci`.
