@@ -295,7 +295,9 @@ Testbench runs are named by their ``+test`` argument.
      - serious
      - ``make signoff-releases`` runs the three releases' sign-off runs one
        after another.
-     - runs/signoff.csv holds every release's rows after that target.
+     - runs/signoff.csv holds every release's rows after that target. Run
+       r17: after each of its three runs with ``--record``, the file held
+       every release's rows, byte-identical to the committed file.
    * - SP6
      - The spare mix must serve a later change with the cells that the
        netlist uses and repair may use. A mix of NAND2 and inverters alone

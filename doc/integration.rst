@@ -45,6 +45,11 @@ and the GDS as old:
      - Timing models for the ``func`` and ``shift`` modes at the SS, TT and
        FF corners (``slow``, ``typical``, ``fast``), six files. They include
        the clock tree's insertion delay and leave out the port drivers.
+       Each model is written in a session that loads its own corner alone,
+       because with several corners loaded the fast model would take the
+       slow corner's clock-to-output delays and hide hold misses at the top
+       (``vtx_valid`` in ``func``: 600.9, 433.0 and 338.4 ps at SS, TT and
+       FF in release 1.2's models, run r17).
    * - ``wave_packer.v``
      - Netlist with the scan chains stitched, without tap, fill and decap
        cells.
@@ -682,6 +687,19 @@ of the earlier releases, and adds the spare cell table
 ``wave_packer_spares.csv``: every spare and tie cell with its cell, group,
 kind, place and orientation, generated from the final database by
 ``scripts/handoff_spares.tcl``.
+
+* The LEF abstract, the pin table and the bump table are byte-identical to
+  release 1.1's.
+* The timing models, the netlist, the SPEF and the GDS differ from release
+  1.1's by the spares and their tie nets. The flow's timing moves by at
+  most 0.1 ps at SS and FF (run r17).
+* The scan chains are release 1.1's, so your test program stays as it is.
+* The IR report gives 1.88% on VDD and 1.40% on VSS at 42.74 mW (an
+  estimate, run r17).
+
+Release 1.2 is signed off at commit b501430 (run r16, with the release bars
+in both modes at SS, TT and FF), and run r17 wrote its views on the same
+clean build.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

@@ -194,3 +194,14 @@ flow's constraints. A dash means the stage was not reached.
      - 0 router, 0 DRC beyond the stock classes
      - 7,808.3 sign-off
      - r16_spare_cells_1_2.rst
+   * - r17
+     - b9a1380
+     - 32
+     - run r16's clean checkout: release 1.2's hand-off views, hand-off load and timing report; ``make signoff-releases`` with --record (SIGNOFF PASS on releases 1.0, 1.1 and 1.2, every project check of each)
+     - +7.8 sign-off
+     - -
+     - +6.1 FF sign-off
+     - -
+     - 0 router, 0 DRC beyond the stock classes
+     - 7,808.3 sign-off
+     - r17_views_releases_1_2.rst

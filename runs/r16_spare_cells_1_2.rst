@@ -380,7 +380,8 @@ Not checked
   build; only the clone built them again.
 * ``make handoff-1.2``, ``make spare-report`` and ``make spare-picture``
   ran on the working build, not on the clone; the README's picture is drawn
-  from the clone's final DEF with the same script.
+  from the clone's final DEF with the same script. Run r17 made the views
+  and the timing report on the clone afterwards.
 * CI was rehearsed once, on commit 6f158f1 (``.ci/run`` in a clean clone
   with an empty HOME): it passed in 736 s. The commits before it were not
   rehearsed one by one.
