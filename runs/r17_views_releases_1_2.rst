@@ -147,17 +147,26 @@ where they must be counted apart. Commit 1929343 counts them apart, holds
 the share both over the logic cells alone and over the logic cells with
 the spares, and adds the failing input ``make slvt-spares-bad``, in which
 the logic cells stand just under 32% and only the spares, swapped to SLVT,
-take the share over it. On the working build's databases the check now
-prints, for release 1.2::
+take the share over it. The clone, moved to commit 41d4df5, ran ``make
+checks-1.2`` again from 07:24:13 to 07:39:06 (exit 0), and every check
+passed and caught its failing input as before. The SLVT check now
+prints::
 
-    slvt: 56417 logic cells, 1232 spares and their tie cells counted apart, 78619 taps, fill, decap and macros left out
+    slvt: 56417 logic cells, 1232 spares and their tie cells counted apart, 78621 taps, fill, decap and macros left out
     slvt:   SL     390    0.69%   spares     0
     slvt: 0.68% SLVT over the logic cells and the spares
     slvt: PASS (0.69% SLVT, limit 32%)
 
-and the same figures as before for releases 1.0 and 1.1, which have no
-spares. ``make slvt-spares-bad`` failed as it must, at 33.36% with the
-spares and 31.90% without them.
+and ``make slvt-spares-bad`` failed as it must, at 33.36% with the spares
+and 31.90% without them. On the working build's databases of releases 1.0
+and 1.1, which have no spares, the check gives the same figures as
+before.
+
+CI
+--
+
+A clean clone of commit 41d4df5 ran ``.ci/run`` with an empty HOME and
+passed in 673 s, beside the clone's ``make checks-1.2``.
 
 Not checked
 -----------
@@ -167,3 +176,7 @@ Not checked
   both releases' release runs.
 * The timing models were compared with the flat netlist only by their
   port names and by the order of the three corners' delays on one arc.
+* The flow's own report (``make spare-report``) still gives the SLVT
+  share over every instance without fill and decap, spares included (390
+  of 57,649, 0.68%), which is the specification's measure of instances;
+  only the project's SLVT check counts the spares apart.

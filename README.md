@@ -169,7 +169,10 @@ made release 1.2's hand-off views and its timing report on the same clean
 build, moved to commit b9a1380, and signed off all three releases one after
 another with `make signoff-releases SIGNOFF_ARGS="-j 7 --record"`: SIGNOFF
 PASS on each, every project check of each release passing, and every
-release's rows still in runs/signoff.csv, unchanged.
+release's rows still in runs/signoff.csv, unchanged. Its SLVT check had
+counted the spares among the logic cells. Commit 1929343 counts them apart
+and adds a failing input in which only the spares take the share over 32%,
+and `make checks-1.2` at commit 41d4df5 passed again on the same build.
 
 - Run r14 ([runs/r14_spare_cells_1_2.rst](runs/r14_spare_cells_1_2.rst),
   commits 463cf3e and 07d214b) failed sign-off's routing, DRC and LVS checks
@@ -259,7 +262,9 @@ priority, beside a 12-thread detailed routing run. A clean-clone rehearsal of
 commit 7c6772b, with the flow's synthesis make at one job, passed in 12.1
 minutes (723 s) at a lowered priority beside the 8-thread spare stage. A
 clean-clone rehearsal of commit 6f158f1, release 1.2's signed-off documents,
-passed in 12.3 minutes (736 s) with the machine otherwise idle.
+passed in 12.3 minutes (736 s) with the machine otherwise idle. A
+clean-clone rehearsal of commit 41d4df5, with the SLVT check's new failing
+input, passed in 11.2 minutes (673 s) beside a run of `make checks-1.2`.
 
 Open in release 1.2, none of which fails a check:
 - The scan flop of some groups stands up to about 40 um from the group's other
