@@ -759,7 +759,7 @@ spare-checks-bad: $(SPARE_DATABASE)
 
 # Spare spread check, and the same check failing on a copy with the groups of
 # the core's south-west quarter taken out
-.PHONY: spares spares-bad spare-ties-bad spare-picture
+.PHONY: spares spares-bad spare-ties-bad spare-picture spare-markers
 
 spares: $(SPARE_DATABASE)
 	DATABASE=$< $(OPENROAD) scripts/check_spares.tcl | grep '^spares'
@@ -773,6 +773,15 @@ spares-bad: $(SPARE_DATABASE)
 	  | tee $(SPARE)/checks/spares_bad/check.log | grep '^spares: \(FAIL\|PASS\|farthest\)'
 	grep -q '^spares: FAIL (.*logic cells beyond reach' $(SPARE)/checks/spares_bad/check.log
 	@echo "spares-bad: the south-west quarter without groups was caught"
+
+# Every marker of the tie check's report, those between existing nets too,
+# checked again in a 2 um box around it
+spare-markers: $(SPARE_FLOW)/route/wave_packer.odb
+	mkdir -p $(SPARE)/markers
+	DATABASE=$< REPORT=$(SPARE_FLOW)/route/check_ties.rpt OUT=$(SPARE)/markers/markers_again.txt FLOW_DIR=$(SPARE_FLOW) \
+	  openroad -no_init -no_splash -exit -log $(SPARE)/markers/markers_again.log scripts/spare_markers_again.tcl > /dev/null
+	grep '^markers again: \([0-9]* markers\|found\)' $(SPARE)/markers/markers_again.log
+	grep -q '^markers again: [0-9]* markers checked' $(SPARE)/markers/markers_again.log
 
 # Failing input of the spare stage's tie check: spare_g00_sdfh_0 moved onto a
 # logic scan flop in a copy of the spliced database

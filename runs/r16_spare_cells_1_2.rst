@@ -372,7 +372,8 @@ Not checked
 
 * The 536 markers between existing nets in the group windows of the
   working build's check were not read, beyond the first ten, which lie on
-  the tile edge at y = 3.99 um.
+  the tile edge at y = 3.99 um. Run r17 checked every marker of the
+  clean checkout's report again in a 2 um box, and none came back.
 * The tile size of the router's checker, seven routing cells, was found by
   checking boxes of several sizes and origins in this run, not read from the
   router's documentation or source.

@@ -162,6 +162,26 @@ and 31.90% without them. On the working build's databases of releases 1.0
 and 1.1, which have no spares, the check gives the same figures as
 before.
 
+Tie check markers
+-----------------
+
+The stage's tie check checks again, in a 2 um box around it, only a
+marker that names a spare or a tie net. Run r16's clean build left 546
+markers in its group windows, 16 at spares and not found again, and 530
+between existing nets, which were not read. ``make spare-markers`` (new,
+``scripts/spare_markers_again.tcl``) ran the router's checker again in a
+2 um box around each of the 610 distinct markers of the check's report,
+those in the band at the windows' edges among them, on the clean build's
+spliced database, at 8 threads in 43 minutes::
+
+    markers again: 591 markers naming existing nets only, gone
+    markers again: 19 markers naming a spare or tie net, gone
+    markers again: 610 markers checked, 0 found again in a 2 um box, wrote build/spare/markers/markers_again.txt
+
+None came back with the same rule, layer and box, so every marker of the
+report is taken as one of the checker's tile edge markers. Sign-off's DRC
+and routing checks passed on the same database's GDS and DEF.
+
 CI
 --
 

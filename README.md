@@ -277,8 +277,12 @@ Open in release 1.2, none of which fails a check:
   that the checker reports false markers on its tile edges (seven routing
   cells, found by trial in run r16). Sign-off's routing and DRC checks are
   the judges of the spliced wires.
-- The 536 markers between existing nets in the stage's group windows were
-  not read one by one; the ten read lie on a tile edge.
+- The markers between existing nets in the stage's group windows were not
+  read one by one. Run r17 checked every marker of the clean build's tie
+  check again in a 2 um box around it (`make spare-markers`), and none of
+  the 610 came back (591 between existing nets, 19 at spares), so all of
+  them are taken as tile edge markers. That rests on the checker finding a
+  real marker in the small box, which sign-off's DRC check backs.
 
 Open in release 1.1, none of which fails a check:
 - Release 1.0's bench cannot pass unchanged on release 1.1, because each of its
@@ -350,7 +354,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 | `make eco-route`, `eco-timing`, `eco-fill`, `eco-gds`, `eco-report` | release 1.1's functional ECO on release 1.0's final database: the new registers and the changed read path placed and routed into `build/eco/flow/route/`, then the flow's own extraction, timing ECO, fill and stream with `FLOW_DIR=build/eco/flow`, and the extracted timing of the start and of the ECO at SS and FF |
 | `make spare-route`, `spare-gds`, `spare-report` | release 1.2's spare stage on release 1.1's final database in `build/spare/flow/`: up to three rounds of placing the groups, routing the tie nets with every other net held, splicing their wires and checking each group's window with the router's checker, then extraction, fill and stream; and the flow's timing of release 1.1 and release 1.2 at SS and FF (`spare-report-bad`: its constraint check fails on a spare flop put on a clock leaf) |
 | `make handoff-1.2`, `checks-1.2`, `signoff-1.2`, `signoff-releases` | release 1.2's hand-off views in `build/handoff_1.2/` with the spare cell table, compared with release 1.1's abstract, pin and bump tables; the project's checks on release 1.2 with their failing inputs; its `signoff run` alone; and the sign-off of all three releases one after another with every release's checks |
-| `make spares`, `spares-bad`, `spare-ties-bad`, `spare-checks-bad`, `slvt-spares-bad`, `spare-picture` | the spread check (every logic cell within 15 um of a complete group, spares by type) and its failing input with a quarter of the groups taken out, the tie check's failing input, the spare flop faults of the floorplan and scan shift checks, the SLVT check failing where only the spares take the share over 32%, and the spare picture |
+| `make spares`, `spares-bad`, `spare-ties-bad`, `spare-checks-bad`, `slvt-spares-bad`, `spare-markers`, `spare-picture` | the spread check (every logic cell within 15 um of a complete group, spares by type) and its failing input with a quarter of the groups taken out, the tie check's failing input, the spare flop faults of the floorplan and scan shift checks, the SLVT check failing where only the spares take the share over 32%, a report of every tie check marker checked again in a 2 um box (not a check: it counts and fails only if it cannot run), and the spare picture |
 | `make eco-frozen`, `handoff-1.1`, `checks-1.1`, `signoff-1.1`, `bench-1.0-on-1.1` | release 1.1's frozen table for sign-off (signoff/wave_packer_1_1.frozen.toml), its hand-off views in `build/handoff_1.1/`, the project's own checks on it, its `signoff run` alone, and release 1.0's unchanged bench on release 1.1 (which fails at the ID check, a listed miss) |
 
 `.ci/run` installs pytest and runs `make ci`.
