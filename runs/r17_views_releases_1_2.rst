@@ -178,15 +178,19 @@ spliced database, at 8 threads in 43 minutes::
     markers again: 19 markers naming a spare or tie net, gone
     markers again: 610 markers checked, 0 found again in a 2 um box, wrote build/spare/markers/markers_again.txt
 
-None came back with the same rule, layer and box, so every marker of the
-report is taken as one of the checker's tile edge markers. Sign-off's DRC
+The script ran first by hand with the target's settings, and then as
+``make spare-markers`` at commit f299605 (08:29:06 to 09:13:02, exit 0),
+whose list of markers equals the first run's line for line. None came
+back with the same rule, layer and box, so every marker of the report is
+taken as one of the checker's tile edge markers. Sign-off's DRC
 and routing checks passed on the same database's GDS and DEF.
 
 CI
 --
 
 A clean clone of commit 41d4df5 ran ``.ci/run`` with an empty HOME and
-passed in 673 s, beside the clone's ``make checks-1.2``.
+passed in 673 s, beside the clone's ``make checks-1.2``. A clean clone of
+commit f299605 passed in 581 s, beside ``make spare-markers``.
 
 Not checked
 -----------

@@ -264,7 +264,8 @@ minutes (723 s) at a lowered priority beside the 8-thread spare stage. A
 clean-clone rehearsal of commit 6f158f1, release 1.2's signed-off documents,
 passed in 12.3 minutes (736 s) with the machine otherwise idle. A
 clean-clone rehearsal of commit 41d4df5, with the SLVT check's new failing
-input, passed in 11.2 minutes (673 s) beside a run of `make checks-1.2`.
+input, passed in 11.2 minutes (673 s) beside a run of `make checks-1.2`,
+and one of commit f299605 in 9.7 minutes (581 s).
 
 Open in release 1.2, none of which fails a check:
 - The scan flop of some groups stands up to about 40 um from the group's other
