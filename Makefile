@@ -826,3 +826,39 @@ checks-1.2: $(SPARE_FLOW)/final/wave_packer.gds $(ECO)/design.json
 	    || { echo "checks-1.2: $${file%%:*} differs from the committed one"; status=1; }; \
 	done; \
 	exit $$status
+
+# Release 1.3
+# ID.VERSION 0x03 and STATUS.MEMORY_TEST_BUSY, made on release 1.2's final
+# database with its spare cells and new wires alone. The patches in
+# eco/release_1_3 apply to a copy of release 1.1's patched sources.
+R13 := build/release_1.3
+R13_SRC := $(R13)/src
+R13_PATCHES := $(sort $(wildcard eco/release_1_3/*.patch))
+
+.PHONY: sources-1.3 synth-1.3 function-1.3
+
+synth-1.3: $(R13)/synth/wave_packer.v
+
+sources-1.3: $(R13)/design.json
+
+$(R13)/design.json: $(ECO)/design.json $(R13_PATCHES) eco/design_json.py
+	rm -rf $(R13_SRC)
+	mkdir -p $(R13_SRC)
+	cp -r $(ECO_SRC)/. $(R13_SRC)/
+	for patch in $(R13_PATCHES); do echo "release 1.3: applying $$patch"; patch -s -p1 -d $(R13_SRC) < $$patch; done
+	python3 eco/design_json.py $(R13_SRC) $@
+
+# Synthesize the patched copy with the flow's own settings
+# Only the RTL patch and release 1.1's sources decide the netlist, so a
+# change of the bench patch alone does not synthesize again.
+$(R13)/synth/wave_packer.v: $(ECO)/design.json eco/release_1_3/rtl.patch $(SDC) flow/config.mk | $(R13)/design.json
+	$(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(R13)/orfs VERILOG_FILES="$(addprefix $(CURDIR)/$(R13_SRC)/,$(RTL))" \
+	  DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=4 synth
+	mkdir -p $(@D)
+	cp $(R13)/orfs/results/asap7/wave_packer/base/1_2_yosys.v $@
+	cp $(R13)/orfs/reports/asap7/wave_packer/base/synth_stat.txt $(@D)/synth_stat.txt
+
+# Release 1.3's bench on its patched sources, as CI runs it
+function-1.3: $(R13)/design.json build/views/fakeregfile_32x46.lib
+	signoff run signoff/wave_packer_1_3.toml --only bench -j 4 --out build/signoff_function_1.3

@@ -448,8 +448,9 @@ the read-only registers are ignored.
    * - 0x000
      - ID
      - RO
-     - 0x5750_2002
-     - Identification and tag depth. Release 1.0 reads 0x5750_2001.
+     - 0x5750_2003
+     - Identification and tag depth. Release 1.0 reads 0x5750_2001, and
+       releases 1.1 and 1.2 read 0x5750_2002.
    * - 0x004
      - CONTROL
      - RW
@@ -549,7 +550,8 @@ Bits not listed in the field tables read 0 and ignore writes.
    * - 7:0
      - VERSION
      - 0x02
-     - Version. 0x02 from release 1.1, 0x01 in release 1.0.
+     - Version. 0x03 from release 1.3, 0x02 in releases 1.1 and 1.2, 0x01
+       in release 1.0.
 
 .. list-table:: CONTROL (0x004)
    :header-rows: 1
@@ -590,6 +592,20 @@ Bits not listed in the field tables read 0 and ignore writes.
    * - 2
      - DRAW_OPEN
      - A beat without ``idx_last`` has been taken and its draw has not ended.
+   * - 3
+     - MEMORY_TEST_BUSY
+     - 1 exactly when BIST_STATUS.WAITING or BIST_STATUS.RUNNING would read
+       1 in a read of BIST_STATUS at the same point. Release 1.3 on. Releases
+       1.0 to 1.2 read 0.
+
+Software can poll STATUS alone to learn whether a memory test is still
+pending or running. MEMORY_TEST_BUSY is derived from the same status copy
+as BIST_STATUS, so it follows BIST_STATUS through either reset alone. After
+an AHB reset it reads 0 until BIST_STATUS shows a test again. After a core
+reset alone the copy is refreshed a few AHB cycles later, so the first reads
+can still give 1, as BIST_STATUS.RUNNING does. STATUS and BIST_STATUS are two
+transfers, and the copy can be refreshed between them, so a STATUS read
+agrees with a BIST_STATUS read just before it or just after it.
 
 .. list-table:: BIST_CONTROL (0x00C)
    :header-rows: 1
