@@ -862,3 +862,48 @@ $(R13)/synth/wave_packer.v: $(ECO)/design.json eco/release_1_3/rtl.patch $(SDC) 
 # Release 1.3's bench on its patched sources, as CI runs it
 function-1.3: $(R13)/design.json build/views/fakeregfile_32x46.lib
 	signoff run signoff/wave_packer_1_3.toml --only bench -j 4 --out build/signoff_function_1.3
+
+# Metal-only change on release 1.2's final database
+# The plan names every pin that changes. The stage rewires the spares and
+# the loads, routes the changed nets in a session of their own with every
+# other net held, splices their wires into the edited database, and checks
+# around the change with the router's checker. The flow's extraction and
+# final stage follow in the stage's own folder, with no timing repair.
+R13_FLOW := $(R13)/flow
+R13_START ?= $(SPARE_FINAL)
+R13_FINAL := $(R13_FLOW)/final/wave_packer.odb
+R13_STAGE := eco/release_1_3/plan.csv eco/release_1_3/rewire.tcl eco/release_1_3/route.tcl eco/release_1_3/splice.tcl \
+  eco/release_1_3/check.tcl
+
+.PHONY: route-1.3 gds-1.3
+
+route-1.3: $(R13_FLOW)/route/wave_packer.odb
+gds-1.3: $(R13_FLOW)/final/wave_packer.gds
+
+$(R13_FLOW)/place/wave_packer.odb $(R13_FLOW)/route/wave_packer.odb &: $(R13_START) $(R13_STAGE) $(STAGE_DEPS)
+	mkdir -p $(R13_FLOW)/place $(R13_FLOW)/route
+	rm -f $(R13_FLOW)/route/*
+	FLOW_DIR=$(R13_FLOW) START_DB=$(R13_START) $(OPENROAD) -log $(R13_FLOW)/place/rewire.log eco/release_1_3/rewire.tcl \
+	  | grep '^\(rewire\|\[ERROR\|Error\)'
+	FLOW_DIR=$(R13_FLOW) openroad -no_init -no_splash -exit -log $(R13_FLOW)/route/route.log eco/release_1_3/route.tcl \
+	  | grep '^\(route\|\[ERROR\|Error\)'
+	FLOW_DIR=$(R13_FLOW) $(OPENROAD) -log $(R13_FLOW)/route/splice.log eco/release_1_3/splice.tcl \
+	  | grep '^\(splice\|\[ERROR\|Error\)'
+	FLOW_DIR=$(R13_FLOW) openroad -no_init -no_splash -exit -log $(R13_FLOW)/route/check.log eco/release_1_3/check.tcl \
+	  | grep '^\(check change\|\[ERROR\|Error\)'
+
+# Extract, and pass the routed database on without a timing ECO
+$(R13_FLOW)/eco/wave_packer.odb: $(R13_FLOW)/route/wave_packer.odb flow/extract.tcl flow/setup.tcl
+	mkdir -p $(@D)
+	STAGE=route FLOW_DIR=$(R13_FLOW) $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
+	cp $< $@
+
+# Final database, DEF and layout stream
+$(R13_FLOW)/final/wave_packer.odb: $(R13_FLOW)/eco/wave_packer.odb flow/fill.tcl flow/setup.tcl flow/checks.tcl
+	mkdir -p $(@D)
+	FLOW_DIR=$(R13_FLOW) $(OPENROAD) -log $(@D)/fill.log flow/fill.tcl
+
+$(R13_FLOW)/final/wave_packer.def: $(R13_FLOW)/final/wave_packer.odb ;
+
+$(R13_FLOW)/final/wave_packer.gds: $(R13_FLOW)/final/wave_packer.def scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd gds=$@ | tee $(@D)/gds.log
