@@ -118,10 +118,10 @@ HANDOFF_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 .PHONY: handoff-load handoff-load-1.0 handoff-1.0 handoff-load-1.1 bench-1.0-on-1.1
 
-# make handoff writes the views of every release, those of releases 1.1 and
-# 1.2 by the rules below run on their own final databases (handoff-1.1 and
-# handoff-1.2).
-handoff: handoff-1.0 handoff-1.1 handoff-1.2
+# make handoff writes the views of every release, those of releases 1.1, 1.2
+# and 1.3 by the rules below run on their own final databases (handoff-1.1,
+# handoff-1.2 and handoff-1.3).
+handoff: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3
 
 handoff-1.0: $(HANDOFF)/wave_packer.gds $(HANDOFF)/wave_packer.lef $(HANDOFF)/wave_packer.v $(HANDOFF)/wave_packer.spef \
   $(VIEW_LIBS) $(VIEW_SDCS) $(HANDOFF)/wave_packer_bumps.csv $(HANDOFF)/ir/wave_packer_ir.rpt
@@ -169,7 +169,7 @@ $(HANDOFF)/ir/wave_packer_ir.rpt: $(HANDOFF_WORK)/workload/workload.vcd $(HANDOF
 	  $(@D)/ir_map.png --lef $(HANDOFF)/wave_packer.lef --title "Static IR drop of $(FINAL_DB) at the peak workload (estimate)"
 
 # Load the views once into the tools that consume them
-handoff-load: handoff-load-1.0 handoff-load-1.1 handoff-load-1.2
+handoff-load: handoff-load-1.0 handoff-load-1.1 handoff-load-1.2 handoff-load-1.3
 
 handoff-load-1.0: $(HANDOFF)/wave_packer.lef $(HANDOFF)/wave_packer.v $(HANDOFF)/wave_packer.spef $(VIEW_LIBS) $(VIEW_SDCS)
 	HANDOFF=$(HANDOFF) $(OPENROAD) -log $(HANDOFF)/load_openroad.log scripts/handoff_load.tcl | grep '^handoff-load'
@@ -362,15 +362,16 @@ bumps-bad: $(BUMPS_DATABASE)
 	@echo "bumps-bad: the pad moved to VSS was caught"
 
 # Whole sign-off from a clean checkout
-# make signoff builds the three releases, release 1.1 by its ECO on release
-# 1.0's final database and release 1.2 by its spare stage on release 1.1's,
-# and signs off the newest with one sign-off run and every project check,
-# each with its failing input (checks-1.2). The earlier releases' hand-off
-# views and sign-off runs are targets of their own, and signoff-releases
-# signs off all three. A target fails at the end if any run or check failed.
-# SIGNOFF OPEN (exit 0) means that every miss stands in signoff/pending.
-# SIGNOFF_ARGS can add --record, which writes a run's figures to runs/, or
-# --release.
+# make signoff builds the four releases, release 1.1 by its ECO on release
+# 1.0's final database, release 1.2 by its spare stage on release 1.1's and
+# release 1.3 by its metal-only change on release 1.2's, and signs off the
+# newest with one sign-off run and every project check, each with its failing
+# input (checks-1.3). The earlier releases' hand-off views and sign-off runs
+# are targets of their own, and signoff-releases signs off all four, one
+# after another, each with its own checks. A target fails at the end if any
+# run or check failed. SIGNOFF OPEN (exit 0) means that every miss stands in
+# signoff/pending. SIGNOFF_ARGS can add --record, which writes a run's
+# figures to runs/, or --release.
 SIGNOFF_ARGS ?= -j 7
 .PHONY: signoff-run-1.0 signoff-run-1.1 signoff-run-1.2 signoff-releases checks-1.0
 
@@ -393,9 +394,9 @@ SIGNOFF_VERDICTS = status=0; \
 	  [ "$$(cat build/signoff_$$run.status)" = 0 ] || { echo "signoff: the $$run run exited $$(cat build/signoff_$$run.status)"; status=1; }; \
 	done
 
-signoff: signoff-run-1.2
-	$(call SIGNOFF_VERDICTS,1.2); \
-	$(MAKE) checks-1.2 || status=1; \
+signoff: signoff-run-1.3
+	$(call SIGNOFF_VERDICTS,1.3); \
+	$(MAKE) checks-1.3 || status=1; \
 	exit $$status
 
 # Release 1.0's project checks, each with its failing input
@@ -410,12 +411,13 @@ checks-1.0: gds
 # Sign-off of every release
 # The runs go one after another, so that each run with --record rewrites
 # runs/signoff.csv alone and every release's rows stand in it afterwards.
-signoff-releases: gds $(ECO_FLOW)/final/wave_packer.gds $(SPARE_FLOW)/final/wave_packer.gds
+signoff-releases: gds $(ECO_FLOW)/final/wave_packer.gds $(SPARE_FLOW)/final/wave_packer.gds $(R13_FLOW)/final/wave_packer.gds
 	$(MAKE) signoff-run-1.0
 	$(MAKE) signoff-run-1.1
 	$(MAKE) signoff-run-1.2
-	$(call SIGNOFF_VERDICTS,full 1.1 1.2); \
-	for checks in checks-1.0 checks-1.1 checks-1.2; do \
+	$(MAKE) signoff-run-1.3
+	$(call SIGNOFF_VERDICTS,full 1.1 1.2 1.3); \
+	for checks in checks-1.0 checks-1.1 checks-1.2 checks-1.3; do \
 	  $(MAKE) $$checks || { echo "signoff-releases: $$checks failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -431,7 +433,7 @@ coverage: build/views/fakeregfile_32x46.lib
 # routability passes, which take about 20 minutes on one thread and which
 # none of CI's checks depend on. The released flow places to its own 10%.
 ci:
-	PLACE_OVERFLOW=0.7 $(MAKE) -j 15 model-test fourstate-bad clock-gates-bad function function-1.1 coverage close-latency-bad \
+	PLACE_OVERFLOW=0.7 $(MAKE) -j 15 model-test fourstate-bad clock-gates-bad function function-1.1 function-1.3 coverage close-latency-bad \
 	  early check-floorplan check-floorplan-bad slvt-bad bumps-bad
 
 test: ci
@@ -907,3 +909,146 @@ $(R13_FLOW)/final/wave_packer.def: $(R13_FLOW)/final/wave_packer.odb ;
 
 $(R13_FLOW)/final/wave_packer.gds: $(R13_FLOW)/final/wave_packer.def scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd def_file=$< -rd gds=$@ | tee $(@D)/gds.log
+
+# Failing input of the change check: spare_g74_xor2_0 moved onto a logic
+# cell in a copy of the spliced database
+.PHONY: change-check-bad-1.3 report-1.3
+
+change-check-bad-1.3: $(R13_FLOW)/route/wave_packer.odb
+	rm -rf $(R13)/checks/change_bad
+	mkdir -p $(R13)/checks/change_bad
+	DATABASE=$< BAD_DATABASE=$(R13)/checks/change_bad/wave_packer.odb $(OPENROAD) scripts/change_check_bad.tcl \
+	  | grep '^change-check-bad'
+	! FLOW_DIR=$(R13_FLOW) DATABASE=$(R13)/checks/change_bad/wave_packer.odb REPORT=$(R13)/checks/change_bad/check.rpt \
+	  openroad -no_init -no_splash -exit eco/release_1_3/check.tcl | tee $(R13)/checks/change_bad/check.log \
+	  | grep '^check change: [0-9]* markers'
+	grep -q 'checker markers at the change' $(R13)/checks/change_bad/check.log
+	@echo "change-check-bad-1.3: the spare moved onto a logic cell was caught"
+
+# Timing of the changed paths before and after the change at each corner
+# The start database is linked into a folder of its own, because the report
+# writes its SPEF beside the database.
+report-1.3: $(R13_FINAL) $(R13_START)
+	mkdir -p $(R13)/before/final
+	ln -sf $(abspath $(R13_START)) $(R13)/before/final/wave_packer.odb
+	for flow in $(R13)/before $(R13_FLOW); do \
+	  for corner in slow typical fast; do \
+	    CORNER=$$corner FLOW_DIR=$$flow $(OPENROAD) -log $$flow/final/paths_$$corner.log eco/release_1_3/report.tcl > /dev/null \
+	      || { echo "report-1.3: the report of $$flow at $$corner failed"; exit 1; }; \
+	    echo "report-1.3: $$flow"; grep '^report-1.3' $$flow/final/paths_$$corner.log; \
+	  done; \
+	done
+
+# Release 1.3 spread check of the spares that are still free
+# It fails on a spare outside the plan with an input off its tie net or an
+# output connected, on a planned spare still tied, and on a moved spare. The
+# logic cells that have no complete group within reach are listed in the
+# check's folder.
+.PHONY: spares-1.3 spares-1.3-bad handoff-1.3 handoff-load-1.3 checks-1.3 signoff-run-1.3 signoff-1.3 bench-1.3-bad
+
+spares-1.3: $(R13_FINAL) $(R13_START)
+	mkdir -p $(R13)/checks
+	DATABASE=$(R13_FINAL) START_DATABASE=$(R13_START) LIST_OUT=$(R13)/checks/uncovered.csv \
+	  $(OPENROAD) scripts/check_spares_1_3.tcl | grep '^spares-1.3'
+
+# Failing input: a copy with spare_g74_buf_0/A, which the plan leaves free,
+# taken off its tie net
+spares-1.3-bad: $(R13_FINAL) $(R13_START)
+	rm -rf $(R13)/checks/spares_bad
+	mkdir -p $(R13)/checks/spares_bad
+	DATABASE=$(R13_FINAL) BAD_DATABASE=$(R13)/checks/spares_bad/wave_packer.odb $(OPENROAD) scripts/spare_bad_1_3.tcl \
+	  | grep '^spare-bad-1.3'
+	! DATABASE=$(R13)/checks/spares_bad/wave_packer.odb START_DATABASE=$(R13_START) $(OPENROAD) scripts/check_spares_1_3.tcl \
+	  | tee $(R13)/checks/spares_bad/check.log | grep '^spares-1.3: \(FAIL\|PASS\)'
+	grep -q '^spares-1.3: FAIL (free spare pins off .*spare_g74_buf_0/A on spare_bad_input' $(R13)/checks/spares_bad/check.log
+	@echo "spares-1.3-bad: the free spare taken off its tie net was caught"
+
+# Release 1.3's bench on release 1.1's sources must fail
+# Release 1.1 reads VERSION 0x02 and STATUS bit 3 as 0. The whole bench
+# fails there on the version read at start-up. The runs that check
+# MEMORY_TEST_BUSY in a test (bist, reset_core, reset_ahb) are then run
+# again with +id_version=2, which expects release 1.1's version, so that
+# their STATUS checks are seen to fail too.
+BENCH_13_BAD := $(R13)/bench_bad
+bench-1.3-bad: $(R13)/design.json $(ECO)/design.json build/views/fakeregfile_32x46.lib
+	mkdir -p $(BENCH_13_BAD)
+	python3 -c 'import json; d = json.load(open("$(ECO)/design.json")); r = json.load(open("$(R13)/design.json")); \
+	  d["bench"] = r["bench"]; d["model"] = r["model"]; json.dump(d, open("$(BENCH_13_BAD)/design.json", "w"), indent=2); \
+	  d["bench"]["plusargs"] = ["+test=%s +id_version=2" % t for t in ("bist", "reset_core", "reset_ahb")]; \
+	  json.dump(d, open("$(BENCH_13_BAD)/design_busy.json", "w"), indent=2)'
+	for design in design design_busy; do \
+	  sed -e "s|^design = .*|design = \"$(BENCH_13_BAD)/$$design.json\"|" \
+	    -e 's|^# Release 1.3:.*|# Generated by make bench-1.3-bad from signoff/wave_packer_1_3.toml|' \
+	    signoff/wave_packer_1_3.toml > $(BENCH_13_BAD)/$$design.toml; \
+	  grep -q "^design = \"$(BENCH_13_BAD)/$$design.json\"" $(BENCH_13_BAD)/$$design.toml || exit 1; \
+	done
+	! signoff run $(BENCH_13_BAD)/design.toml --only bench -j 4 --out build/signoff_bench_1.3_bad \
+	  | tee $(BENCH_13_BAD)/bench.log
+	grep -q 'SIGNOFF FAIL' $(BENCH_13_BAD)/bench.log
+	! signoff run $(BENCH_13_BAD)/design_busy.toml --only bench -j 4 --out build/signoff_bench_1.3_bad_busy \
+	  | tee $(BENCH_13_BAD)/bench_busy.log
+	for test in bist reset_core reset_ahb; do \
+	  grep "fail run/test=$$test,id_version=2: BENCH FAIL .*STATUS" $(BENCH_13_BAD)/bench_busy.log \
+	    || { echo "bench-1.3-bad: run $$test did not fail on STATUS"; exit 1; }; \
+	done
+	@echo "bench-1.3-bad: release 1.3's bench failed on release 1.1's sources, on the version and on STATUS"
+
+# Release 1.3 hand-off views
+# The same rules as release 1.0's, run on release 1.3's final database, and
+# the spare table with each spare free or used. The abstract, the pin table
+# and the bump table must equal release 1.2's, header lines aside.
+HANDOFF_R13 := build/handoff_1.3
+R13_MADE := -o $(R13_FLOW)/eco/wave_packer.odb
+
+handoff-1.3: $(R13_FLOW)/final/wave_packer.gds $(R13)/design.json handoff-1.2
+	DESIGN_JSON=$(R13)/design.json $(MAKE) $(R13_MADE) handoff-1.0 FLOW=$(R13_FLOW) ECO_START=$(ECO_START) \
+	  HANDOFF=$(HANDOFF_R13) HANDOFF_WORK=$(HANDOFF_R13)_work \
+	  HANDOFF_BENCH="$$(python3 -c 'import json; print(" ".join(json.load(open("$(R13)/design.json"))["bench"]["files"]))')"
+	DATABASE=$(R13_FINAL) HANDOFF=$(HANDOFF_R13) $(OPENROAD) scripts/handoff_spares_1_3.tcl | grep '^handoff-spares'
+	status=0; \
+	for view in wave_packer.lef wave_packer_pins.csv wave_packer_pins.rst wave_packer_bumps.csv; do \
+	  diff -q <(grep -v '^\(#\|COMMENT\)' $(HANDOFF_SPARE)/$$view) <(grep -v '^\(#\|COMMENT\)' $(HANDOFF_R13)/$$view) > /dev/null \
+	    && echo "handoff-1.3: $$view equals release 1.2's" \
+	    || { echo "handoff-1.3: $$view differs from release 1.2's"; status=1; }; \
+	done; \
+	exit $$status
+
+handoff-load-1.3: handoff-1.3
+	$(MAKE) $(R13_MADE) handoff-load-1.0 FLOW=$(R13_FLOW) ECO_START=$(ECO_START) HANDOFF=$(HANDOFF_R13) \
+	  HANDOFF_WORK=$(HANDOFF_R13)_work
+
+# Release 1.3's sign-off run
+signoff-run-1.3: $(R13_FLOW)/final/wave_packer.gds $(R13)/design.json $(R13)/synth/wave_packer.v build/views/fakeregfile_32x46.lib
+	signoff run signoff/wave_packer_1_3.toml $(SIGNOFF_ARGS) --out build/signoff_1.3 > build/signoff_1.3.log 2>&1; \
+	  echo $$? > build/signoff_1.3.status
+
+signoff-1.3: $(R13_FLOW)/final/wave_packer.gds $(R13)/design.json $(R13)/synth/wave_packer.v build/views/fakeregfile_32x46.lib
+	signoff run signoff/wave_packer_1_3.toml $(SIGNOFF_ARGS) --out build/signoff_1.3
+
+# Release 1.3's project checks, each with its failing input
+# The layout checks read release 1.3's final database, the simulation checks
+# release 1.3's sources. Release 1.2's spread check fails on any used spare
+# and is not run here; spares-1.3 stands in its place. The bump map is
+# written to the build folder and compared with the committed one, header
+# aside.
+checks-1.3: $(R13_FLOW)/final/wave_packer.gds $(R13)/design.json
+	status=0; \
+	for check in check-floorplan check-floorplan-bad clock-tree clock-tree-bad scan-shift scan-shift-bad slvt slvt-bad \
+	  slvt-spares-bad spare-checks-bad bumps-bad; do \
+	  $(MAKE) $$check FINAL_DATABASE=$(R13_FINAL) FLOORPLAN_DATABASE=$(R13_FINAL) SCAN_DATABASE=$(R13_FINAL) \
+	    SLVT_BAD_DATABASE=$(R13_FINAL) BUMPS_DATABASE=$(R13_FINAL) SPARE_DATABASE=$(R13_FINAL) \
+	    SPARE_BAD=$(R13)/checks/spare_bad || { echo "checks-1.3: $$check failed"; status=1; }; \
+	done; \
+	for check in spares-1.3 spares-1.3-bad change-check-bad-1.3 bench-1.3-bad; do \
+	  $(MAKE) $$check || { echo "checks-1.3: $$check failed"; status=1; }; \
+	done; \
+	for check in fourstate fourstate-bad close-latency close-latency-bad clock-gates clock-gates-bad; do \
+	  DESIGN_JSON=$(R13)/design.json CHECK_DIR=$(R13)/checks/$$check $(MAKE) $$check || { echo "checks-1.3: $$check failed"; status=1; }; \
+	done; \
+	BUMPS_OUT=$(R13)/checks/bumps DATABASE=$(R13_FINAL) $(OPENROAD) scripts/bump_map.tcl || status=1; \
+	for file in wave_packer.bumps.toml:signoff bump_map.rst:doc; do \
+	  diff <(tail -n +2 $(R13)/checks/bumps/$${file%%:*}) <(tail -n +2 $${file##*:}/$${file%%:*}) > /dev/null \
+	    && echo "checks-1.3: $${file%%:*} equals the committed one" \
+	    || { echo "checks-1.3: $${file%%:*} differs from the committed one"; status=1; }; \
+	done; \
+	exit $$status

@@ -6,7 +6,9 @@ RTL was written, and the synthesis and placement runs found R12 and R13 in the
 built design. E1 is the review of the change made for release 1.1, and SP1
 to SP10 that of the spare cells of release 1.2, whose plan was read against
 the checks that release 1.1 passes and against the time that a clean build
-takes. Every
+takes. M1 to M4 are the review of release 1.3's metal-only change, read
+against the register file's reset and status copy, the spare ties and
+release 1.2's checks. Every
 fault found is listed below with a case that shows it, and the design
 described in the Wave Packer Design Specification and the Wave Packer
 Interface already contains each fix. A serious fault breaks the
@@ -359,3 +361,54 @@ Testbench runs are named by their ``+test`` argument.
        again, none in round 2 of the working build; sign-off's routing,
        DRC and LVS checks passed on that build and on the clean checkout
        of commit b501430, whose round 1 passed.
+   * - M1
+     - Each spare input sits on a tie net through a wire of its own. Taking
+       it off changes that tie net too, so a mapping whose table names 15
+       nets reroutes 17, and a goal for rerouted nets fixed at the table's
+       count fails.
+     - serious
+     - The change plan lists each tie net that loses a pin, and the goal
+       counts them: 8 nets that gain a pin, 7 new nets and the two tie nets
+       of group spare_g74, 17 in all, fixed in release 1.3's configuration
+       before the routing run.
+     - Sign-off's ``frozen`` figure ``nets_rerouted`` against that goal of
+       at most 17 (run r18).
+   * - M2
+     - A core reset alone during a running memory test leaves the AHB copy
+       of the test state unrefreshed for a few AHB cycles, so a STATUS read
+       in the first cycle after it gives MEMORY_TEST_BUSY 1, as BIST_STATUS
+       gives RUNNING 1. A bench that expects 0 after each reset fails on a
+       correct design.
+     - serious
+     - After an AHB reset, alone or with the core, the first read gives 0;
+       after a core reset alone it equals BIST_STATUS beside it, and 0 once
+       the copy has refreshed, as the Wave Packer Interface says.
+     - Release 1.3's bench, runs ``reset_core`` and ``reset_ahb``: a core
+       reset alone, an AHB reset alone and both together in the middle of
+       a test, with a STATUS read in the first AHB cycle after each release.
+       Shown failing on release 1.1's sources (``make bench-1.3-bad``).
+   * - M3
+     - STATUS and BIST_STATUS are two transfers at least two AHB cycles
+       apart, and the status copy is refreshed about every 6 to 8 AHB
+       cycles. When it is refreshed between them, a bench that requires
+       both to agree fails at random, more often in gate simulation from
+       random start states.
+     - medium
+     - Each STATUS read is compared with the BIST_STATUS reads just before
+       and just after it, and passes when it equals either.
+     - Release 1.3's bench on the RTL (``make function-1.3``, CI) and on
+       the netlists in sign-off's gate simulation (run r18).
+   * - M4
+     - Release 1.2's spread check fails as soon as one spare input leaves
+       its tie net, and its failing input (a quarter of the groups taken
+       out) no longer fails once cells beyond reach are only listed.
+       Running it among release 1.3's checks fails them.
+     - medium
+     - Release 1.2's spread check stays as it is for release 1.2. Release
+       1.3 has its own, which counts only the spares still free, lists the
+       logic cells left without a complete group within 15 um, and fails
+       on a spare outside the plan that is off its tie net or drives a net,
+       on a planned spare still tied, and on a moved spare.
+     - ``make spares-1.3`` and its failing input ``make spares-1.3-bad``
+       (one more spare taken off its tie net) in ``make checks-1.3``
+       (run r18); ``make spares`` stays in release 1.2's checks.

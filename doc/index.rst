@@ -13,3 +13,5 @@ ASAP7.
    design_review
    bump_map
    integration
+   releases
+   commands

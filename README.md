@@ -21,359 +21,107 @@ congestion map of global routing is in
 
 ## Targets
 
-Figures are from run r09 at commit 68e0f0e unless another run is named; runs are
-listed in [runs/index.rst](runs/index.rst). Every flow figure of r09 is the same as
-in run r08, whose final database r09 reproduced from the sources.
+Figures are release 1.2's, from sign-off in run r16 (a clean checkout of commit
+b501430) or from run r17 on the same build. Rows that name run r09 give release
+1.0's figure, from the clean checkout of commit 68e0f0e. Runs are listed in
+[runs/index.rst](runs/index.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, all-unique stream | at least 2.0 triangles per cycle | 2.001 | r09 sign-off bench |
 | throughput, each index pattern | at least 2.0 triangles per cycle | 2.003 for unique, pool, strip, fan, degenerate and mixed (`+test=reuse`) | r09 sign-off bench |
 | close latency | at most 10 core cycles | 8 (`make close-latency`) | r09 sign-off bench |
-| placed cells | about 48,000 (the statement of work's estimate) | 55,853 logic cells, of which 374 tie cells, and 59,799 instances with taps, at TAG_DEPTH 32, the smallest allowed depth; 55,007 cells after synthesis, broken down by unit in the specification's sizing section (above the estimate) | r09 |
-| outline | 1.3 times as tall as wide, 48% starting utilization; die area at most 19,072 um2 | 121.12 x 157.46 um (19,071.6 um2), 48.0%, frozen at RTL freeze | r09 floorplan |
-| setup at SS, 5% OCV, 33 ps uncertainty | 0 | +9.5 ps in `func` after the ECO's one threshold swap (-9.2 ps on one endpoint of the routed database before it, flow's own extraction) | r09 sign-off |
-| hold at SS and FF | 0 | +7.8 ps at FF, +19.5 ps at SS, both modes | r09 sign-off |
-| clock tree plan | insertion and skew targets of the specification | core_clk 293.1 ps and 53.0 ps skew at SS, 168.8 ps and 44.2 ps at FF; memory clock pins 4.7 to 42.3 ps from the mean at SS; ahb_clk 194.1 ps and 10.5 ps at SS (`make clock-tree`, final database) | r09 |
+| placed cells | about 48,000 (the statement of work's estimate) | 56,417 logic cells at TAG_DEPTH 32, the smallest allowed depth (above the estimate), and 1,078 spares and 154 tie cells counted apart from them | r16 |
+| outline | 1.3 times as tall as wide, 48% starting utilization, die area at most 19,072 um2 | 121.12 x 157.46 um (19,071.6 um2), 48.0%, frozen at RTL freeze | r09 floorplan |
+| setup at SS, 5% OCV, 33 ps uncertainty | 0 | +7.8 ps in `func` (+166.6 ps at TT, +228.6 ps at FF) | r16 sign-off |
+| hold at SS and FF | 0 | +16.6 ps at SS, +6.1 ps at FF in `func` (+11.7 ps at TT) | r16 sign-off |
+| clock tree plan | insertion and skew targets of the specification | `core_clk` skew 52.9 ps at SS (r16 sign-off). Release 1.0's insertion at SS: `core_clk` 293.1 ps, `ahb_clk` 194.1 ps (`make clock-tree`, r09) | r16 sign-off, r09 |
 | clock pin slew at TT | at most 60 ps | 19.2 ps on register clock pins, none over | r09 sign-off |
 | slew, capacitance and fanout | Liberty and SDC limits | all 13 items pass in both modes at SS, TT and FF | r09 sign-off |
-| SLVT share | at most 32% | 0.67% (375 of 55,853 logic cells, final database) | r09 |
+| SLVT share | at most 32% | 0.69% of 56,417 logic cells, and 0.68% with the 1,232 spares and tie cells, none of which is SLVT (`make slvt`) | r17 |
 | signal layers | M1 to M7, M8 and M9 power only | held by the floorplan check and by sign-off's routing layer limits | r09 |
-| scan | eight chains, balanced within each clock | 760 or 761 core flops a chain, 372 AHB flops; every chain shifts (`make scan-shift`, final database) | r09 |
-| static IR drop | 3% at 1.25 times peak power | 1.93% on VDD (13.5 mV, at a memory of the east column) and 1.45% on VSS at the workload's 41.6 mW, against 2.4% there; an estimate, since the memories' power is the specification's 1.2 mW each on an abstract model, and sign-off counts 16.15 mW for the twelve with the model's leakage and pin switching (r10 power run) | r09 sign-off |
-| DRC, LVS | no class of error beyond a stock block's | no error beyond the stock classes in the 42 of 208 windows drawn; LVS clean | r09 sign-off |
+| scan | eight chains, balanced within each clock | 760 or 761 core flops a chain, 372 AHB flops, and every chain shifts (`make scan-shift`, final database) | r09 |
+| static IR drop | 3% at 1.25 times peak power | 1.93% on VDD at the workload's 41.67 mW, an estimate, since the memories' power is the specification's 1.2 mW each on an abstract model | r16 sign-off |
+| DRC, LVS | no class of error beyond a stock block's | sign-off's routing, DRC and LVS checks pass | r16 sign-off |
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | r09 sign-off |
-| mutants | sign-off's bars | 30 of 30 and 19 of 20 caught; the survivor (`u_reuse_lookup.pair_valid` stuck at 1 in the tag group gate enables) is caught by `make clock-gates` | r09 sign-off |
+| mutants | sign-off's bars | 30 of 30 and 19 of 20 caught, and the survivor (`u_reuse_lookup.pair_valid` stuck at 1 in the tag group gate enables) is caught by `make clock-gates` | r09 sign-off |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit **68e0f0e**, and the design is signed off. Run r09 cloned that
-commit into an empty folder and ran `make -j 8 signoff SIGNOFF_ARGS="-j 10 --record"`,
-synthesis included. Its whole `signoff run` ended
+| release | commit | change | verdict | run record |
+|---|---|---|---|---|
+| 1.0 | 68e0f0e | the design from RTL (frozen at commit 869ef4f) to GDS | signed off (SIGNOFF PASS from a clean checkout, and the release run passed) | [r09](runs/r09_clean_checkout.rst), [release 1.0](runs/release_1.0.rst) |
+| 1.1 | 20c5abc | TRIANGLE_STALL_CYCLES at 0x044 and ID.VERSION 0x02, by an ECO on release 1.0's final database | signed off (SIGNOFF PASS with the release bars from a clean checkout) | [r13](runs/r13_clean_checkout_1_1.rst), ECO in [r12](runs/r12_eco_release_1_1.rst) |
+| 1.2 | b501430 | 77 groups of 14 spare cells on release 1.1's final database, for later changes in metal alone | signed off (SIGNOFF PASS with `--record` and with `--release` from a clean checkout) | [r16](runs/r16_spare_cells_1_2.rst), views in [r17](runs/r17_views_releases_1_2.rst) |
+| 1.3 (in progress) | — | ID.VERSION 0x03 and STATUS.MEMORY_TEST_BUSY, made in metal alone with spare cells | not signed off yet | — |
 
-    SIGNOFF PASS wave_packer: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+Each release's narrative, its figures beside the release before it, and the
+runs that failed on the way are in [doc/releases.rst](doc/releases.rst).
 
-and every project check passed and caught its bad input. The release run,
-`signoff run signoff/wave_packer.toml --release`, judged the same build once it was
-complete, beside r09's own `signoff run`, and ended
+## Open
 
-    SIGNOFF PASS wave_packer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+None of these fails a check. [doc/releases.rst](doc/releases.rst) and
+[doc/commands.rst](doc/commands.rst) give each in full.
 
-with signoff/pending empty, in 96 minutes. Its lock check compared the locked limits,
-which r09's run had no copy of in its clean folder, and each of its 22 recorded
-figures equals the value in runs/signoff.csv that r09 wrote.
-The records are [runs/r09_clean_checkout.rst](runs/r09_clean_checkout.rst) and
-[runs/release_1.0.rst](runs/release_1.0.rst). Later commits change records and
-documents, and commit 8d148b2 changes the bench and CI only, neither of which
-`make signoff` builds the database from. The bench calls each test in a process
-of its own, with the same output from every run on the RTL and on the netlists
-([runs/r10_bench_processes.rst](runs/r10_bench_processes.rst)). CI's global
-placement stops at its own overflow target, and `flow/place.tcl` without it gives
-the release's placement exactly. `make signoff` now also runs the bump map check's
-good run.
-Run r13 built release 1.0 again in a clean clone, with a final DEF identical to
-r10's, and its release run passed again
-([runs/r13_clean_checkout_1_1.rst](runs/r13_clean_checkout_1_1.rst)).
+Release 1.2:
+- The spread check measures to each group's centre and passes (14.78 um against
+  the 15 um reach), but the scan flop of some groups stands up to about 40 um
+  from the other spares. A later change that needs a flop may find it farther
+  than 15 um away.
+- The tie check leaves out markers at a spare that the router's checker does not
+  report again in a 2 um box. Sign-off's routing and DRC checks judge the
+  spliced wires.
+- The tie check's markers between existing nets were not read one by one. None
+  of the clean build's 610 markers came back in a 2 um box (`make
+  spare-markers`, run r17), so all are taken as tile edge markers.
 
-## Release 1.1
+Release 1.1:
+- Release 1.0's bench fails on release 1.1 at its ID.VERSION check (`make
+  bench-1.0-on-1.1`, a listed miss).
+- The ECO's 35 hold buffers keep the repair's names, not the ECO's prefix.
+- The failing inputs of the project's checks run on release 1.0 only.
+- Run r13 built release 1.0 from commit e1baf3e and signed it off from commit
+  20c5abc. Runs r16 and r17 built and signed off releases 1.0 and 1.1 in one
+  piece, with `--record` but not `--release`.
 
-Release 1.1 adds the read-only register TRIANGLE_STALL_CYCLES at 0x044 and reads
-0x02 in ID.VERSION. It is made as an ECO on release 1.0's final database, and
-release 1.0's RTL, constraints and flow scripts stay as they are: the change is a
-set of patches in `eco/` that make applies to a copy of the sources, and
-`eco/functional_eco.tcl` brings the new registers and the new read path to
-`ahb_hrdata` into the routed database. Release 1.1 has a sign-off configuration
-of its own, signoff/wave_packer_1_1.toml, with the same locked limits, a
-`[frozen]` table against release 1.0's final database and goals for the size of
-the change and for the new counter's bench run.
-
-Release 1.1 is commit **20c5abc**, and it is signed off. Run r13 built both
-releases in an empty folder, release 1.0 from commit e1baf3e and then, moved to
-20c5abc (which changes none of release 1.0's flow inputs), release 1.1 by
-`make -j 8 signoff SIGNOFF_ARGS="-j 7 --release"`. Both sign-off runs applied
-the release bars and ended
-
-    SIGNOFF PASS wave_packer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS wave_packer_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-with signoff/pending empty. Every project check passed on both releases and
-caught its bad input on release 1.0. Release 1.0's layout and release
-1.1's ECO came out identical to runs r10 and r12, and every recorded figure of
-both equals runs/signoff.csv. The record is
-[runs/r13_clean_checkout_1_1.rst](runs/r13_clean_checkout_1_1.rst).
-
-Run r12 made the ECO on the final database of run r10, a rebuild of release 1.0
-with r09's figures
-([runs/r12_eco_release_1_1.rst](runs/r12_eco_release_1_1.rst)). It added 1,116
-cells (97 scan flops, 975 cells of the new cones, 9 scan enable buffers and 35
-hold buffers), swept the 552 cells of the old read path, moved and resized no
-old cell, and routed 2,300 nets again with 0 violations. Its `signoff run` of
-signoff/wave_packer_1_1.toml with `--record` ended
-
-    SIGNOFF PASS wave_packer_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-and `make checks-1.1` passed every project check on it. The first ECO run, r11
-([runs/r11_eco_release_1_1.rst](runs/r11_eco_release_1_1.rst)), had left 72 scan
-enable pins over the slew limit and the core scan chains two flops apart; r12's
-ECO gives the new flops scan enable buffers of their own and balances the chains.
-Figures that change from release 1.0:
-
-| target | release 1.0 (r09) | release 1.1 (r12) |
-|---|---|---|
-| setup at SS | +9.5 ps | +7.9 ps, after 6 threshold swaps on new cells |
-| hold at SS and FF | +7.8 ps at FF | +6.0 ps at FF, +16.5 ps at SS |
-| SLVT share | 0.67% | 0.69% |
-| scan | 760 or 761 core flops a chain, 372 AHB | 769 or 770 core flops a chain, 404 AHB |
-| `ahb_clk` insertion and skew at SS | 194.1 ps, 10.5 ps | 200.2 ps, 9.3 ps |
-| `core_clk` insertion and skew at SS | 293.1 ps, 53.0 ps | 293.1 ps, 52.9 ps |
-| cell area, sign-off | 7,602.1 um2 | 7,675.9 um2 |
-| power at the workload | 41.63 mW | 41.66 mW |
-| static IR drop, sign-off (an estimate) | 1.93% VDD, 1.45% VSS | 1.93% VDD, 1.45% VSS |
-| static IR drop, hand-off report (an estimate) | 1.87% VDD, 1.40% VSS at 42.65 mW (r10) | 1.88% VDD, 1.40% VSS at 42.73 mW |
-| LEF abstract, pin and bump tables | | byte-identical to release 1.0's |
-
-Release 1.0's bench cannot pass unchanged on release 1.1, since each of its
-tests reads ID at start-up and expects VERSION 0x01. `make bench-1.0-on-1.1`
-runs it through sign-off's bench and gate simulation on release 1.1's RTL and
-netlists: all 12 RTL runs and all 24 netlist runs fail at that check (r12), and
-the run stands as a listed miss. Release 1.1's bench keeps release 1.0's tests
-and changes only the version, the unmapped list and the counter loops, as the
-amended interface does.
-
-## Release 1.2
-
-Release 1.2 is release 1.1 with spare cells, so that a change after tape-out
-can be made in the metal layers alone: 77 groups of 14 spares (two inverters,
-a buffer, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, the chains'
-scan flop, a tie-high and a tie-low cell), each input held low by one of its
-group's two tie cells, placed by a stage of their own on release 1.1's final
-database (`spare/`), with the tie wires routed while every other net is held
-and spliced into the database. It has its own sign-off configuration,
-signoff/wave_packer_1_2.toml, with a `[frozen]` table against release 1.1's
-final database and goals for the spares and the tie nets. The specification's
-section Spare cells gives the mix and its reasons, and the integration guide's
-section Release 1.2 how a later change uses the spares.
-
-Release 1.2 is commit **b501430**, and it is signed off. Run r16
-([runs/r16_spare_cells_1_2.rst](runs/r16_spare_cells_1_2.rst)) cloned that
-commit into an empty folder and ran `make -j 8 signoff SIGNOFF_ARGS="-j 7
---record"` in 4 h 31 min: it built release 1.0, release 1.1 and release 1.2
-(GDS at 3 h 48 min), gave SIGNOFF PASS on release 1.2 (29 passed; routing,
-DRC, LVS, `frozen` and the goals among them) and passed every project check
-with its failing input. The release run with `--release` on that build
-passed (SIGNOFF PASS, 30 passed, its record check against
-release 1.2's rows in runs/signoff.csv among them). Later commits (2e6a583 and the documents) change nothing
-that `make signoff` builds.
-Run r17 ([runs/r17_views_releases_1_2.rst](runs/r17_views_releases_1_2.rst))
-made release 1.2's hand-off views and its timing report on the same clean
-build, moved to commit b9a1380, and signed off all three releases one after
-another with `make signoff-releases SIGNOFF_ARGS="-j 7 --record"`: SIGNOFF
-PASS on each, every project check of each release passing, and every
-release's rows still in runs/signoff.csv, unchanged. Its SLVT check had
-counted the spares among the logic cells. Commit 1929343 counts them apart
-and adds a failing input in which only the spares take the share over 32%,
-and `make checks-1.2` at commit 41d4df5 passed again on the same build.
-
-- Run r14 ([runs/r14_spare_cells_1_2.rst](runs/r14_spare_cells_1_2.rst),
-  commits 463cf3e and 07d214b) failed sign-off's routing, DRC and LVS checks
-  on shorts and spacing faults between the spare scan flops or the tie wires
-  and existing wires. Run r15
-  ([runs/r15_spare_cells_1_2.rst](runs/r15_spare_cells_1_2.rst), commit
-  9fd1c23) barred the scan flop from sites under other nets' M2, which ended
-  the shorts, but its stage stopped after three rounds with 14 corner spacing
-  markers at tie wires.
-- Run r16 ([runs/r16_spare_cells_1_2.rst](runs/r16_spare_cells_1_2.rst))
-  found the cause: the router keeps corner spacing to obstructions but not
-  to the special wiring that holds the other nets. The routing session now
-  adds the held shapes within 0.6 um of the tie nets' route guides again as
-  obstructions (commit 42bda5c), and the stage's check counts a marker at a
-  spare only if the router's checker reports it again in a 2 um box around
-  it, since the checker reports false markers on the edges of its 3.99 um
-  tiles (commit b501430). The commit after it (2e6a583) gives `make
-  spare-report` a constraint check that allows the spare flops' tied clock
-  pins; it changes nothing that `make signoff` builds.
-
-Figures of run r16's clean checkout beside release 1.1's, from sign-off:
-
-| target | release 1.1 (r13) | release 1.2 (r16) |
-|---|---|---|
-| setup in `func` at SS, TT, FF | +7.9, +166.6, +228.5 ps | +7.8, +166.6, +228.6 ps |
-| hold in `func` at SS, TT, FF | +16.5, +11.7, +6.0 ps | +16.6, +11.7, +6.1 ps |
-| `core_clk` skew at SS | 52.9 ps | 52.9 ps |
-| cell area, sign-off | 7,675.9 um2 | 7,808.3 um2 |
-| wire length | 461,500 um | 463,397 um |
-| power at the workload (an estimate) | 41.66 mW | 41.67 mW |
-| static IR drop (an estimate) | 1.93% VDD | 1.93% VDD |
-| SLVT share | 0.69% of 56,417 logic cells | 0.69% of the same 56,417 logic cells, and 0.68% with the 1,232 spares and tie cells, none of which is SLVT (`make slvt`, run r17) |
-| `frozen` | - | 1,078 cells added, none moved, resized or removed, 154 nets rerouted (the tie nets) |
-| spares | none | 1,078 spares and 154 tie cells in 77 groups, counted apart from the 56,417 logic cells; farthest logic cell 14.78 um from a complete group (`make spares`) |
-
-![Spare groups of run r16](doc/images/spares_r16.png)
-
-*Run r16's clean checkout of commit b501430, the spare stage's first round: the whole die with
-the logic cells grey and the stage's spares and tie cells red, each group's
-box and number drawn over them (`scripts/layout_picture.py` with
-`style=spares`, as `make spare-picture` runs it, on the final DEF).
-In about a third of the groups the scan flop stands far from the other
-spares, up to about 40 um, where the M2 bar found its nearest free site, and
-in some the other spares spread over 20 um or more where free sites are few.
-A close-up is in [doc/images/spares_detail_r16.png](doc/images/spares_detail_r16.png).*
-
-## Status
-
-RTL freeze was declared at commit 869ef4f, and the RTL has not changed since. The
-outline was frozen with it. A later change to rtl/ must name the report, review case
-or failing test that calls for it in its commit message.
-
-Closed: the specification with the clock tree plan and the measured size by unit, the
-interface, the review table, the bump map and the integration guide (doc/); the
-reference model; the RTL; the testbench (all twelve runs pass, with throughput
-measured on every index pattern); constraints for the `func` and `shift` modes; and
-the flow from synthesis to GDS with scan, tie cells for every constant input, clock
-tree with a buffer for each memory, global and detailed routing with wire
-capacitance fitted on extracted routes, fill ahead of routing, a timing ECO stage
-that swaps threshold flavours without touching wires, and the hand-off views
-(`make handoff`, each view loaded once by `make handoff-load`). Run r09 built all of
-it from a clean checkout of commit 68e0f0e, synthesis included, and `make signoff`
-gave SIGNOFF PASS with every project check passing: the clock tree targets, the scan
-shift through all eight chains, the SLVT share, the floorplan, close latency,
-four-state, tag group clock gate and bump map checks, each also seen failing on its
-bad input. The release run on that build passed the release bars. The causes and
-fixes of the last misses are recorded in [runs/r08_closure.rst](runs/r08_closure.rst),
-and the clean run in [runs/r09_clean_checkout.rst](runs/r09_clean_checkout.rst).
-
-Release 1.1 (commit 20c5abc, run r13) and release 1.2 (commit b501430, run
-r16), release 1.1 with 77 groups of spare cells added by a scripted stage on
-its final database, are signed off in the same way; their sections above
-give their runs and figures.
-
-CI runs every target from one make, side by side on the 15 cores. The bench's
-tests build as processes of their own, and CI's own global placement stops at
-70% overflow, ahead of the placer's timing-driven and routability passes, which
-none of CI's checks depend on. A clean-clone rehearsal of commit 8d148b2 (`.ci/run`
-with an empty HOME) passed in 13 minutes (777 s), with one other 4-thread job on
-the machine. Its longest path was the flow: synthesis took 7.7 minutes, global
-placement ended at 10.6 minutes, and `signoff run --early` and the floorplan
-checks took the last 3.3. The bench, mutants and coverage ended within 6.2
-minutes. CI also runs release 1.1's bench on its patched sources
-(`make function-1.1`, 2.4 minutes on 4 cores). A clean-clone rehearsal of commit
-20c5abc, which adds it, passed in 11.7 minutes (704 s) at the lowest scheduling
-priority, beside a 12-thread detailed routing run. A clean-clone rehearsal of
-commit 7c6772b, with the flow's synthesis make at one job, passed in 12.1
-minutes (723 s) at a lowered priority beside the 8-thread spare stage. A
-clean-clone rehearsal of commit 6f158f1, release 1.2's signed-off documents,
-passed in 12.3 minutes (736 s) with the machine otherwise idle. A
-clean-clone rehearsal of commit 41d4df5, with the SLVT check's new failing
-input, passed in 11.2 minutes (673 s) beside a run of `make checks-1.2`,
-and one of commit f299605 in 9.7 minutes (581 s).
-
-Open in release 1.2, none of which fails a check:
-- The scan flop of some groups stands up to about 40 um from the group's other
-  spares, and in some groups the other spares spread over 20 um or more. The
-  spread check measures to the group's centre, so it passes (14.78 um
-  against the 15 um reach in run r16), but a later change
-  that needs a flop may find it farther than 15 um away.
-- The stage's tie check leaves out markers at a spare that the router's
-  checker does not report again in a 2 um box around them, on the reasoning
-  that the checker reports false markers on its tile edges (seven routing
-  cells, found by trial in run r16). Sign-off's routing and DRC checks are
-  the judges of the spliced wires.
-- The markers between existing nets in the stage's group windows were not
-  read one by one. Run r17 checked every marker of the clean build's tie
-  check again in a 2 um box around it (`make spare-markers`), and none of
-  the 610 came back (591 between existing nets, 19 at spares), so all of
-  them are taken as tile edge markers. That rests on the checker finding a
-  real marker in the small box, which sign-off's DRC check backs.
-
-Open in release 1.1, none of which fails a check:
-- Release 1.0's bench cannot pass unchanged on release 1.1, because each of its
-  tests expects ID.VERSION 0x01 (`make bench-1.0-on-1.1`, a listed miss).
-- The ECO's 35 hold buffers keep the repair's own names rather than the ECO's
-  prefix.
-- The failing inputs of the project's checks run on release 1.0 only, with the
-  same scripts as on release 1.1.
-- Release 1.0's build in run r13 came from commit e1baf3e and its sign-off from
-  commit 20c5abc in the same clone. No release 1.0 flow input differs between
-  the two, but `make signoff` did not run in one piece from 20c5abc. Run r16
-  built releases 1.0 and 1.1 again in one piece from commit b501430, and run
-  r17 signed both off on that build with `--record`, not with `--release`.
-
-Open in release 1.0, none of which fails a check:
-- The routed database misses setup by 9.2 ps on one path before the ECO (the fanout
-  tree of `u_allocate.vert_count[3]` on M2 and M3, whose capacitance the estimates
-  still read low), and the ECO closes it with one threshold swap.
+Release 1.0:
+- The routed database misses setup by 9.2 ps on one path before the ECO, which
+  closes it with one threshold swap.
 - Skew of `core_clk` at SS is 53.0 ps against the plan's 55 ps.
-- The placed design holds 55,853 logic cells against the estimated 48,000, at the
-  smallest allowed tag depth; the specification's sizing section gives the measured
-  figure by unit.
-- The tag group gate mutant is caught only by the project's own `make clock-gates`,
-  because sign-off's bench may not look inside the design. Sign-off counts it as the
-  one survivor of 20 control mutants, within its bar.
+- The placed design holds 55,853 logic cells against the estimated 48,000.
+- The tag group gate mutant is caught only by `make clock-gates`. Sign-off
+  counts it as its one survivor of 20, within its bar.
 
-Weaknesses of the build, none of which has changed a result:
-- The flow's synthesis makes its netlist and its SDC by one ORFS rule with two
-  targets, so a parallel make ran Yosys twice into the same folder (seen in CI),
-  and in run r15 two such runs stopped release 1.1's synthesis. The flow's make
-  now runs one job at a time.
-- The release 1.1 targets depend on release 1.0's final database. Where that
-  database is older than a flow script, as after a checkout of a later commit,
-  make rebuilds release 1.0 first. Run them right after `make signoff`, or name
-  the databases as made with `-o`.
-- With `FLOW` set to the ECO's folder for the hand-off and check targets, make
-  warns that the ECO's rules replace the flow's for the routed and ECO stages.
-- Sign-off runs with `--record` that end close together may each rewrite
-  runs/signoff.csv and lose the other's rows. Only one run is started by `make
-  signoff`, and `make signoff-releases` runs the three releases' runs one after
-  another, after each of which run r17 found every release's rows in place.
-- OpenSTA's `read_vcd` takes a vector or real value's code that starts with
-  '#' for a time step. The IR report's dump converter leaves out the bench's
-  own variables and stops if a kept code starts with '#' (seen on release
-  1.1's dump in run r12).
+The build (none of these has changed a result):
+- The flow's synthesis make runs one job at a time, because a parallel make ran
+  Yosys twice into the same folder.
+- The release 1.1 targets rebuild release 1.0 first when its final database is
+  older than a flow script. Run them right after `make signoff`, or name the
+  databases as made with `-o`.
+- With `FLOW` set to the ECO's folder, make warns that the ECO's rules replace
+  the flow's.
+- Sign-off runs with `--record` that end close together may lose each other's
+  rows in runs/signoff.csv. `make signoff` starts one run, and `make
+  signoff-releases` runs the three one after another.
+- The IR report's dump converter stops if a kept VCD code starts with '#',
+  which OpenSTA's `read_vcd` takes for a time step.
 
-## Tools
+## Tools and use
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS from `signoff run signoff/wave_packer.toml` signs the design off. It also
 needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, Yosys,
 Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
-## Use
+The test command is `make ci`. `.ci/run` installs pytest and runs `make ci`,
+which took 9.7 minutes in a clean-clone rehearsal of commit f299605.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state, clock gate and close-latency checks, bench, mutants and coverage, release 1.1's bench on its patched sources, the flow through global placement, `signoff --early`, and the floorplan, SLVT and bump checks, each check also shown failing on a bad input; 12 minutes in a clean-clone rehearsal at commit 20c5abc |
-| `make synth`, `floorplan`, `scan`, `place`, `dplace` | the flow stages to detailed placement, each saving its database under `build/flow/`; `place` ends after global placement and the scan chains |
-| `make cts`, `grt`, `route`, `eco`, `fill`, `gds` (`final`) | the clock tree, global routing, fill and detailed routing, the timing ECO on the routed database, the final database and the GDS |
-| `make signoff` | everything from a clean checkout to release 1.2's GDS: release 1.0, release 1.1 by its ECO and release 1.2 by its spare stage, then release 1.2's `signoff run` (into `build/signoff_1.2/`, options in `SIGNOFF_ARGS`, `-j 7` by default) and every project check on release 1.2 with its failing input (`checks-1.2`); it fails at the end if any of them failed. The earlier releases' hand-off views and sign-off runs are targets of their own |
-| `make handoff` | the hand-off views of the three releases, release 1.0's (`make handoff-1.0`) in `build/handoff/`, release 1.1's in `build/handoff_1.1/` and release 1.2's in `build/handoff_1.2/`: GDS, LEF abstract, netlist, SPEF, Liberty for each mode at SS, TT and FF, SDC for each mode, the pin and bump tables, and the static IR report at the peak workload with its drop map; release 1.2 adds the spare cell table `wave_packer_spares.csv`; `make handoff-load`, `handoff-load-1.1` and `handoff-load-1.2` read each view once into OpenROAD and OpenSTA |
-| `make report` | the flow's own final timing at SS and FF, one corner a session |
-| `make clock-tree`, `scan-shift`, `slvt`, `close-latency`, `check-floorplan`, `fourstate`, `clock-gates`, `bumps` | the project's own checks of the clock tree plan, the scan chains, the SLVT share, the close latency, the floorplan and scan targets, the reset state, the tag group clock gates and the bump map; each has a `-bad` target that shows it failing |
-| `make congestion`, `routed-picture`, `picture`, `paths RUN=rNN` | the congestion map, the routed and the placed layout pictures in `build/picture/`, and the worst path excerpts of the whole sign-off run in `runs/` |
-| `make function`, `function-1.1`, `make coverage`, `make early` | sign-off's lock, design, bench and mutants checks, its bench check on release 1.1's patched sources, its coverage check, and `signoff run --early` on the globally placed database |
-| `make unit-sizes` | the synthesized cells by unit, with the hierarchy kept |
-| `make eco-sources`, `eco-synth` | release 1.1's sources, patched from `eco/` into `build/eco/src/`, and their netlist synthesized with the flow's settings |
-| `make eco-route`, `eco-timing`, `eco-fill`, `eco-gds`, `eco-report` | release 1.1's functional ECO on release 1.0's final database: the new registers and the changed read path placed and routed into `build/eco/flow/route/`, then the flow's own extraction, timing ECO, fill and stream with `FLOW_DIR=build/eco/flow`, and the extracted timing of the start and of the ECO at SS and FF |
-| `make spare-route`, `spare-gds`, `spare-report` | release 1.2's spare stage on release 1.1's final database in `build/spare/flow/`: up to three rounds of placing the groups, routing the tie nets with every other net held, splicing their wires and checking each group's window with the router's checker, then extraction, fill and stream; and the flow's timing of release 1.1 and release 1.2 at SS and FF (`spare-report-bad`: its constraint check fails on a spare flop put on a clock leaf) |
-| `make handoff-1.2`, `checks-1.2`, `signoff-1.2`, `signoff-releases` | release 1.2's hand-off views in `build/handoff_1.2/` with the spare cell table, compared with release 1.1's abstract, pin and bump tables; the project's checks on release 1.2 with their failing inputs; its `signoff run` alone; and the sign-off of all three releases one after another with every release's checks |
-| `make spares`, `spares-bad`, `spare-ties-bad`, `spare-checks-bad`, `slvt-spares-bad`, `spare-markers`, `spare-picture` | the spread check (every logic cell within 15 um of a complete group, spares by type) and its failing input with a quarter of the groups taken out, the tie check's failing input, the spare flop faults of the floorplan and scan shift checks, the SLVT check failing where only the spares take the share over 32%, a report of every tie check marker checked again in a 2 um box (not a check: it counts and fails only if it cannot run), and the spare picture |
-| `make eco-frozen`, `handoff-1.1`, `checks-1.1`, `signoff-1.1`, `bench-1.0-on-1.1` | release 1.1's frozen table for sign-off (signoff/wave_packer_1_1.frozen.toml), its hand-off views in `build/handoff_1.1/`, the project's own checks on it, its `signoff run` alone, and release 1.0's unchanged bench on release 1.1 (which fails at the ID check, a listed miss) |
+| `make signoff` | everything from a clean checkout to release 1.2's GDS (releases 1.0, 1.1 and 1.2 in turn), then release 1.2's `signoff run` and every project check on release 1.2, failing at the end if any of them failed |
+| `make signoff-releases` | the sign-off of all three releases one after another, with every release's checks |
+| `make handoff` | the hand-off views of the three releases in `build/handoff/`, `build/handoff_1.1/` and `build/handoff_1.2/` |
+| `make report` | the flow's own final timing at SS and FF |
 
-`.ci/run` installs pytest and runs `make ci`.
-
-## Layout of the repository
-
-| folder | contents |
-|---|---|
-| rtl/ | the RTL, one module per file |
-| models/ | the behavioural model of `fakeregfile_32x46` |
-| tb/ | the self-checking testbench |
-| model/ | the Python reference model |
-| tests/ | model tests, case files, the four-state and clock gate checks and the scan shift bench |
-| constraints/ | SDC by mode |
-| flow/ | synthesis settings and the Tcl stages |
-| eco/ | release 1.1's patches, its functional ECO stage and the generator of its frozen table |
-| spare/ | release 1.2's spare stage: the mix, placement, tie routing, splice and check, and release 1.2's timing report |
-| scripts/ | the project's own checks, the hand-off and IR scripts and the picture scripts |
-| signoff/ | the sign-off configuration, the locked limits, the bump feed points and the pending list |
-| doc/ | specification, interface, design review, bump map, integration guide |
-| runs/ | the table of runs and a record of each run that decided something |
+Every other target, the layout of the repository and CI's rehearsals are
+described in [doc/commands.rst](doc/commands.rst).
