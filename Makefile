@@ -1052,3 +1052,12 @@ checks-1.3: $(R13_FLOW)/final/wave_packer.gds $(R13)/design.json
 	    || { echo "checks-1.3: $${file%%:*} differs from the committed one"; status=1; }; \
 	done; \
 	exit $$status
+
+# Pictures of release 1.3: the whole routed die, and the change area with the
+# plan's spares, loads and wires marked
+.PHONY: pictures-1.3
+pictures-1.3: $(R13_FLOW)/final/wave_packer.def eco/release_1_3/plan.csv scripts/layout_picture.py scripts/change_picture.py
+	mkdir -p build/picture
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$< -rd png=build/picture/routed_1.3.png -rd style=routed
+	klayout -zz -r scripts/change_picture.py -rd def_file=$< -rd plan=eco/release_1_3/plan.csv \
+	  -rd png=build/picture/change_1.3.png -rd box=42,138,66,158 -rd size=900x750

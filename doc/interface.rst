@@ -549,7 +549,7 @@ Bits not listed in the field tables read 0 and ignore writes.
        testbench take the reuse window from this field.
    * - 7:0
      - VERSION
-     - 0x02
+     - 0x03
      - Version. 0x03 from release 1.3, 0x02 in releases 1.1 and 1.2, 0x01
        in release 1.0.
 
