@@ -708,39 +708,103 @@ A change after tape-out keeps the base layers and changes only metal and
 vias. In ASAP7's stack the base is everything up to the cells' own
 contacts: well, fin, gate and gate cut, active, the N and P selects, the
 threshold layers, the local interconnects LIG and LISD, and V0. The cells'
-M1, which holds their pins, stays as drawn as well, because every cell stays
-where it is. The change itself is made on V1 and above, within the signal
-layers M2 to M7.
+own M1, which holds their pins and rails, stays as drawn, because every cell
+stays where it is. The change itself is made on V1 and above, within the
+signal layers M2 to M7. Each new connection to a cell pin lands a V1 via on
+that pin, and the via's lower enclosure is a new shape on M1, outside the
+cell's own drawing: a change with spares therefore always adds routing
+shapes on M1, one at each pin that it connects (release 1.3, run r18).
 
-To use spares you:
+Release 1.3 was the first change made this way (``eco/release_1_3``), and
+the steps below are corrected by what it found. To use spares you:
 
+#. Derive the change from the netlist: find the nets that already carry
+   what the new logic needs, write the smallest set of spare gates that makes
+   it, and check the mapping against the new function exhaustively over the
+   nets that it reads. Where a port is driven through a buffer that the flow
+   inserted, put the change ahead of the buffer, so that the port's drive
+   stays.
 #. Pick the spares of the nearest complete group from the spare cell table.
+   Every net that gains a pin is rerouted whole, its old loads included,
+   among held wires, so prefer input nets with few loads and no crowded
+   pins: release 1.3's first mapping read a net whose load
+   ``eco_100398/B2`` the router could not reach cleanly among the held
+   wires, and left 16 markers there (run r18). Another mapping on nets with
+   room routed clean.
+#. Write the change as a table of pins, and count the nets that it
+   reroutes: every net that gains or loses a pin, every new net, and every
+   tie net that loses a spare input, since its wire to that pin goes. Fix
+   that count as the ``nets_rerouted`` goal before routing.
 #. Take each input of a spare that you use off its tie net and connect it,
-   and connect its output. Leave the tie cells in place for the spares that
-   you do not use.
+   and connect its output. The spares and tie nets have ``dont_touch`` set,
+   and OpenROAD refuses to connect or disconnect their pins: clear the flag
+   for the edit and set it again, as ``eco/release_1_3/rewire.tcl`` does.
+   Leave the tie cells in place for the spares that you do not use.
 #. For a spare flop, connect CLK to a leaf net of the clock tree within
    reach and check that leaf's slew and skew, and put the flop on a chain
    of its clock between two neighbours, or leave SE and SI tied and state
    its test coverage. Regenerate the test program if a chain changes.
 #. Route only the nets that you changed, in a session in which every other
    net is held as special wiring, and splice their wires into the database,
-   as ``spare/route_ties.tcl`` and ``spare/splice_ties.tcl`` do for the tie
-   nets. The detailed router otherwise also moves neighbouring nets and
-   clock trunks, and the change is no longer metal-only. The router keeps
-   plain spacing to special wiring but not corner spacing, so after global
+   as ``eco/release_1_3/route.tcl`` and ``eco/release_1_3/splice.tcl`` do.
+   The detailed router otherwise also moves neighbouring nets and clock
+   trunks, and the change is no longer metal-only. The router keeps plain
+   spacing to special wiring but not corner spacing, so after global
    routing add the held shapes near the changed nets' route guides again as
-   obstructions of their layers, as ``spare/route_ties.tcl`` does within
-   0.6 um of each guide (run r16). Then run the router's checker on the
-   spliced database around the change, as ``spare/check_ties.tcl`` does, and
-   check each marker again in a 2 um box around it: the checker works in
-   tiles of 3.99 um and reports false markers along their edges (run r16).
+   obstructions of their layers, within 0.6 um of each guide (run r16).
+   Then run the router's checker on the spliced database around the change,
+   as ``eco/release_1_3/check.tcl`` does, and check each marker again in a
+   2 um box around it: the checker works in tiles of 3.99 um and reports
+   false markers along their edges (run r16). Run no timing repair,
+   resizing, buffering or placement: if timing misses, choose nearer spares
+   or another mapping and route again.
 #. Sign off the change with a configuration of its own whose ``[frozen]``
-   table has ``keep = ["base_layers", "ports", "pins", "pin_order",
-   "outline", "clock_tree"]`` against release 1.2's final database. With
+   table has ``keep = ["base_layers", "placement", "ports", "pins",
+   "pin_order", "outline", "clock_tree"]`` against release 1.2's final
+   database, and goals of no cell added, removed, moved or resized. With
    ``base_layers`` kept, sign-off's ``frozen`` check fails on any change to
    the base layers against that database, and its pass is what proves the
-   change metal-only. Release 1.2's own sign-off cannot keep
-   ``base_layers``, since its spares are new cells on every layer.
+   change metal-only. Its ``layers`` can hold the supply layers M8 and M9
+   with their vias V7 and V8, which no signal change touches. @@M1LAYER@@
+   Release 1.2's own sign-off cannot keep ``base_layers``, since its spares
+   are new cells on every layer.
+
+Release 1.3
+-----------
+
+Release 1.3 changes two things at the registers, both in the AHB read path:
+
+* ID.VERSION reads 0x03, so ID reads 0x5750_2003.
+* STATUS bit 3, MEMORY_TEST_BUSY, reads 1 exactly when BIST_STATUS.WAITING or
+  BIST_STATUS.RUNNING would read 1 in a read of BIST_STATUS at the same point.
+  Software can poll STATUS alone to learn whether a memory test is still
+  pending or running. After an AHB reset it reads 0 until BIST_STATUS shows a
+  test again; after a core reset alone its first reads can still give 1, as
+  BIST_STATUS.RUNNING does, until the AHB copy of the test state has been
+  refreshed a few AHB cycles later. The Wave Packer Interface, section
+  Registers, gives the fields.
+
+Ports, pins, port budgets, the other registers, the scan chains and the
+memory test are those of release 1.2. The change was made on release 1.2's
+final database with seven spares of group ``spare_g74`` and new wires on M2
+to M7 alone: no cell was added, removed, moved or resized, and the fill
+stays as it was. ``make handoff`` writes release 1.3's views into
+build/handoff_1.3/, with the same names as those of the earlier releases.
+
+* The LEF abstract, the pin table and the bump table equal release 1.2's,
+  header lines aside, so your floorplan, pin connections and bump plan stay
+  as they are.
+* The timing models differ from release 1.2's on ``ahb_hrdata[0]`` and
+  ``ahb_hrdata[3]``, whose read path now runs through the spares, and the
+  netlist, SPEF and GDS differ by the spares' connections and the 17
+  rerouted nets.
+* The scan chains are release 1.2's, since no spare flop is used, so your
+  test program stays as it is.
+* The spare cell table ``wave_packer_spares.csv`` gives every spare as free
+  or used, and for a used one the nets that it now drives and reads.
+* @@IR@@
+
+@@SIGNED@@
 
 Estimates
 ---------

@@ -40,7 +40,7 @@ proc worst_through {net delay} {
     return "no constrained path"
   }
   set path_end [lindex $ends 0]
-  return [format "%s ps to %s" [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
+  return [format "%.1f ps to %s" [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
 }
 
 set block [ord::get_db_block]
