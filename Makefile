@@ -1039,7 +1039,7 @@ checks-1.3: $(R13_FLOW)/final/wave_packer.gds $(R13)/design.json
 	    SLVT_BAD_DATABASE=$(R13_FINAL) BUMPS_DATABASE=$(R13_FINAL) SPARE_DATABASE=$(R13_FINAL) \
 	    SPARE_BAD=$(R13)/checks/spare_bad || { echo "checks-1.3: $$check failed"; status=1; }; \
 	done; \
-	for check in spares-1.3 spares-1.3-bad change-check-bad-1.3 bench-1.3-bad; do \
+	for check in spares-1.3 spares-1.3-bad change-check-bad-1.3 bench-1.3-bad m1-change-1.3 m1-change-1.3-bad; do \
 	  $(MAKE) $$check || { echo "checks-1.3: $$check failed"; status=1; }; \
 	done; \
 	for check in fourstate fourstate-bad close-latency close-latency-bad clock-gates clock-gates-bad; do \
@@ -1061,3 +1061,25 @@ pictures-1.3: $(R13_FLOW)/final/wave_packer.def eco/release_1_3/plan.csv scripts
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$< -rd png=build/picture/routed_1.3.png -rd style=routed
 	klayout -zz -r scripts/change_picture.py -rd def_file=$< -rd plan=eco/release_1_3/plan.csv \
 	  -rd png=build/picture/change_1.3.png -rd box=42,138,66,158 -rd size=900x750
+
+# Release 1.3's M1 changes
+# Sign-off's frozen check counts the routing shapes on M1 that the change
+# adds or removes (signoff/pending). This check shows where they are: every
+# one must be on a net of the plan, inside a cell on that net, and the supply
+# and fill wiring must be equal. Its failing input is a copy of the final
+# DEF with one V1 via added to the first routed net, which is not the plan's.
+.PHONY: m1-change-1.3 m1-change-1.3-bad
+m1-change-1.3: $(R13_FLOW)/final/wave_packer.def $(SPARE_FLOW)/final/wave_packer.def eco/release_1_3/plan.csv
+	python3 scripts/m1_change_check.py $(SPARE_FLOW)/final/wave_packer.def $< eco/release_1_3/plan.csv
+
+m1-change-1.3-bad: $(R13_FLOW)/final/wave_packer.def $(SPARE_FLOW)/final/wave_packer.def eco/release_1_3/plan.csv
+	mkdir -p $(R13)/checks/m1_bad
+	python3 -c 'import re, sys; lines = open(sys.argv[1]).readlines(); \
+	  i = next(i for i, l in enumerate(lines) if re.match(r"\s+\+ ROUTED M2 \( \d+ \d+", l)); \
+	  x, y = re.match(r"\s+\+ ROUTED M2 \( (\d+) (\d+)", lines[i]).groups(); \
+	  lines.insert(i + 1, "      NEW M1 ( %s %s ) VIA12\n" % (x, y)); open(sys.argv[2], "w").writelines(lines)' \
+	  $< $(R13)/checks/m1_bad/wave_packer.def
+	! python3 scripts/m1_change_check.py $(SPARE_FLOW)/final/wave_packer.def $(R13)/checks/m1_bad/wave_packer.def \
+	  eco/release_1_3/plan.csv | tee $(R13)/checks/m1_bad/check.log
+	grep -q '^m1-change: FAIL (1 M1 shape changes off the plan' $(R13)/checks/m1_bad/check.log
+	@echo "m1-change-1.3-bad: the V1 via added off the plan was caught"
