@@ -96,30 +96,32 @@ Sign-off and hand-off
    * - command
      - what it does
    * - ``make signoff``
-     - Everything from a clean checkout to release 1.2's GDS. It builds
-       release 1.0, release 1.1 by its ECO and release 1.2 by its spare
-       stage, then runs release 1.2's ``signoff run`` (into
-       build/signoff_1.2/, options in ``SIGNOFF_ARGS``, ``-j 7`` by default)
-       and every project check on release 1.2 with its failing input
-       (``checks-1.2``). It fails at the end if any of them failed. The
-       earlier releases' hand-off views and sign-off runs are targets of
-       their own.
+     - Everything from a clean checkout to release 1.3's GDS. It builds
+       release 1.0, release 1.1 by its ECO, release 1.2 by its spare stage
+       and release 1.3 by its metal-only stage, then runs release 1.3's
+       ``signoff run`` (into build/signoff_1.3/, options in
+       ``SIGNOFF_ARGS``, ``-j 7`` by default) and every project check on
+       release 1.3 with its failing input (``checks-1.3``). It fails at the
+       end if any of them failed. The earlier releases' hand-off views and
+       sign-off runs are targets of their own.
    * - ``make signoff-releases``
-     - The sign-off of all three releases one after another, with every
+     - The sign-off of all four releases one after another, with every
        release's checks.
    * - ``make handoff``
-     - The hand-off views of the three releases, release 1.0's
+     - The hand-off views of the four releases, release 1.0's
        (``make handoff-1.0``) in build/handoff/, release 1.1's in
-       build/handoff_1.1/ and release 1.2's in build/handoff_1.2/. The views
-       are the GDS, LEF abstract, netlist, SPEF, Liberty for each mode at SS,
-       TT and FF, SDC for each mode, the pin and bump tables, and the static
-       IR report at the peak workload with its drop map. Release 1.2 adds the
-       spare cell table ``wave_packer_spares.csv``.
-   * - ``make handoff-load``, ``handoff-load-1.1``, ``handoff-load-1.2``
+       build/handoff_1.1/, release 1.2's in build/handoff_1.2/ and release
+       1.3's in build/handoff_1.3/. The views are the GDS, LEF abstract,
+       netlist, SPEF, Liberty for each mode at SS, TT and FF, SDC for each
+       mode, the pin and bump tables, and the static IR report at the peak
+       workload with its drop map. Releases 1.2 and 1.3 add the spare cell
+       table ``wave_packer_spares.csv``.
+   * - ``make handoff-load``, ``handoff-load-1.1``, ``handoff-load-1.2``,
+       ``handoff-load-1.3``
      - Each release's views, read once into OpenROAD and OpenSTA.
-   * - ``make function``, ``function-1.1``
+   * - ``make function``, ``function-1.1``, ``function-1.3``
      - Sign-off's lock, design, bench and mutants checks, and its bench check
-       on release 1.1's patched sources.
+       on release 1.1's and release 1.3's patched sources.
    * - ``make coverage``
      - Sign-off's coverage check.
    * - ``make early``
@@ -215,6 +217,52 @@ Release 1.2
    * - ``make spare-picture``
      - The spare picture.
 
+Release 1.3
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command
+     - what it does
+   * - ``make sources-1.3``, ``synth-1.3``
+     - Release 1.1's patched sources copied and patched with
+       ``eco/release_1_3``'s patches, and their synthesis, which sign-off's
+       equivalence check reads.
+   * - ``make route-1.3``, ``gds-1.3``
+     - Release 1.3's metal-only stage on release 1.2's final database in
+       build/release_1.3/flow/: the netlist edit of the change plan, the
+       routing of the changed nets with every other net held, the splice
+       and the check around the change, then extraction, fill and stream.
+   * - ``make checks-1.3``, ``signoff-1.3``
+     - The project's checks on release 1.3 with their failing inputs, and
+       its ``signoff run`` alone.
+   * - ``make spares-1.3``, ``spares-1.3-bad``
+     - The spread check of the spares still free, which lists the logic
+       cells without a complete group within 15 um and fails on a spare off
+       the plan that left its tie net, and its failing input.
+   * - ``make change-check-bad-1.3``
+     - The change check failing on a copy with a used spare moved onto a
+       logic cell.
+   * - ``make m1-change-1.3``, ``m1-change-1.3-bad``
+     - Every M1 shape that the change adds or removes must lie on a plan net
+       inside a cell on that net, and the supply and fill wiring must be
+       equal; its failing input adds a V1 via to a net off the plan.
+   * - ``make bench-1.3-bad``
+     - Release 1.3's bench on release 1.1's sources, which must fail on the
+       version and on STATUS.
+   * - ``make report-1.3``
+     - The flow's timing of the plan's nets before and after the change at
+       SS, TT and FF.
+   * - ``make handoff-1.3``
+     - Release 1.3's hand-off views in build/handoff_1.3/ with the spare
+       table (each spare free or used, with the nets that a used one drives
+       and reads), compared with release 1.2's abstract, pin and bump
+       tables.
+   * - ``make pictures-1.3``
+     - The routed die and the change area of release 1.3.
+
 Weaknesses of the build
 -----------------------
 
@@ -268,6 +316,8 @@ Layout of the repository
    * - eco/
      - release 1.1's patches, its functional ECO stage and the generator of
        its frozen table
+   * - eco/release_1_3/
+     - release 1.3's patches, change plan and metal-only stage
    * - spare/
      - release 1.2's spare stage: the mix, placement, tie routing, splice and
        check, and release 1.2's timing report

@@ -765,7 +765,12 @@ the steps below are corrected by what it found. To use spares you:
    ``base_layers`` kept, sign-off's ``frozen`` check fails on any change to
    the base layers against that database, and its pass is what proves the
    change metal-only. Its ``layers`` can hold the supply layers M8 and M9
-   with their vias V7 and V8, which no signal change touches. @@M1LAYER@@
+   with their vias V7 and V8, which no signal change touches.
+   M1 cannot be kept: every new connection to a cell pin lands a V1 via,
+   whose lower enclosure is a routing shape on M1, and sign-off counts it as
+   an M1 change (16 changes in release 1.3, one a net, run r18). Keep M1 out
+   of ``layers``, or expect it to fail, and show instead that every M1
+   change lies at a pin of a changed net, as ``make m1-change-1.3`` does.
    Release 1.2's own sign-off cannot keep ``base_layers``, since its spares
    are new cells on every layer.
 
@@ -804,7 +809,11 @@ build/handoff_1.3/, with the same names as those of the earlier releases.
   or used, and for a used one the nets that it now drives and reads.
 * @@IR@@
 
-@@SIGNED@@
+Release 1.3 is not signed off. Its sign-off (run r18) passed every check but
+``frozen``, which fails on layer M1 as the section Metal-only changes
+explains, with ``base_layers`` and every other kept item unchanged; the item
+stands in the pending list, so the verdict is SIGNOFF OPEN. Integrate
+release 1.2's views where a signed-off release is required.
 
 Estimates
 ---------

@@ -5,7 +5,8 @@ Wave Packer Releases
 commit that the installed ``signoff`` command has passed. Release 1.0 is the
 design from RTL to GDS. Release 1.1 adds a register by an ECO on release
 1.0's final database, and release 1.2 adds spare cells on release 1.1's final
-database. Release 1.3 is in progress and not signed off yet.
+database. Release 1.3 changes two register fields in metal alone, with the
+spares of release 1.2.
 
 Every run named here has a record of its own, listed in the table of runs.
 
@@ -442,6 +443,94 @@ None of these fails a check.
 Release 1.3
 -----------
 
-Release 1.3 is in progress and not signed off yet. It reads 0x03 in
-ID.VERSION and adds STATUS.MEMORY_TEST_BUSY, and the change is made in the
-metal layers alone with spare cells.
+Release 1.3 reads 0x03 in ID.VERSION and adds STATUS bit 3,
+MEMORY_TEST_BUSY, which reads 1 exactly when BIST_STATUS.WAITING or
+RUNNING would. The change is made in the metal layers alone, on release
+1.2's final database, with seven spares of group ``spare_g74`` and new
+wires on M2 to M7: no cell is added, removed, moved or resized, and the
+fill stays as it was. Its RTL is release 1.1's with
+``eco/release_1_3/rtl.patch``, and its bench release 1.2's with
+``eco/release_1_3/bench.patch``; the netlist change was derived from the
+netlist, and ``eco/release_1_3/plan.csv`` gives it pin by pin. Release 1.3
+has its own sign-off configuration, signoff/wave_packer_1_3.toml, whose
+``[frozen]`` table keeps ``base_layers``, ``placement``, ``ports``,
+``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against release
+1.2's final database, and the layers M1, V7, M8, V8 and M9. Run r18 gives
+the change plan, the stage's lines and the figures below.
+
+@@R13STATUS@@
+
+Figures
+~~~~~~~
+
+These are the sign-off figures of run r18's clean build beside release
+1.2's (run r16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - target
+     - release 1.2 (r16)
+     - release 1.3 (r18)
+   * - setup in ``func`` at SS, TT, FF
+     - +7.8, +166.6, +228.6 ps
+     - +7.5, +166.6, +228.6 ps
+   * - hold in ``func`` at SS, TT, FF
+     - +16.6, +11.7, +6.1 ps
+     - +16.6, +11.7, +6.7 ps
+   * - changed paths (to ``ahb_hrdata[0]`` and ``[3]``, ``make report-1.3``)
+     - \-
+     - at least +579.3 ps of setup at SS and +96.9 ps of hold at FF
+   * - ``core_clk`` skew at SS
+     - 52.9 ps
+     - 52.9 ps
+   * - cell area, sign-off
+     - 7,808.3 um2
+     - 7,808.3 um2
+   * - wire length
+     - 463,397 um
+     - 463,506 um
+   * - power at the workload (an estimate)
+     - 41.67 mW
+     - 41.67 mW
+   * - static IR drop (an estimate)
+     - 1.93% VDD
+     - 1.93% VDD
+   * - ``frozen`` against release 1.2
+     - \-
+     - ``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order``,
+       ``outline``, ``clock_tree`` and layers V7, M8, V8, M9 with 0 changes;
+       layer M1 with 16 changes (pending); no cell added, removed, moved or
+       resized; 17 nets rerouted, against a goal of 17
+   * - spares
+     - 1,078 free in 77 complete groups; farthest logic cell 14.78 um from a
+       complete group
+     - 1,071 free, 7 used; 76 complete groups; 333 logic cells beyond 15 um
+       of a complete group, the farthest 22.04 um (``make spares-1.3``)
+
+.. figure:: images/change_1.3_r18.png
+   :alt: The change area of release 1.3
+
+   Run r18's clean build, the final DEF from (42, 138) to (66, 158) um
+   (``make pictures-1.3``): the used spares red and labelled, the two
+   output buffers blue, the other spares framed orange; wires of the new
+   nets red, of the plan's existing nets blue.
+
+Open items
+~~~~~~~~~~
+
+* Release 1.3 is not signed off: ``frozen`` fails on layer M1, which the
+  release's requirement asks to keep. Every new connection to a cell pin
+  lands a V1 via whose lower enclosure is a routing shape on M1, and every
+  cell pin of ASAP7 is on M1, so no change with spares can keep M1. The item
+  stands in signoff/pending with that reason. ``make m1-change-1.3`` shows
+  that each M1 shape that changed lies on a plan net inside a cell on that
+  net.
+* The change used up the spare coverage around ``spare_g74``: 333 logic
+  cells have no complete group within 15 um (runs/r18_uncovered_cells.csv).
+* The change check leaves out four markers on ``_000898_`` that the router's
+  checker does not report again in a 2 um box; sign-off's routing and DRC
+  checks pass.
+* The bench's reset cases for MEMORY_TEST_BUSY use one clock ratio and one
+  alignment each.

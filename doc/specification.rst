@@ -789,6 +789,48 @@ skew, and either stitch the flop into a chain of its clock between two
 neighbours, regenerating the test program, or tie SE low and leave SI tied
 and state the flop's test coverage.
 
+Release 1.3 uses seven spares of group ``spare_g74`` (both inverters, the
+NAND2, NOR2, AOI21, XOR2 and XNOR2) for ID.VERSION 0x03 and
+STATUS.MEMORY_TEST_BUSY, as the Wave Packer Integration Guide, section
+Release 1.3, describes. Their inputs left their tie nets, their outputs
+drive nets named ``rel13_*``, and they keep their names and ``dont_touch``.
+The spares left free in release 1.3 (``make spares-1.3``, run r18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - free
+     - used
+   * - INV
+     - 152
+     - 2
+   * - BUF
+     - 77
+     - 0
+   * - NAND2, NOR2, AOI21, XOR2, XNOR2
+     - 76 each
+     - 1 each
+   * - OAI21, AOI22, OAI22
+     - 77 each
+     - 0
+   * - scan flop
+     - 77
+     - 0
+   * - tie-high and tie-low spares
+     - 77 each
+     - 0
+   * - all
+     - 1,071 of 1,078
+     - 7
+
+76 of the 77 groups are still complete. Group ``spare_g74`` is not, so the
+333 logic cells around it, from (52.5, 148.1) to (65.6, 155.1) um, have no
+complete group within 15 um: the nearest complete ones, ``spare_g68`` and
+``spare_g69``, lie up to 22.04 um away. A later change there can still use
+the free spares of ``spare_g74`` (its buffer, OAI21, AOI22, OAI22 and scan
+flop) or reach the next groups. Run r18 lists the cells.
+
 Timing
 ------
 

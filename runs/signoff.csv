@@ -67,3 +67,26 @@ wave_packer_1_2,setup_slack_ns,0.007844
 wave_packer_1_2,synth_cells,55599
 wave_packer_1_2,timed_endpoints,26022
 wave_packer_1_2,wire_length_um,463397
+wave_packer_1_3,bench_close_latency_cycles,8
+wave_packer_1_3,bench_cycles,2399
+wave_packer_1_3,bench_triangle_stall_phases,4
+wave_packer_1_3,bench_triangles_per_cycle,2.001
+wave_packer_1_3,bench_triangles_per_cycle_degenerate,2.003
+wave_packer_1_3,bench_triangles_per_cycle_fan,2.003
+wave_packer_1_3,bench_triangles_per_cycle_mixed,2.003
+wave_packer_1_3,bench_triangles_per_cycle_pool,2.003
+wave_packer_1_3,bench_triangles_per_cycle_strip,2.003
+wave_packer_1_3,bench_triangles_per_cycle_unique,2.003
+wave_packer_1_3,cell_area_um2,7808.35
+wave_packer_1_3,core_area_um2,17873
+wave_packer_1_3,die_area_um2,19071.6
+wave_packer_1_3,excepted_endpoints,4230
+wave_packer_1_3,exceptions,9
+wave_packer_1_3,hold_slack_ns,0.006688
+wave_packer_1_3,max_delays_ns,13.611
+wave_packer_1_3,period_ns,1.111
+wave_packer_1_3,power_mw,41.6691
+wave_packer_1_3,setup_slack_ns,0.00753
+wave_packer_1_3,synth_cells,55337
+wave_packer_1_3,timed_endpoints,26022
+wave_packer_1_3,wire_length_um,463506
