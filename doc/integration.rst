@@ -807,7 +807,8 @@ build/handoff_1.3/, with the same names as those of the earlier releases.
   test program stays as it is.
 * The spare cell table ``wave_packer_spares.csv`` gives every spare as free
   or used, and for a used one the nets that it now drives and reads.
-* @@IR@@
+* The IR report gives 1.88% on VDD and 1.40% on VSS at 42.74 mW (an
+  estimate, run r18), as release 1.2's.
 
 Release 1.3 is not signed off. Its sign-off (run r18) passed every check but
 ``frozen``, which fails on layer M1 as the section Metal-only changes

@@ -458,7 +458,16 @@ has its own sign-off configuration, signoff/wave_packer_1_3.toml, whose
 1.2's final database, and the layers M1, V7, M8, V8 and M9. Run r18 gives
 the change plan, the stage's lines and the figures below.
 
-@@R13STATUS@@
+Release 1.3 is not signed off. Run r18 built it from a clean checkout of
+commit 159aaf6 (GDS after 3 h 42 min) and ran ``make signoff`` on that
+build at commit ee9b766: SIGNOFF OPEN with 27 checks passed, ``frozen``
+open on layer M1 alone, and every project check of ``make checks-1.3``
+passed with its failing input. @@R13REL@@ Layer M1 cannot be kept by a
+change with spares on this kit: every new connection to a cell pin lands a
+V1 via whose lower enclosure is a routing shape on M1. ``base_layers``,
+which proves the change metal-only, passed with 0 changes, and ``make
+m1-change-1.3`` shows that every M1 shape that changed lies on a plan net
+inside a cell on that net.
 
 Figures
 ~~~~~~~

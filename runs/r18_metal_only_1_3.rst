@@ -8,7 +8,15 @@ ID.VERSION reads 0x03, and STATUS bit 3 (MEMORY_TEST_BUSY) reads 1 exactly
 when BIST_STATUS.WAITING or RUNNING would. No cell was added, removed, moved
 or resized, and the fill stayed as it was.
 
-@@VERDICT@@
+The clean build gives SIGNOFF OPEN on release 1.3: 27 checks pass, and
+``frozen`` passes every kept item, ``base_layers`` among them, but layer
+M1, which the release's requirement asks to keep. Every new connection to a
+cell pin lands a V1 via whose lower enclosure is a routing shape on M1, so
+the change cannot keep M1 on this kit; the item stands in signoff/pending,
+and release 1.3 is not signed off. Every project check of ``make
+checks-1.3`` passed with its failing input, and ``make handoff-1.3`` wrote
+the views, whose abstract, pin table and bump table equal release 1.2's.
+@@RELEASEVERDICT@@
 
 How it ran
 ----------
@@ -25,7 +33,9 @@ with the build folders, so everything here was built again.
    files that make builds a database from changed, and make built no
    database again. ``make -j 8 signoff SIGNOFF_ARGS="-j 7 --record"``
    synthesized release 1.3's RTL for the equivalence check, ran the
-   sign-off of release 1.3 and then ``make checks-1.3``. @@SIGNOFFTIME@@
+   sign-off of release 1.3 and then ``make checks-1.3``. It ran from 17:46:58
+   to 18:55:59 (1 h 9 min) and exited 0, since SIGNOFF OPEN exits 0 and
+   every check passed.
 #. Beside it, at a lowered priority: ``make report-1.3``, ``make
    pictures-1.3`` and ``make handoff-1.3``.
 #. @@RELEASERUN@@
@@ -59,7 +69,15 @@ The clone's build times, from the files' times:
    * - release 1.3 extraction, final database and GDS
      - 17:40
      - 3 h 42 min
-@@SIGNOFFROWS@@
+   * - release 1.3 synthesis for sign-off (in ``make signoff``)
+     - 17:52
+     - 3 h 54 min
+   * - sign-off of release 1.3 with ``--record``
+     - 18:25
+     - 4 h 28 min
+   * - ``make checks-1.3``
+     - 18:55
+     - 4 h 58 min
 
 Release 1.0 and 1.1 are built for release 1.2 and 1.3 only up to their
 final databases; their GDS files were streamed later, by ``make
@@ -450,7 +468,25 @@ release 1.2's to find which wire or load moved them. ``core_clk`` skew at SS is
 Power and IR drop
 -----------------
 
-@@POWER@@
+.. list-table::
+   :header-rows: 1
+
+   * - figure (estimates)
+     - release 1.2
+     - release 1.3
+   * - sign-off power at the workload
+     - 41.67 mW (r16)
+     - 41.67 mW (41.669)
+   * - sign-off static IR drop
+     - 1.93% on VDD (r16)
+     - 1.93% on VDD (13.5 mV)
+   * - hand-off IR report at the peak workload (``make handoff``)
+     - 1.88% on VDD and 1.40% on VSS at 42.74 mW (r17)
+     - 1.88% on VDD and 1.40% on VSS at 42.74 mW
+
+The figures rest on the memories' abstract, typical-only model at the
+specification's 1.2 mW each, so they are estimates. Seven small gates and
+17 nets do not move them at this precision.
 
 Spares left
 -----------
@@ -525,4 +561,13 @@ Not checked
   reset were seen to fail only through a design that reads
   MEMORY_TEST_BUSY as 0 throughout (release 1.1); no design that keeps it at
   1 after an AHB reset was built.
-@@NOTCHECKED@@
+* ``make signoff`` did not run in one piece from the commit that this record
+  lands with: the clone built commit 159aaf6 and was moved to commit
+  ee9b766, whose changes build no database, before ``make signoff``.
+* ``make signoff-releases`` was not run: releases 1.0 to 1.2 were not
+  signed off again on this build.
+* The hand-off views were made (``make handoff-1.3``) but not loaded into
+  the tools (``make handoff-load-1.3`` not run).
+* CI was rehearsed on commit 72cca8f (passed in 536 s, with the release 1.3
+  bench) and on the commit that this record lands with (below the
+  README's test command).
