@@ -58,6 +58,14 @@ Each clean-clone rehearsal runs .ci/run with an empty HOME.
      - ``make spare-markers``
      - 9.7 minutes (581 s)
      -
+   * - 72cca8f
+     - release 1.3's bench (``make function-1.3``)
+     - 8.9 minutes (536 s)
+     - the clean build's 4-thread placement, with CI at a lowered priority
+   * - 837605d
+     - release 1.3's checks and documents
+     - 12.5 minutes (751 s)
+     - a 6-thread sign-off run with ``--release``
 
 In the rehearsal of commit 8d148b2 the longest path was the flow. Synthesis
 took 7.7 minutes, global placement ended at 10.6 minutes, and

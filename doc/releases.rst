@@ -462,7 +462,8 @@ Release 1.3 is not signed off. Run r18 built it from a clean checkout of
 commit 159aaf6 (GDS after 3 h 42 min) and ran ``make signoff`` on that
 build at commit ee9b766: SIGNOFF OPEN with 27 checks passed, ``frozen``
 open on layer M1 alone, and every project check of ``make checks-1.3``
-passed with its failing input. @@R13REL@@ Layer M1 cannot be kept by a
+passed with its failing input. The release run with ``--release`` on that build gave
+SIGNOFF FAIL on the same item alone, with 28 checks passed. Layer M1 cannot be kept by a
 change with spares on this kit: every new connection to a cell pin lands a
 V1 via whose lower enclosure is a routing shape on M1. ``base_layers``,
 which proves the change metal-only, passed with 0 changes, and ``make

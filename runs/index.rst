@@ -206,9 +206,9 @@ flow's constraints. A dash means the stage was not reached.
      - 7,808.3 sign-off
      - r17_views_releases_1_2.rst
    * - r18
-     - 159aaf6 (build), @@R18COMMITS@@
+     - 159aaf6 (build), ee9b766 (sign-off)
      - 32
-     - releases 1.0 to 1.2 again, and release 1.3's metal-only stage on release 1.2's final database (0 router violations, check PASS); sign-off with --record: SIGNOFF OPEN, frozen open on layer M1 (16 V1 via changes, pending); @@R18RELEASE@@
+     - releases 1.0 to 1.2 again, and release 1.3's metal-only stage on release 1.2's final database (0 router violations, check PASS); sign-off with --record: SIGNOFF OPEN, frozen open on layer M1 (16 V1 via changes, pending); every project check passed; --release: SIGNOFF FAIL on the same item alone
      - +7.5 sign-off
      - -
      - +6.7 FF sign-off

@@ -16,7 +16,11 @@ the change cannot keep M1 on this kit; the item stands in signoff/pending,
 and release 1.3 is not signed off. Every project check of ``make
 checks-1.3`` passed with its failing input, and ``make handoff-1.3`` wrote
 the views, whose abstract, pin table and bump table equal release 1.2's.
-@@RELEASEVERDICT@@
+The release run with ``--release`` on the same build (18:35:26 to 19:16:20,
+``-j 6``, beside the checks and views) gave SIGNOFF FAIL: 28 checks passed,
+the record check among them (25 of 25 items equal to the rows that the
+``--record`` run wrote), and ``frozen`` failed on layer M1 alone, since the
+release bars allow no pending item.
 
 How it ran
 ----------
@@ -38,7 +42,10 @@ with the build folders, so everything here was built again.
    every check passed.
 #. Beside it, at a lowered priority: ``make report-1.3``, ``make
    pictures-1.3`` and ``make handoff-1.3``.
-#. @@RELEASERUN@@
+#. 18:35, ``signoff run signoff/wave_packer_1_3.toml --release -j 6 --out
+   build/signoff_1.3_release`` on the same build, after the ``--record``
+   run had written release 1.3's rows to runs/signoff.csv. It ended at
+   19:16:20 with SIGNOFF FAIL on ``frozen`` layer M1 alone.
 
 The clone's build times, from the files' times:
 
@@ -568,6 +575,7 @@ Not checked
   signed off again on this build.
 * The hand-off views were made (``make handoff-1.3``) but not loaded into
   the tools (``make handoff-load-1.3`` not run).
-* CI was rehearsed on commit 72cca8f (passed in 536 s, with the release 1.3
-  bench) and on the commit that this record lands with (below the
-  README's test command).
+* CI was rehearsed on commit 72cca8f (passed in 536 s) and on commit
+  837605d (passed in 751 s, beside the release run), each with the release
+  1.3 bench. The commit that lands this record changes documents only and
+  was not rehearsed again.

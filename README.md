@@ -54,7 +54,7 @@ b501430) or from run r17 on the same build. Rows that name run r09 give release
 | 1.0 | 68e0f0e | the design from RTL (frozen at commit 869ef4f) to GDS | signed off (SIGNOFF PASS from a clean checkout, and the release run passed) | [r09](runs/r09_clean_checkout.rst), [release 1.0](runs/release_1.0.rst) |
 | 1.1 | 20c5abc | TRIANGLE_STALL_CYCLES at 0x044 and ID.VERSION 0x02, by an ECO on release 1.0's final database | signed off (SIGNOFF PASS with the release bars from a clean checkout) | [r13](runs/r13_clean_checkout_1_1.rst), ECO in [r12](runs/r12_eco_release_1_1.rst) |
 | 1.2 | b501430 | 77 groups of 14 spare cells on release 1.1's final database, for later changes in metal alone | signed off (SIGNOFF PASS with `--record` and with `--release` from a clean checkout) | [r16](runs/r16_spare_cells_1_2.rst), views in [r17](runs/r17_views_releases_1_2.rst) |
-| 1.3 | @@R13COMMIT@@ | ID.VERSION 0x03 and STATUS.MEMORY_TEST_BUSY, made on release 1.2's final database with seven spares and new wires | not signed off: SIGNOFF OPEN, 27 checks passed and `frozen` open on one item, layer M1 (below); @@R13RELEASE@@ | [r18](runs/r18_metal_only_1_3.rst) |
+| 1.3 | 159aaf6 (build), ee9b766 (sign-off) | ID.VERSION 0x03 and STATUS.MEMORY_TEST_BUSY, made on release 1.2's final database with seven spares and new wires | not signed off: SIGNOFF OPEN, 27 checks passed and `frozen` open on one item, layer M1 (below), every project check passed; the `--release` run fails on the same item | [r18](runs/r18_metal_only_1_3.rst) |
 
 Each release's narrative, its figures beside the release before it, and the
 runs that failed on the way are in [doc/releases.rst](doc/releases.rst).
@@ -78,7 +78,9 @@ Release 1.3:
   requirement asks. `base_layers` and the layers V7, M8, V8 and M9 pass with 0
   changes. `make m1-change-1.3` shows that every M1 shape that changed (32 added,
   25 removed) lies on a net of the change plan inside a cell on that net.
-  The release run with `--release` fails on the same item. @@R13RELEASEOPEN@@
+  The release run with `--release` fails on the same item. The requirement misstates what a
+  metal-only change can keep on this kit; `base_layers` is what proves the change
+  metal-only.
 - The change used up the spare coverage around group `spare_g74`: 333 logic
   cells, from (52.5, 148.1) to (65.6, 155.1) um, have no complete group within
   15 um, the farthest 22.04 um from `spare_g68` (`make spares-1.3`, listed in
@@ -148,7 +150,8 @@ needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, Yo
 Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 The test command is `make ci`. `.ci/run` installs pytest and runs `make ci`,
-which took 9.7 minutes in a clean-clone rehearsal of commit f299605.
+which took 12.5 minutes (751 s) in a clean-clone rehearsal of commit 837605d,
+beside a sign-off run.
 
 | command | what it does |
 |---|---|
