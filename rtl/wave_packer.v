@@ -590,7 +590,7 @@ module wave_packer #(
     );
 
     // Event counters
-    wire [287:0] counters;
+    wire [319:0] counters;
 
     wpk_event_counters u_event_counters (
         .clk           (core_clk),
@@ -601,6 +601,7 @@ module wave_packer #(
         .dropped       (dropped),
         .input_stall   (idx_valid & ~idx_ready),
         .output_stall  (output_stall),
+        .triangle_stall (tri_valid & ~tri_ready),
         .buffer_wait   (buffer_wait),
         .wave_sent     (wave_sent),
         .vertices_sent (vertices_sent),

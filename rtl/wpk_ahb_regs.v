@@ -27,7 +27,7 @@ module wpk_ahb_regs #(
     input  wire         bist_done,
     input  wire         bist_pass,
     input  wire [11:0]  bist_fail,
-    input  wire [287:0] counters,
+    input  wire [319:0] counters,
     output reg          control_enable,
     output reg  [6:0]   control_vlimit,
     output reg  [6:0]   control_tlimit,
@@ -44,10 +44,10 @@ module wpk_ahb_regs #(
     localparam [9:0] WORD_BIST_STATUS   = 10'h004;
     localparam [9:0] WORD_SNAPSHOT      = 10'h005;
     localparam [9:0] WORD_COUNTER_FIRST = 10'h008;
-    localparam [9:0] WORD_COUNTER_LAST  = 10'h010;
+    localparam [9:0] WORD_COUNTER_LAST  = 10'h011;
 
     localparam [7:0]  DEPTH = TAG_DEPTH;
-    localparam [31:0] ID_VALUE = {16'h5750, DEPTH, 8'h01};
+    localparam [31:0] ID_VALUE = {16'h5750, DEPTH, 8'h03};
 
     // Handshake flops
     reg  control_request;
@@ -71,7 +71,7 @@ module wpk_ahb_regs #(
     reg  [6:0]   held_vlimit;
     reg  [6:0]   held_tlimit;
     reg          held_start;
-    reg  [287:0] counter_held;
+    reg  [319:0] counter_held;
     reg  [17:0]  status_held;
 
     // Bring AHB requests into the core domain
@@ -193,7 +193,7 @@ module wpk_ahb_regs #(
     reg          register_enable;
     reg  [6:0]   register_vlimit;
     reg  [6:0]   register_tlimit;
-    reg  [287:0] counter_copy;
+    reg  [319:0] counter_copy;
 
     wire snapshot_load = snapshot_request & snapshot_ack_sync;
     wire bank_clk;
@@ -221,7 +221,7 @@ module wpk_ahb_regs #(
     // Copy the counters on a completed snapshot
     always @(posedge bank_clk) begin
         if (!ahb_rst_sync_n)
-            counter_copy <= 288'd0;
+            counter_copy <= 320'd0;
         else if (snapshot_load)
             counter_copy <= counter_held;
     end
@@ -327,6 +327,9 @@ module wpk_ahb_regs #(
     wire [31:0] bist_status_word = bist_shadow ? 32'h0000_0001
                                                : {4'd0, bist_status[15:4], 12'd0, bist_status[3:0]};
 
+    // Memory test waiting or running, as BIST_STATUS reads it
+    wire memory_test_busy = bist_status_word[0] | bist_status_word[1];
+
     // Read registers
     wire [3:0]  counter_select = phase_word[3:0] - WORD_COUNTER_FIRST[3:0];
     wire        counter_word   = (phase_word >= WORD_COUNTER_FIRST) & (phase_word <= WORD_COUNTER_LAST);
@@ -339,7 +342,7 @@ module wpk_ahb_regs #(
             case (phase_word)
                 WORD_ID:          ahb_hrdata = ID_VALUE;
                 WORD_CONTROL:     ahb_hrdata = {9'd0, register_tlimit, 1'b0, register_vlimit, 7'd0, register_enable};
-                WORD_STATUS:      ahb_hrdata = {29'd0, status_draw_open, control_applied, status_idle};
+                WORD_STATUS:      ahb_hrdata = {28'd0, memory_test_busy, status_draw_open, control_applied, status_idle};
                 WORD_BIST_STATUS: ahb_hrdata = bist_status_word;
                 WORD_SNAPSHOT:    ahb_hrdata = {31'd0, snapshot_busy};
                 default:          ahb_hrdata = 32'd0;

@@ -10,9 +10,10 @@ module wave_packer_tb;
   localparam bit [11:0] AddressBistStatus = 12'h010;
   localparam bit [11:0] AddressSnapshot = 12'h014;
   localparam bit [11:0] AddressCounters = 12'h020;
+  localparam bit [11:0] AddressTriangleStall = 12'h044;
   localparam bit [31:0] ControlReset = 32'h0040_4001;
   localparam bit [15:0] IdMark = 16'h5750;
-  localparam bit [7:0] IdVersion = 8'h01;
+  localparam bit [7:0] IdVersion = 8'h03;
 
   // Index patterns
   localparam int PatternUnique = 0;
@@ -187,6 +188,10 @@ module wave_packer_tb;
   int tag_depth = 64;
   bit [31:0] id_value = 32'h5750_4001;
 
+  // Expected ID.VERSION. +id_version=2 runs the bench on release 1.1 or 1.2 sources, to show
+  // that the other checks of this release fail there.
+  bit [7:0] id_version = IdVersion;
+
   // Source state
   Draw source_queue[$];
   Draw source_draw = null;
@@ -245,7 +250,14 @@ module wave_packer_tb;
   longint expect_dropped = 0;
   longint expect_input_stall = 0;
   longint expect_output_stall = 0;
+  longint expect_triangle_stall = 0;
   int input_stall_slack = 0;
+
+  // Stall counts and the last snapshot
+  longint vertex_stall_seen = 0;
+  longint both_stall_seen = 0;
+  longint phase_start[3] = '{0, 0, 0};
+  bit [31:0] snapshot_value[10];
 
   // Throughput and latency figures
   bit window_on = 1'b0;
@@ -625,6 +637,10 @@ module wave_packer_tb;
     expect_dropped = 0;
     expect_input_stall = 0;
     expect_output_stall = 0;
+    expect_triangle_stall = 0;
+    vertex_stall_seen = 0;
+    both_stall_seen = 0;
+    phase_start = '{0, 0, 0};
     limits_settled();
     if (source_draw != null) begin
       source_beat = 0;
@@ -857,6 +873,9 @@ module wave_packer_tb;
       // Count stall cycles
       if (idx_valid && !idx_ready) expect_input_stall++;
       if ((vtx_valid && !vtx_ready) || (tri_valid && !tri_ready)) expect_output_stall++;
+      if (tri_valid && !tri_ready) expect_triangle_stall++;
+      if (vtx_valid && !vtx_ready) vertex_stall_seen++;
+      if (vtx_valid && !vtx_ready && tri_valid && !tri_ready) both_stall_seen++;
 
       // Take beats
       if (in_take) begin
@@ -1058,12 +1077,15 @@ module wave_packer_tb;
     repeat (n) @(negedge core_clk);
   endtask
 
-  task automatic wait_applied();
+  // At start-up no memory test has been requested, so STATUS bits 31:3 must read 0
+  task automatic wait_applied(bit no_test = 1'b0);
     bit [31:0] value;
     int guard = 0;
     repeat (16) @(negedge ahb_clk);
     forever begin
       bus_read(AddressStatus, value);
+      if (no_test && value[31:3] != 0)
+        fail($sformatf("STATUS reads %08h after both resets at start-up, expected MEMORY_TEST_BUSY 0 and bits 31:4 0", value));
       if (value[1]) break;
       guard++;
       if (guard > 200) fail("STATUS.CONTROL_APPLIED never reads 1");
@@ -1108,7 +1130,7 @@ module wave_packer_tb;
   endtask
 
   // Snapshot
-  task automatic snapshot_read(output bit [31:0] value[9]);
+  task automatic snapshot_read(output bit [31:0] value[10]);
     bit [31:0] status;
     int guard = 0;
     bus_write(AddressSnapshot, $urandom);
@@ -1120,18 +1142,18 @@ module wave_packer_tb;
       guard++;
       if (guard > 200) fail("SNAPSHOT.BUSY never clears");
     end
-    for (int i = 0; i < 9; i++) bus_read(AddressCounters + 12'(4 * i), value[i]);
+    for (int i = 0; i < 10; i++) bus_read(AddressCounters + 12'(4 * i), value[i]);
   endtask
 
   // Check BUFFER_WAIT_CYCLES by rule: -1 any value, 0 zero, 1 nonzero
   task automatic snapshot_check(int wait_rule);
-    bit [31:0] value[9];
-    longint expected[9];
-    string name[9] = '{"TRIANGLES_IN", "WAVES_OUT", "VERTICES_OUT", "REUSE_HITS", "DRAWS", "DROPPED_INDICES",
-                       "INPUT_STALL_CYCLES", "OUTPUT_STALL_CYCLES", "BUFFER_WAIT_CYCLES"};
+    bit [31:0] value[10];
+    longint expected[10];
+    string name[10] = '{"TRIANGLES_IN", "WAVES_OUT", "VERTICES_OUT", "REUSE_HITS", "DRAWS", "DROPPED_INDICES",
+                        "INPUT_STALL_CYCLES", "OUTPUT_STALL_CYCLES", "BUFFER_WAIT_CYCLES", "TRIANGLE_STALL_CYCLES"};
     snapshot_read(value);
     expected = '{expect_triangles, expect_waves, expect_vertices, expect_reuse, expect_draws, expect_dropped,
-                 expect_input_stall, expect_output_stall, 0};
+                 expect_input_stall, expect_output_stall, 0, expect_triangle_stall};
     for (int i = 0; i < 8; i++) begin
       if (i == 6) begin
         if (value[i] > 32'(expected[i]) || value[i] + 32'(input_stall_slack) < 32'(expected[i]))
@@ -1142,8 +1164,38 @@ module wave_packer_tb;
     if (wait_rule == 0 && value[8] != 0) fail($sformatf("BUFFER_WAIT_CYCLES reads %0d with ready outputs and long waves", value[8]));
     if (wait_rule == 1 && value[8] == 0) fail("BUFFER_WAIT_CYCLES reads 0 although packing had to wait for buffers");
     if (value[8] > 32'(core_cycle)) fail($sformatf("BUFFER_WAIT_CYCLES reads %0d, more than the cycles run", value[8]));
-    note($sformatf("snapshot: triangles %0d waves %0d vertices %0d reuse %0d draws %0d dropped %0d input stall %0d output stall %0d buffer wait %0d",
-                   value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8]));
+    if (value[9] != 32'(expected[9])) fail($sformatf("%s reads %0d, expected %0d", name[9], value[9], expected[9]));
+    snapshot_value = value;
+    note($sformatf("snapshot: triangles %0d waves %0d vertices %0d reuse %0d draws %0d dropped %0d input stall %0d output stall %0d buffer wait %0d triangle stall %0d",
+                   value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8], value[9]));
+  endtask
+
+  // Snapshot after a back-pressure phase and check how far each stall counter moved in it. A
+  // phase that stalls both channels must include cycles where both stall at once, because
+  // OUTPUT_STALL_CYCLES counts such a cycle only once.
+  int stall_phases = 0;
+
+  task automatic stall_check(string what, bit vertex_stalls, bit triangle_stalls);
+    longint vertex_count = vertex_stall_seen - phase_start[0];
+    longint triangle_count = expect_triangle_stall - phase_start[1];
+    longint both_count = both_stall_seen - phase_start[2];
+    bit [31:0] output_before = snapshot_value[7];
+    bit [31:0] triangle_before = snapshot_value[9];
+    bit [31:0] output_change;
+    bit [31:0] triangle_change;
+    snapshot_check(-1);
+    output_change = snapshot_value[7] - output_before;
+    triangle_change = snapshot_value[9] - triangle_before;
+    note($sformatf("%s: vertex stall %0d, triangle stall %0d, both %0d cycles, OUTPUT_STALL_CYCLES up %0d, TRIANGLE_STALL_CYCLES up %0d",
+                   what, vertex_count, triangle_count, both_count, output_change, triangle_change));
+    if ((vertex_count > 0) != vertex_stalls || (triangle_count > 0) != triangle_stalls || (both_count > 0) != (vertex_stalls && triangle_stalls))
+      fail($sformatf("%s: the phase stalled %0d vertex, %0d triangle and %0d joint cycles, not the case it is meant to reach",
+                     what, vertex_count, triangle_count, both_count));
+    if (triangle_change != 32'(triangle_count) || output_change != 32'(vertex_count + triangle_count - both_count))
+      fail($sformatf("%s: OUTPUT_STALL_CYCLES up %0d and TRIANGLE_STALL_CYCLES up %0d, expected %0d and %0d",
+                     what, output_change, triangle_change, vertex_count + triangle_count - both_count, triangle_count));
+    phase_start = '{vertex_stall_seen, expect_triangle_stall, both_stall_seen};
+    stall_phases++;
   endtask
 
   // Resets
@@ -1191,7 +1243,7 @@ module wave_packer_tb;
   task automatic bist_wait_done(output bit [31:0] status, input bit cleared);
     int guard = 0;
     forever begin
-      bus_read(AddressBistStatus, status);
+      status_busy_read(status, "STATUS while waiting for the memory test to end");
       if (!status[2]) cleared = 1'b1;
       if (status[2] && cleared) break;
       guard++;
@@ -1202,6 +1254,55 @@ module wave_packer_tb;
   task automatic bist_expect_pass(bit [31:0] status, string what);
     if (status[3:0] != 4'b1100 || status[27:16] != 12'h0 || status[31:28] != 4'h0 || status[15:4] != 12'h0)
       fail($sformatf("%s: BIST_STATUS reads %08h, expected DONE and PASS with no failing memory", what, status));
+  endtask
+
+  // MEMORY_TEST_BUSY (STATUS bit 3) against BIST_STATUS. STATUS and BIST_STATUS are two
+  // transfers and the status copy can be refreshed between them, so each STATUS read is judged
+  // by the BIST_STATUS reads right before and right after it, and passes if it matches either.
+  // busy_seen counts the STATUS reads whose two neighbours agree on waiting, running or no test.
+  int busy_seen[3] = '{0, 0, 0};
+  BusOp busy_train[$];
+
+  function automatic void status_busy_check(bit [31:0] status, bit [31:0] earlier, bit [31:0] later, string what);
+    bit busy_earlier = earlier[0] || earlier[1];
+    bit busy_later = later[0] || later[1];
+    if (status[31:4] != 0) fail($sformatf("%s: STATUS reads %08h, bits 31:4 are not 0", what, status));
+    if (status[3] != busy_earlier && status[3] != busy_later)
+      fail($sformatf("%s: STATUS reads %08h with MEMORY_TEST_BUSY %0d, but BIST_STATUS reads %08h just before it and %08h just after it",
+                     what, status, status[3], earlier, later));
+    if (earlier[1:0] == later[1:0])
+      case (earlier[1:0])
+        2'b01: busy_seen[0]++;
+        2'b10: busy_seen[1]++;
+        2'b00: busy_seen[2]++;
+        default: ;
+      endcase
+  endfunction
+
+  // Queue reads of BIST_STATUS and STATUS in turns, back to back, with a BIST_STATUS read after
+  // each STATUS read. The train starts with BIST_STATUS, or with STATUS if status_first is set.
+  function automatic void busy_train_issue(int reads, bit status_first);
+    busy_train.delete();
+    if (!status_first) busy_train.push_back(bus_issue(1'b0, AddressBistStatus, 32'h0));
+    for (int i = 0; i < reads; i++) begin
+      busy_train.push_back(bus_issue(1'b0, AddressStatus, 32'h0, 3'd2, 2'b10, 1'b1, 0, busy_train.size() > 0));
+      busy_train.push_back(bus_issue(1'b0, AddressBistStatus, 32'h0, 3'd2, 2'b10, 1'b1, 0, 1'b1));
+    end
+  endfunction
+
+  // Wait for the train and judge every STATUS read that has BIST_STATUS reads on both sides
+  task automatic busy_train_check(string what);
+    bus_wait(busy_train[$]);
+    for (int i = 1; i + 1 < busy_train.size(); i++)
+      if (busy_train[i].address == AddressStatus)
+        status_busy_check(busy_train[i].rdata, busy_train[i - 1].rdata, busy_train[i + 1].rdata, $sformatf("%s, transfer %0d", what, i));
+  endtask
+
+  // Read BIST_STATUS, STATUS and BIST_STATUS, judge STATUS and return the last BIST_STATUS read
+  task automatic status_busy_read(output bit [31:0] bist, input string what);
+    busy_train_issue(1, 1'b0);
+    busy_train_check(what);
+    bist = busy_train[2].rdata;
   endtask
 
   task automatic poll_until(bit [11:0] address, int position, bit level, output bit [31:0] value, input string what);
@@ -1596,8 +1697,8 @@ module wave_packer_tb;
 
   function automatic void check_id(bit [31:0] value, string what);
     int depth = value[15:8];
-    if (value[31:16] != IdMark || value[7:0] != IdVersion)
-      fail($sformatf("%s reads %08h, expected %04h in bits 31:16 and %02h in bits 7:0", what, value, IdMark, IdVersion));
+    if (value[31:16] != IdMark || value[7:0] != id_version)
+      fail($sformatf("%s reads %08h, expected %04h in bits 31:16 and %02h in bits 7:0", what, value, IdMark, id_version));
     if (depth < 32 || depth > 64 || depth % 8 != 0)
       fail($sformatf("%s reads %08h, TAG_DEPTH %0d is not one of 32, 40, 48, 56 and 64", what, value, depth));
   endfunction
@@ -1620,7 +1721,7 @@ module wave_packer_tb;
     ahb_rst_n = 1'b1;
     core_cycles(4);
     checks_on = 1'b1;
-    wait_applied();
+    wait_applied(1'b1);
     note("reset done");
 
     // Take the reuse window from ID
@@ -1927,18 +2028,29 @@ module wave_packer_tb;
     set_ready(1, ReadyAlways);
     random_traffic(10, 30, 200);
     wait_idle("vertex stalls");
+    stall_check("vertex stalls", 1'b1, 1'b0);
 
     note("random triangle stalls");
     set_ready(0, ReadyAlways);
     set_ready(1, ReadyBursts, 100, 3, 25);
     random_traffic(10, 30, 200);
     wait_idle("triangle stalls");
+    stall_check("triangle stalls", 1'b0, 1'b1);
 
     note("both channels stall");
     set_ready(0, ReadyRandom, 40);
     set_ready(1, ReadyRandom, 30);
     random_traffic(8, 30, 200);
     wait_idle("both stall");
+    stall_check("both stall", 1'b1, 1'b1);
+
+    note("no stalls");
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    random_traffic(4, 30, 200);
+    wait_idle("no stalls");
+    stall_check("no stalls", 1'b0, 1'b0);
+    $display("FIGURE triangle_stall_phases %0d", stall_phases);
 
     note("draws end on full waves while waves wait");
     set_limits(64, 4);
@@ -2048,6 +2160,7 @@ module wave_packer_tb;
     wait_idle("after core reset");
     bus_expect(AddressControl, control_word(40, 12, 1'b1), "CONTROL after a core reset");
     snapshot_check(-1);
+    core_reset_counters();
 
     note("core reset at an edge that would transfer");
     set_ready(0, ReadyAlways);
@@ -2101,7 +2214,7 @@ module wave_packer_tb;
     note("core reset aborts a running memory test");
     bus_write(AddressBistControl, 32'h1);
     poll_until(AddressBistStatus, 1, 1'b1, value, "memory test start");
-    core_reset_pulse(3, 0.5);
+    core_reset_busy();
     core_cycles(60);
     bus_expect(AddressBistStatus, 32'h0, "BIST_STATUS after a core reset during the test");
     random_traffic(4, 40, 120);
@@ -2116,6 +2229,77 @@ module wave_packer_tb;
     snapshot_check(-1);
 
     test_mode_resets();
+  endtask
+
+  // Reset the core alone while the memory test runs, with BIST_STATUS and STATUS read in turns
+  // from before the release on, so that a STATUS read is taken in the first AHB cycle after it.
+  // The status copy can show the aborted test for a few AHB cycles, then shows no test.
+  task automatic core_reset_busy();
+    bit [31:0] value;
+    int first = -1;
+    int busy_reads = 0;
+    status_busy_read(value, "STATUS while the memory test runs");
+    if (value[2:0] != 3'b010) fail($sformatf("bench: BIST_STATUS reads %08h before the core reset, the memory test is not running", value));
+    @(posedge core_clk);
+    #(period_ns * 0.5);
+    core_rst_n = 1'b0;
+    model_reset();
+    input_stall_slack = 4;
+    repeat (3) @(negedge core_clk);
+
+    // Release the pin in the AHB cycle whose address phase is a STATUS read
+    busy_train_issue(30, 1'b0);
+    while (first < 0) begin
+      @(posedge ahb_clk);
+      #0.1;
+      foreach (busy_train[i]) if (bus_address == busy_train[i] && busy_train[i].address == AddressStatus) first = i;
+    end
+    @(negedge core_clk);
+    #(core_high_ns * 0.5);
+    core_rst_n = 1'b1;
+    no_take_until = core_cycle + 2;
+    busy_train_check("STATUS across a core reset during the memory test");
+    for (int i = first; i < busy_train.size(); i += 2) if (busy_train[i].rdata[3]) busy_reads++;
+    if (busy_train[$ - 1].rdata[3] || busy_train[$].rdata != 0)
+      fail($sformatf("STATUS reads %08h and BIST_STATUS %08h at the end of 30 STATUS reads across a core reset during the memory test, expected no test",
+                     busy_train[$ - 1].rdata, busy_train[$].rdata));
+    note($sformatf("core reset during the memory test: STATUS read in the first AHB cycle after the release gives %08h, MEMORY_TEST_BUSY 1 in %0d reads after it",
+                   busy_train[first].rdata, busy_reads));
+  endtask
+
+  // Reset the core alone in mid traffic, with a read of TRIANGLE_STALL_CYCLES in the first AHB
+  // cycle after the release. The read returns the last snapshot because the AHB side keeps it,
+  // and the next snapshot holds only the stalls counted since the reset.
+  task automatic core_reset_counters();
+    BusOp op;
+    note("TRIANGLE_STALL_CYCLES across a core reset in mid traffic");
+    if (snapshot_value[9] == 0) fail("bench: no triangle stall in the snapshot before the core reset, so the clear cannot be seen");
+    random_traffic(6, 60, 200);
+    for (int guard = 0; !(source_draw != null && source_beat > 1 && triangle_beats > 0); guard++) begin
+      if (guard > 20000) fail("no edge with a draw and a triangle wave both in progress");
+      @(negedge core_clk);
+    end
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    model_reset();
+    input_stall_slack = 4;
+    repeat (5) @(negedge core_clk);
+
+    // Issue the read so that its address phase is taken at the first AHB edge after the release
+    @(negedge ahb_clk);
+    op = bus_issue(1'b0, AddressTriangleStall, 32'h0);
+    @(posedge ahb_clk);
+    @(negedge core_clk);
+    #(core_high_ns * 0.5);
+    core_rst_n = 1'b1;
+    no_take_until = core_cycle + 2;
+    bus_wait(op);
+    if (op.rdata != snapshot_value[9])
+      fail($sformatf("TRIANGLE_STALL_CYCLES read in the first AHB cycle after the core reset returns %0d, expected the last snapshot %0d",
+                     op.rdata, snapshot_value[9]));
+    wait_idle("after the core reset with a read");
+    snapshot_check(-1);
   endtask
 
   // Test mode takes both resets straight from their pins. It also blocks the memory writes,
@@ -2200,6 +2384,7 @@ module wave_packer_tb;
     bit [31:0] value;
     BusOp op;
     longint earlier_count;
+    int running;
     make_pool(30);
     set_limits(48, 16);
     set_ready(0, ReadyRandom, 80);
@@ -2233,11 +2418,12 @@ module wave_packer_tb;
     if (beats_taken + waves_checked == earlier_count) fail("index and output traffic stopped during the AHB reset");
     bus_expect(AddressControl, control_value, "CONTROL written in the first cycle after the AHB reset");
     bus_expect(AddressSnapshot, 32'h0, "SNAPSHOT after an AHB reset");
-    for (int i = 0; i < 9; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter register after an AHB reset");
+    for (int i = 0; i < 10; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter register after an AHB reset");
     bus_expect(AddressId, id_value, "ID after an AHB reset");
     settle_limits();
     random_traffic(4, 60, 150);
     wait_idle("traffic after the first AHB reset");
+    ahb_reset_counters();
 
     note("AHB reset alone ignores transfers and restores CONTROL");
     set_limits(40, 30);
@@ -2281,26 +2467,105 @@ module wave_packer_tb;
     ahb_reset_release();
     repeat (40) @(negedge ahb_clk);
     bus_expect(AddressSnapshot, 32'h0, "SNAPSHOT after an abandoned request");
-    for (int i = 0; i < 9; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter register after an abandoned snapshot");
+    for (int i = 0; i < 10; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter register after an abandoned snapshot");
     settle_limits();
     snapshot_check(-1);
 
     note("AHB reset during a memory test");
     bus_write(AddressBistControl, 32'h1);
     poll_until(AddressBistStatus, 1, 1'b1, value, "memory test start");
-    ahb_reset_assert();
-    repeat (3) @(negedge ahb_clk);
-    ahb_reset_release();
-    repeat (4) @(negedge ahb_clk);
+    ahb_reset_busy(1'b0);
+    running = busy_seen[1];
     bist_wait_done(value, 1'b1);
     bist_expect_pass(value, "memory test across an AHB reset");
+    if (busy_seen[1] == running)
+      fail("no STATUS read between BIST_STATUS reads of RUNNING after the AHB reset, so MEMORY_TEST_BUSY 1 was not seen again");
     settle_limits();
     random_traffic(4, 60, 160);
     wait_idle("traffic after the memory test");
     snapshot_check(-1);
 
+    note("both resets during a memory test");
+    bus_write(AddressBistControl, 32'h1);
+    poll_until(AddressBistStatus, 1, 1'b1, value, "memory test start");
+    ahb_reset_busy(1'b1);
+    bus_expect(AddressBistStatus, 32'h0, "BIST_STATUS after both resets during the memory test");
+    settle_limits();
+    random_traffic(3, 60, 160);
+    wait_idle("traffic after both resets");
+    snapshot_check(-1);
+
     note("STATUS after an AHB reset across clock ratios and alignments");
     status_copy_sweep();
+    snapshot_check(-1);
+  endtask
+
+  // Reset the AHB side, alone or with the core, while the memory test runs. The STATUS read taken
+  // in the first AHB cycle after the release must give MEMORY_TEST_BUSY 0, because the reset
+  // clears the status copy. BIST_STATUS and STATUS reads follow in turns.
+  task automatic ahb_reset_busy(bit with_core);
+    string what = with_core ? "both resets" : "an AHB reset";
+    bit [31:0] value;
+    BusOp op;
+    status_busy_read(value, "STATUS while the memory test runs");
+    if (value[2:0] != 3'b010) fail($sformatf("bench: BIST_STATUS reads %08h before %s, the memory test is not running", value, what));
+    if (with_core) begin
+      @(posedge core_clk);
+      #(period_ns * 0.4);
+      core_rst_n = 1'b0;
+      model_reset();
+      input_stall_slack = 4;
+    end
+    ahb_reset_assert();
+    repeat (3) @(negedge ahb_clk);
+    busy_train_issue(12, 1'b1);
+    @(posedge ahb_clk);
+    if (with_core) begin
+      @(negedge core_clk);
+      #(core_high_ns * 0.5);
+      core_rst_n = 1'b1;
+      no_take_until = core_cycle + 2;
+    end else #1.0;
+    ahb_rst_n = 1'b1;
+    busy_train_check($sformatf("STATUS after %s during the memory test", what));
+    op = busy_train[0];
+    if (op.waits > 2 || op.response || op.rdata[31:3] != 0)
+      fail($sformatf("STATUS read in the first AHB cycle after %s during the memory test: %s, data %08h, expected OKAY and MEMORY_TEST_BUSY 0",
+                     what, bus_story(op), op.rdata));
+    if (with_core && (busy_train[$ - 1].rdata[3] || busy_train[$].rdata != 0))
+      fail($sformatf("STATUS reads %08h and BIST_STATUS %08h at the end of 12 STATUS reads after both resets, expected no memory test",
+                     busy_train[$ - 1].rdata, busy_train[$].rdata));
+    note($sformatf("%s during the memory test: first STATUS read %08h after %0d wait states, last BIST_STATUS read %08h",
+                   what, op.rdata, op.waits, busy_train[$].rdata));
+  endtask
+
+  // Load a snapshot, then reset the AHB side alone under traffic with a read of
+  // TRIANGLE_STALL_CYCLES in the first cycle after the release. The counter registers must read
+  // 0 from then on until the next snapshot, which finds the counts that ran on meanwhile.
+  task automatic ahb_reset_counters();
+    BusOp op;
+    note("counter registers from an AHB reset to the next snapshot");
+    snapshot_check(-1);
+    if (snapshot_value[9] == 0 || snapshot_value[7] == 0) fail("bench: no stall counted before the AHB reset, so reads of 0 prove nothing");
+    set_ready(0, ReadyRandom, 70);
+    set_ready(1, ReadyRandom, 50);
+    random_traffic(6, 80, 200);
+    core_cycles(120);
+    ahb_reset_assert();
+    repeat (3) @(negedge ahb_clk);
+    op = bus_issue(1'b0, AddressTriangleStall, 32'h0);
+    @(posedge ahb_clk);
+    #1.0;
+    ahb_rst_n = 1'b1;
+    bus_wait(op);
+    if (op.waits < 1 || op.waits > 2 || op.response || op.wait_response.sum() with (int'(item)) != 0 || op.rdata != 0)
+      fail($sformatf("read of TRIANGLE_STALL_CYCLES in the first cycle after the AHB reset: %s, data %0d, expected OKAY after one or two wait states and 0",
+                     bus_story(op), op.rdata));
+    for (int i = 0; i < 10; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter register right after an AHB reset under traffic");
+    settle_limits();
+    set_ready(0, ReadyRandom, 80);
+    set_ready(1, ReadyRandom, 80);
+    for (int i = 0; i < 10; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter register after an AHB reset, before the next snapshot");
     snapshot_check(-1);
   endtask
 
@@ -2358,13 +2623,13 @@ module wave_packer_tb;
 
   task automatic test_registers();
     bit [31:0] value;
-    bit [31:0] earlier_count[9];
-    bit [31:0] after[9];
+    bit [31:0] earlier_count[10];
+    bit [31:0] after[10];
     BusOp op;
     BusOp second;
     Draw first_draw;
     Draw next_draw;
-    bit [11:0] unmapped[7] = '{12'h018, 12'h01C, 12'h044, 12'h048, 12'h100, 12'h7FC, 12'hFFC};
+    bit [11:0] unmapped[6] = '{12'h018, 12'h01C, 12'h048, 12'h100, 12'h7FC, 12'hFFC};
 
     note("reset values");
     bus_read(AddressId, value);
@@ -2376,8 +2641,8 @@ module wave_packer_tb;
     bus_expect(AddressBistControl, 32'h0, "BIST_CONTROL");
     bus_expect(AddressBistStatus, 32'h0, "BIST_STATUS at reset");
     bus_expect(AddressSnapshot, 32'h0, "SNAPSHOT at reset");
-    for (int i = 0; i < 9; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter at reset");
-    for (int i = 0; i < 7; i++) bus_expect(unmapped[i], 32'h0, "unmapped address");
+    for (int i = 0; i < 10; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter at reset");
+    for (int i = 0; i < 6; i++) bus_expect(unmapped[i], 32'h0, "unmapped address");
 
     note("address and size decoding");
     bus_expect(12'h001, id_value, "ID at byte offset 1");
@@ -2387,16 +2652,18 @@ module wave_packer_tb;
     if (op.rdata != id_value || op.response) fail("byte-sized read of ID");
     bus_write(AddressId, 32'hFFFF_FFFF);
     bus_expect(AddressId, id_value, "ID after a write");
-    for (int i = 0; i < 7; i++) bus_write(unmapped[i], 32'hFFFF_FFFF);
-    for (int i = 0; i < 7; i++) bus_expect(unmapped[i], 32'h0, "unmapped address after a write");
+    for (int i = 0; i < 6; i++) bus_write(unmapped[i], 32'hFFFF_FFFF);
+    for (int i = 0; i < 6; i++) bus_expect(unmapped[i], 32'h0, "unmapped address after a write");
     bus_expect(AddressControl, ControlReset, "CONTROL after unmapped writes");
     bus_write(AddressBistControl, 32'h0);
     bus_write(AddressStatus, 32'hFFFF_FFFF);
     bus_write(AddressBistStatus, 32'hFFFF_FFFF);
-    for (int i = 0; i < 9; i++) bus_write(AddressCounters + 12'(4 * i), 32'hFFFF_FFFF);
+    for (int i = 0; i < 10; i++) bus_write(AddressCounters + 12'(4 * i), 32'hFFFF_FFFF);
     repeat (20) @(negedge ahb_clk);
+    bus_read(AddressStatus, value);
+    if (value[31:3] != 0) fail($sformatf("STATUS reads %08h after writes of ones, expected bits 31:3 to read 0", value));
     bus_expect(AddressBistStatus, 32'h0, "BIST_STATUS after writes of 0 to BIST_CONTROL");
-    for (int i = 0; i < 9; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter after a write");
+    for (int i = 0; i < 10; i++) bus_expect(AddressCounters + 12'(4 * i), 32'h0, "counter after a write");
 
     note("CONTROL fields");
     bus_write(AddressControl, 32'hFFA0_B0FF);
@@ -2500,22 +2767,51 @@ module wave_packer_tb;
     end
     wait_idle("counter traffic");
     snapshot_check(-1);
-    for (int i = 0; i < 9; i++) bus_read(AddressCounters + 12'(4 * i), earlier_count[i]);
+    for (int i = 0; i < 10; i++) bus_read(AddressCounters + 12'(4 * i), earlier_count[i]);
     set_ready(0, ReadyRandom, 60);
     set_ready(1, ReadyRandom, 60);
     random_traffic(3, 40, 100);
     wait_idle("more traffic");
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < 10; i++) begin
       bus_read(AddressCounters + 12'(4 * i), after[i]);
       if (after[i] != earlier_count[i]) fail("counter registers changed without a new snapshot");
     end
+
+    note("counter reads while SNAPSHOT.BUSY is 1");
+    snapshot_busy_reads(earlier_count);
     snapshot_check(-1);
+  endtask
+
+  // Request a snapshot and read counters in the AHB cycles right behind the request. The
+  // SNAPSHOT read that follows them must still see BUSY, so that every read falls within it.
+  task automatic snapshot_busy_reads(bit [31:0] previous[10]);
+    int order[3] = '{9, 7, 0};
+    BusOp read[3];
+    BusOp busy;
+    BusOp request;
+    bit [31:0] status;
+    if (32'(expect_triangle_stall) == previous[9] || 32'(expect_output_stall) == previous[7] || 32'(expect_triangles) == previous[0])
+      fail("bench: the counters read behind the request did not move since the previous snapshot");
+    request = bus_issue(1'b1, AddressSnapshot, $urandom);
+    foreach (order[k]) read[k] = bus_issue(1'b0, AddressCounters + 12'(4 * order[k]), 32'h0, 3'd2, 2'b10, 1'b1, 0, 1'b1);
+    busy = bus_issue(1'b0, AddressSnapshot, 32'h0, 3'd2, 2'b10, 1'b1, 0, 1'b1);
+    bus_wait(busy);
+    if (!busy.rdata[0]) fail("SNAPSHOT.BUSY reads 0 in the fourth AHB cycle behind the request, so the counter reads cannot be judged");
+    foreach (order[k])
+      if (read[k].rdata != previous[order[k]])
+        fail($sformatf("counter register %03h reads %0d while SNAPSHOT.BUSY is 1, expected the previous snapshot %0d",
+                       read[k].address, read[k].rdata, previous[order[k]]));
+    note($sformatf("TRIANGLE_STALL_CYCLES %0d, OUTPUT_STALL_CYCLES %0d and TRIANGLES_IN %0d read while BUSY",
+                   read[0].rdata, read[1].rdata, read[2].rdata));
+    poll_until(AddressSnapshot, 0, 1'b0, status, "snapshot after reads while BUSY");
   endtask
 
   task automatic test_bist();
     bit [31:0] value;
     Draw open_draw;
     Draw later_draw;
+    BusOp status;
+    BusOp bist;
     set_limits(64, 8);
     make_pool(20);
 
@@ -2531,11 +2827,21 @@ module wave_packer_tb;
     queue_draw(later_draw);
     wait_source_at(open_draw, 6);
     core_cycles(20);
-    bus_write(AddressBistControl, 32'h1);
+
+    // STATUS and BIST_STATUS in the two transfers right behind the request
+    void'(bus_issue(1'b1, AddressBistControl, 32'h1));
+    status = bus_issue(1'b0, AddressStatus, 32'h0, 3'd2, 2'b10, 1'b1, 0, 1'b1);
+    bist = bus_issue(1'b0, AddressBistStatus, 32'h0, 3'd2, 2'b10, 1'b1, 0, 1'b1);
+    bus_wait(bist);
+    if (!status.rdata[3] || status.rdata[31:4] != 0 || bist.rdata[2:0] != 3'b001)
+      fail($sformatf("STATUS reads %08h and BIST_STATUS %08h right behind the memory test request, expected MEMORY_TEST_BUSY and WAITING",
+                     status.rdata, bist.rdata));
     bus_expect(AddressBistControl, 32'h0, "BIST_CONTROL read");
     repeat (10) @(negedge ahb_clk);
     bus_read(AddressBistStatus, value);
     if (value[2:0] != 3'b001) fail($sformatf("BIST_STATUS reads %08h during the request, expected WAITING", value));
+    busy_train_issue(8, 1'b0);
+    busy_train_check("STATUS while the memory test waits");
     core_cycles(200);
     set_ready(0, ReadyRandom, 70);
     set_ready(1, ReadyRandom, 70);
@@ -2546,7 +2852,7 @@ module wave_packer_tb;
     io_cycles.delete();
     bist_first_running = -1;
     forever begin
-      bus_read(AddressBistStatus, value);
+      status_busy_read(value, "STATUS during the memory test");
       if (value[1]) begin
         if (bist_first_running < 0) bist_first_running = core_cycle;
         bist_last_running = core_cycle;
@@ -2557,6 +2863,12 @@ module wave_packer_tb;
     end
     bist_expect_pass(value, "memory test after waves drained");
     if (bist_first_running < 0) fail("BIST_STATUS.RUNNING never read 1");
+    busy_train_issue(4, 1'b0);
+    busy_train_check("STATUS after the memory test");
+    note($sformatf("MEMORY_TEST_BUSY checked in %0d STATUS reads while waiting, %0d while running and %0d with no test",
+                   busy_seen[0], busy_seen[1], busy_seen[2]));
+    if (busy_seen[0] < 8 || busy_seen[1] < 8 || busy_seen[2] < 4)
+      fail("bench: too few STATUS reads between equal BIST_STATUS reads while the test waited, ran and had ended");
     foreach (io_cycles[i])
       if (io_cycles[i] >= bist_first_running && io_cycles[i] <= bist_last_running - 30)
         fail($sformatf("transfer at core cycle %0d while the memory test ran (RUNNING read at %0d and %0d)",
@@ -2586,7 +2898,7 @@ module wave_packer_tb;
   task automatic test_random();
     int v;
     int t;
-    bit [31:0] value[9];
+    bit [31:0] value[10];
     for (int phase = 0; phase < 8; phase++) begin
       v = ($urandom_range(0, 2) == 0) ? 64 : $urandom_range(6, 64);
       t = ($urandom_range(0, 2) == 0) ? 64 : $urandom_range(2, 64);
@@ -2623,6 +2935,7 @@ module wave_packer_tb;
       default: default_seed = 21;
     endcase
     if (!$value$plusargs("seed=%d", seed)) seed = default_seed;
+    if ($value$plusargs("id_version=%h", id_version)) $display("wave_packer_tb: expecting ID.VERSION %02h", id_version);
     trace_bus = $test$plusargs("trace_bus");
     void'($urandom(seed));
     index_salt = $urandom;
