@@ -47,7 +47,7 @@ module wpk_ahb_regs #(
     localparam [9:0] WORD_COUNTER_LAST  = 10'h011;
 
     localparam [7:0]  DEPTH = TAG_DEPTH;
-    localparam [31:0] ID_VALUE = {16'h5750, DEPTH, 8'h03};
+    localparam [31:0] ID_VALUE = {16'h5750, DEPTH, 8'h04};
 
     // Handshake flops
     reg  control_request;
@@ -232,12 +232,14 @@ module wpk_ahb_regs #(
     // the core captures a short request within three core cycles.
     reg         control_dirty;
     reg         bist_pending;
+    reg         resend_open;
     reg         bist_in_flight;
     reg  [1:0]  bist_refresh;
 
     wire control_send = ahb_rst_sync_n & ~control_request & ~control_ack_sync &
                         (control_dirty | bist_pending | need_control_sync);
     wire control_done = control_request & control_ack_sync;
+    wire control_applied = ~control_dirty & ~control_request & ~need_control_sync;
     wire status_load  = status_request & status_ack_sync;
 
     always @(posedge ahb_clk) begin
@@ -245,6 +247,7 @@ module wpk_ahb_regs #(
             control_request <= 1'b0;
             control_dirty   <= 1'b1;
             bist_pending    <= 1'b0;
+            resend_open     <= 1'b0;
             bist_in_flight  <= 1'b0;
             bist_refresh    <= 2'd0;
         end else begin
@@ -254,7 +257,13 @@ module wpk_ahb_regs #(
                 control_request <= 1'b0;
 
             control_dirty <= control_commit | (control_dirty & ~control_send);
-            bist_pending  <= bist_commit | (bist_pending & ~control_send);
+
+            // Drop a START from a core reset until CONTROL is applied again
+            // A test requested while the core is in reset, or before it has
+            // taken the resend, must never start once the reset has ended.
+            resend_open  <= need_control_sync | (resend_open & ~control_applied);
+            bist_pending <= ~need_control_sync & ~resend_open &
+                            (bist_commit | (bist_pending & ~control_send));
 
             if (control_send)
                 bist_in_flight <= bist_pending;
@@ -278,7 +287,6 @@ module wpk_ahb_regs #(
         end
     end
 
-    wire control_applied = ~control_dirty & ~control_request & ~need_control_sync;
     wire bist_shadow     = bist_pending | bist_in_flight | (bist_refresh != 2'd0);
 
     // Request counter snapshots
@@ -353,13 +361,30 @@ module wpk_ahb_regs #(
     // Core domain
 
     // Capture CONTROL and clamp the limits
-    wire       control_capture = control_request_sync & ~control_ack;
+    reg        control_stale;
+    wire       control_capture = control_request_sync & ~control_ack & ~control_stale;
     wire [6:0] clamped_vlimit  = (held_vlimit < 7'd6) ? 7'd6 : (held_vlimit > 7'd64) ? 7'd64 : held_vlimit;
     wire [6:0] clamped_tlimit  = (held_tlimit < 7'd2) ? 7'd2 : (held_tlimit > 7'd64) ? 7'd64 : held_tlimit;
 
+    // Acknowledge requests through a core reset without a capture
+    // The acknowledge follows the synchronized request in reset too, so the
+    // handshake completes once for each request. A request still up when
+    // the reset ends is stale and is acknowledged without a capture, so the
+    // core never runs a value sent before the reset ended. The first capture
+    // after a reset starts no test.
+    always @(posedge core_clk) begin
+        if (!core_rst_sync_n)
+            control_stale <= 1'b1;
+        else
+            control_stale <= control_stale & control_request_sync;
+    end
+
+    always @(posedge core_clk) begin
+        control_ack <= control_request_sync;
+    end
+
     always @(posedge core_clk) begin
         if (!core_rst_sync_n) begin
-            control_ack    <= 1'b0;
             need_control   <= 1'b1;
             have_control   <= 1'b0;
             control_enable <= 1'b1;
@@ -367,8 +392,7 @@ module wpk_ahb_regs #(
             control_tlimit <= 7'd64;
             bist_start     <= 1'b0;
         end else begin
-            control_ack <= control_request_sync;
-            bist_start  <= control_capture & held_start;
+            bist_start  <= control_capture & held_start & ~need_control;
             if (control_capture) begin
                 need_control   <= 1'b0;
                 have_control   <= 1'b1;
@@ -383,9 +407,12 @@ module wpk_ahb_regs #(
     wire snapshot_capture = core_rst_sync_n & snapshot_request_sync & ~snapshot_ack;
     wire snapshot_clk;
 
+    // Keep the acknowledge through a core reset
+    // A reset only lowers it once the request has fallen, so a request that
+    // the core has taken is never taken again after the reset.
     always @(posedge core_clk) begin
         if (!core_rst_sync_n)
-            snapshot_ack <= 1'b0;
+            snapshot_ack <= snapshot_ack & snapshot_request_sync;
         else
             snapshot_ack <= snapshot_request_sync;
     end
@@ -405,9 +432,10 @@ module wpk_ahb_regs #(
     // Hold the status for the AHB copy
     wire status_capture = core_rst_sync_n & status_request_sync & ~status_ack;
 
+    // Keep the acknowledge through a core reset, as for the snapshot
     always @(posedge core_clk) begin
         if (!core_rst_sync_n)
-            status_ack <= 1'b0;
+            status_ack <= status_ack & status_request_sync;
         else
             status_ack <= status_request_sync;
     end

@@ -13,7 +13,7 @@ module wave_packer_tb;
   localparam bit [11:0] AddressTriangleStall = 12'h044;
   localparam bit [31:0] ControlReset = 32'h0040_4001;
   localparam bit [15:0] IdMark = 16'h5750;
-  localparam bit [7:0] IdVersion = 8'h03;
+  localparam bit [7:0] IdVersion = 8'h04;
 
   // Index patterns
   localparam int PatternUnique = 0;
@@ -2080,10 +2080,40 @@ module wave_packer_tb;
     snapshot_check(1);
   endtask
 
+  // Measure the rate of a stream of equal draws with both outputs ready
+  task automatic measure_rate(string name, int v, int t, int draws, int indices);
+    Draw d[$];
+    longint cycles;
+    real rate;
+    int triangles = 0;
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    set_limits(v, t);
+    for (int i = 0; i < draws; i++) begin
+      d.push_back(make_draw(indices, PatternUnique, PartitionFull, 0, 0));
+      triangles += indices / 3;
+      queue_draw(d[i]);
+    end
+    wait_drained(name);
+    cycles = d[draws - 1].taken[d[draws - 1].taken.size() - 1] - d[0].taken[0] + 1;
+    rate = real'(triangles) / real'(cycles);
+    note($sformatf("%s: %0d triangles in %0d cycles at VLIMIT %0d TLIMIT %0d", name, triangles, cycles, v, t));
+    $display("FIGURE triangles_per_cycle_%s %0.3f", name, rate);
+    wait_idle(name);
+  endtask
+
   task automatic test_small_limits();
     int limits[9][2] = '{'{6, 2}, '{6, 64}, '{64, 2}, '{7, 3}, '{17, 5}, '{33, 9}, '{63, 63}, '{8, 2}, '{64, 64}};
     int v;
     int t;
+
+    note("rate of all-unique draws with small waves");
+    measure_rate("v15_t5", 15, 5, 1, 1200);
+    measure_rate("v12_t4", 12, 4, 1, 1200);
+    measure_rate("v9_t3", 9, 3, 1, 1200);
+    measure_rate("v6_t64", 6, 64, 1, 1200);
+    measure_rate("v64_t2", 64, 2, 1, 1200);
+
     make_pool(24);
     set_ready(0, ReadyRandom, 80);
     set_ready(1, ReadyRandom, 80);
@@ -2121,6 +2151,9 @@ module wave_packer_tb;
 
   task automatic test_short_draws();
     Draw d;
+    note("rate of draws of two triangles, one beat each");
+    measure_rate("two_triangle_draws", 64, 64, 100, 6);
+
     make_pool(12);
     set_ready(0, ReadyRandom, 80);
     set_ready(1, ReadyRandom, 80);
@@ -2220,6 +2253,24 @@ module wave_packer_tb;
     random_traffic(4, 40, 120);
     wait_idle("after aborted test");
 
+    // Run each of these steps in a process of its own. Inlined into this test, they make its
+    // C++ function take about 15 s longer to build.
+    note("START at each AHB cycle of a core reset");
+    fork start_during_reset(); join
+
+    note("START just before a core reset");
+    fork start_before_reset(); join
+
+    note("START once CONTROL_APPLIED reads 1 after a core reset");
+    fork start_after_reset(1'b0); join
+    core_reset_pulse(4, 0.5);
+    wait_applied();
+    bus_expect(AddressBistStatus, 32'h0, "BIST_STATUS after a core reset that follows a finished memory test");
+    fork start_after_reset(1'b1); join
+
+    note("two CONTROL writes just before a core reset");
+    fork control_pair_reset(); join
+
     note("core reset during a snapshot");
     bus_write(AddressSnapshot, 32'h0);
     core_reset_pulse(4, 0.2);
@@ -2300,6 +2351,352 @@ module wave_packer_tb;
                      op.rdata, snapshot_value[9]));
     wait_idle("after the core reset with a read");
     snapshot_check(-1);
+  endtask
+
+  // Core reset edges for the START and CONTROL sweeps. A falling edge is kept clear of the
+  // core_clk edges, so that no flip-flop sees it in the same time step as its clock.
+  real core_edge_ns = 0.0;
+
+  always @(core_clk) core_edge_ns = $realtime;
+
+  task automatic core_reset_fall();
+    real next_edge = core_edge_ns + (core_clk ? core_high_ns : core_low_ns);
+    if ($realtime - core_edge_ns < 0.05 || next_edge - $realtime < 0.05) #0.1;
+    core_rst_n = 1'b0;
+    model_reset();
+    input_stall_slack = 4;
+  endtask
+
+  task automatic core_reset_rise(int cycles);
+    repeat (cycles) @(negedge core_clk);
+    #(core_high_ns * 0.5);
+    core_rst_n = 1'b1;
+    no_take_until = core_cycle + 2;
+    abort_release_ns = $realtime;
+  endtask
+
+  // Bounds for an aborted START. The core has dropped the request by the time idx_ready rises
+  // with the CONTROL resend, and STATUS and BIST_STATUS are at most 9 ahb_clk plus 7 core_clk
+  // cycles old (Wave Packer Interface, section Registers), so BIST_STATUS reads 0 from then on.
+  // A test that ran would hold idx_ready low for about 400 core cycles, which
+  // start_after_reset measures against both core cycle bounds.
+  localparam int AbortRiseCycles = 64;
+  localparam int AbortReadyWindow = 600;
+  localparam int AbortPollReads = 30;
+
+  real abort_rise_ns = 0.0;
+  real abort_release_ns = 0.0;
+  real abort_stale_worst = 0.0;
+  int abort_rise_worst = 0;
+  int abort_cases = 0;
+
+  // Read BIST_STATUS and STATUS in turns, back to back, from the START on. BIST_STATUS may show
+  // WAITING, or RUNNING where a test could start ahead of the reset, until the status copy
+  // reflects the capture of the resend. From then on, and once it has read 0 after the
+  // release, it must read 0.
+  task automatic abort_poll(string what, bit running_before);
+    real first_ns = -1.0;
+    real age_ns = 18.0 * ahb_half_ns + 7.0 * period_ns;
+    real read_ns;
+    bit zero = 1'b0;
+    bit [31:0] value;
+    string again;
+    busy_train_issue(AbortPollReads, 1'b0);
+    while (first_ns < 0.0) begin
+      @(posedge ahb_clk);
+      #0.1;
+      if (bus_address == busy_train[0]) first_ns = $realtime - 0.1 + 2.0 * ahb_half_ns;
+    end
+    busy_train_check(what);
+    if (!core_rst_n || abort_rise_ns < abort_release_ns)
+      fail($sformatf("bench: %s: the BIST_STATUS reads ended before idx_ready rose after the release", what));
+
+    // Judge each BIST_STATUS read by the time of the edge that took its address phase
+    for (int i = 0; i < busy_train.size(); i += 2) begin
+      value = busy_train[i].rdata;
+      read_ns = first_ns + 2.0 * ahb_half_ns * i;
+      if (value[31:3] != 0 || value[2] || (value[1] && !running_before))
+        fail($sformatf("%s: BIST_STATUS reads %08h %0.1f ns after the release; a START written during a core reset or before CONTROL_APPLIED reads 1 again must be aborted, so RUNNING and DONE never read",
+                       what, value, read_ns - abort_release_ns));
+      again = "";
+      if (zero) again = ", after it had read 0";
+      if (value != 0 && (zero || read_ns > abort_rise_ns + age_ns))
+        fail($sformatf("%s: BIST_STATUS reads %08h %0.1f ns after the release and %0.1f ns after idx_ready rose%s; an aborted START must leave no test, so BIST_STATUS reads 0 once the status copy is %0.1f ns newer than the capture of CONTROL",
+                       what, value, read_ns - abort_release_ns, read_ns - abort_rise_ns, again, age_ns));
+      if (value != 0 && read_ns - abort_rise_ns > abort_stale_worst) abort_stale_worst = read_ns - abort_rise_ns;
+      if (value == 0 && read_ns > abort_release_ns) zero = 1'b1;
+    end
+  endtask
+
+  // After the release idx_ready must rise within AbortRiseCycles and then stay 1 for
+  // AbortReadyWindow core cycles, which a memory test would break
+  task automatic abort_ready(string what);
+    longint released = core_cycle;
+    while (!idx_ready) begin
+      @(negedge core_clk);
+      if (core_cycle - released > AbortRiseCycles)
+        fail($sformatf("%s: idx_ready still 0 %0d core cycles after the release; once the core has captured CONTROL after a core reset idx_ready must rise, and an aborted START must not hold it low",
+                       what, core_cycle - released));
+    end
+    abort_rise_ns = $realtime;
+    if (core_cycle - released > abort_rise_worst) abort_rise_worst = int'(core_cycle - released);
+    released = core_cycle;
+    repeat (AbortReadyWindow) begin
+      @(negedge core_clk);
+      if (!idx_ready)
+        fail($sformatf("%s: idx_ready fell %0d core cycles after it rose with the block idle; an aborted START must never start a test",
+                       what, core_cycle - released));
+    end
+  endtask
+
+  // Check the state that every START case starts from
+  task automatic start_case_state(string what);
+    bit [31:0] value;
+    if (source_queue.size() != 0 || source_draw != null || idx_valid) fail($sformatf("bench: index beat offered before %s", what));
+    bus_read(AddressStatus, value);
+    if (value[1:0] != 2'b11 || value[3]) fail($sformatf("bench: STATUS reads %08h before %s, expected IDLE, CONTROL_APPLIED and no memory test", value, what));
+    bus_read(AddressBistStatus, value);
+    if (value != 0) fail($sformatf("bench: BIST_STATUS reads %08h before %s", value, what));
+  endtask
+
+  // Check what follows an aborted START and count the case
+  task automatic start_case_after(string what);
+    bit [31:0] value;
+    bus_read(AddressBistStatus, value);
+    if (value != 0)
+      fail($sformatf("%s: BIST_STATUS reads %08h %0.1f ns after the release; a START aborted by a core reset must never run a test",
+                     what, value, $realtime - abort_release_ns));
+    bus_read(AddressStatus, value);
+    if (value[3] || value[1:0] != 2'b11)
+      fail($sformatf("%s: STATUS reads %08h long after the release, expected IDLE, CONTROL_APPLIED and MEMORY_TEST_BUSY 0", what, value));
+    abort_cases++;
+  endtask
+
+  // Write START at each AHB cycle of a core reset of 12 to 16 AHB cycles. The address phase of
+  // the write is taken at AHB edge offset + 1 after core_rst_n falls.
+  task automatic start_during_reset();
+    BusOp op;
+    string what;
+    int hold;
+    deadline_ns = $realtime + 20000.0;
+    abort_stale_worst = 0.0;
+    abort_rise_worst = 0;
+    abort_cases = 0;
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    wait_idle("before START during a core reset");
+    for (int offset = 0; offset < 12; offset++) begin
+      hold = 12 + (offset * 3) % 5;
+      what = $sformatf("START taken at AHB edge %0d of a core reset of %0d AHB cycles", offset + 1, hold);
+      start_case_state(what);
+      @(negedge ahb_clk);
+      if (offset == 0) op = bus_issue(1'b1, AddressBistControl, 32'h1);
+      @(posedge ahb_clk);
+      #0.7;
+      core_reset_fall();
+      fork
+        begin
+          repeat (hold) @(posedge ahb_clk);
+          core_reset_rise(1);
+          abort_ready(what);
+        end
+        begin
+          if (offset > 0) begin
+            repeat (offset) @(negedge ahb_clk);
+            op = bus_issue(1'b1, AddressBistControl, 32'h1);
+          end
+          bus_wait(op);
+          if (op.waits != 0 || op.response)
+            fail($sformatf("%s: %s, expected OKAY with no wait state", what, bus_story(op)));
+          abort_poll(what, 1'b0);
+        end
+      join
+      start_case_after(what);
+    end
+    note($sformatf("START during a core reset: %0d cases aborted, idx_ready 1 at most %0d core cycles after the release, BIST_STATUS nonzero at most %0.1f ns after that",
+                   abort_cases, abort_rise_worst, abort_stale_worst));
+  endtask
+
+  // Write START 0 to 9 ns before a core reset of three core cycles. A START far enough ahead can
+  // start a test before the reset, and the reset must abort it.
+  task automatic start_before_reset();
+    BusOp op;
+    string what;
+    real lead;
+    int reached = 0;
+    deadline_ns = $realtime + 25000.0;
+    abort_stale_worst = 0.0;
+    abort_rise_worst = 0;
+    abort_cases = 0;
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    for (int step = 0; step <= 18; step++) begin
+      lead = 0.1 + 0.5 * step;
+      what = $sformatf("START written %0.1f ns before a core reset of 3 core cycles", lead);
+      start_case_state(what);
+
+      // Drop the reset lead ns after the edge that ends the write's data phase
+      @(negedge ahb_clk);
+      op = bus_issue(1'b1, AddressBistControl, 32'h1);
+      for (int guard = 0; !op.done; guard++) begin
+        if (guard > 8) fail("START write never completes");
+        @(posedge ahb_clk);
+        #0.01;
+      end
+      #(lead - 0.01);
+      if (!idx_ready) reached++;
+      core_reset_fall();
+      fork
+        begin
+          core_reset_rise(3);
+          abort_ready(what);
+        end
+        abort_poll(what, 1'b1);
+      join
+      start_case_after(what);
+    end
+    note($sformatf("START before a core reset: %0d leads aborted, the request had reached the core (idx_ready 0) at the fall in %0d, idx_ready 1 at most %0d core cycles after the release, BIST_STATUS nonzero at most %0.1f ns after that",
+                   abort_cases, reached, abort_rise_worst, abort_stale_worst));
+  endtask
+
+  // Write a START that the core reset aborts, at AHB edge 4 of a reset of 14 AHB cycles or
+  // 0.1 ns ahead of a reset of three core cycles, and read STATUS from then on. A second START
+  // is written as soon as CONTROL_APPLIED reads 1 after the release, having read 0 since the
+  // fall. BIST_STATUS must then show WAITING or RUNNING until DONE, and the test must pass. It
+  // must hold idx_ready low for longer than AbortRiseCycles and for less than
+  // AbortReadyWindow, so that the abort checks would see a test.
+  task automatic start_after_reset(bit short_reset);
+    BusOp op;
+    bit [31:0] value;
+    string trace = "";
+    string what = "START once CONTROL_APPLIED reads 1 after a START during a core reset of 14 AHB cycles";
+    longint low_cycles = 0;
+    bit cleared = 1'b0;
+    bit after;
+    bit running = 1'b0;
+    bit done = 1'b0;
+    if (short_reset) what = "START once CONTROL_APPLIED reads 1 after a START 0.1 ns before a core reset of 3 core cycles";
+    start_case_state(what);
+    if (short_reset) begin
+      @(negedge ahb_clk);
+      op = bus_issue(1'b1, AddressBistControl, 32'h1);
+      for (int guard = 0; !op.done; guard++) begin
+        if (guard > 8) fail("START write never completes");
+        @(posedge ahb_clk);
+        #0.01;
+      end
+      #0.09;
+    end else begin
+      @(posedge ahb_clk);
+      #0.7;
+    end
+    core_reset_fall();
+    fork
+      begin
+        if (short_reset) core_reset_rise(3);
+        else begin
+          repeat (14) @(posedge ahb_clk);
+          core_reset_rise(1);
+        end
+      end
+      begin
+        if (!short_reset) begin
+          repeat (3) @(negedge ahb_clk);
+          bus_write(AddressBistControl, 32'h1);
+        end
+        for (int reads = 0; ; reads++) begin
+          after = core_rst_n;
+          bus_read(AddressStatus, value);
+          trace = {trace, $sformatf(" %0h", value[3:0])};
+          if (!value[1]) cleared = 1'b1;
+          if (after && cleared && value[1]) break;
+          if (reads > 200) fail($sformatf("%s: STATUS.CONTROL_APPLIED does not read 0 and then 1 again across the core reset", what));
+        end
+      end
+    join
+    bus_write(AddressBistControl, 32'h1);
+    note($sformatf("STATUS from the first START on:%s, second START written %0.1f ns after the release", trace, $realtime - abort_release_ns));
+
+    // Count the core cycles with idx_ready low until DONE reads 1
+    fork
+      while (!done) begin
+        @(negedge core_clk);
+        if (!idx_ready) low_cycles++;
+      end
+      for (int reads = 0; !done; reads++) begin
+        status_busy_read(value, what);
+        if (value[1]) running = 1'b1;
+        if (value[2]) done = 1'b1;
+        else if (value[1:0] == 2'b00 || reads > 200)
+          fail($sformatf("%s: BIST_STATUS reads %08h %0d reads after the START; a START written once CONTROL_APPLIED reads 1 after a core reset must run a test normally",
+                         what, value, reads));
+      end
+    join
+    if (!running) fail($sformatf("%s: BIST_STATUS reads %08h, but RUNNING never read 1", what, value));
+    bist_expect_pass(value, what);
+    note($sformatf("%s: the test passed, idx_ready low for %0d core cycles", what, low_cycles));
+    if (low_cycles <= AbortRiseCycles || low_cycles >= AbortReadyWindow)
+      fail($sformatf("bench: the memory test held idx_ready low for %0d core cycles, not between the %0d and %0d cycles that the abort checks assume",
+                     low_cycles, AbortRiseCycles, AbortReadyWindow));
+  endtask
+
+  // Vertex limit watch for the first draw after a core reset
+  int watch_vlimit = 0;
+  int watch_waves = 0;
+  string watch_what = "";
+
+  always @(posedge core_clk)
+    if (watch_vlimit > 0 && core_rst_n && vtx_valid && vtx_ready) begin
+      if (vtx_vert_count > watch_vlimit)
+        fail($sformatf("%s: vertex wave %0d of the first draw after the release has %0d vertices; the core must first run the CONTROL value held at the resend (VLIMIT %0d), never one sent before or during the reset",
+                       watch_what, watch_waves, vtx_vert_count, watch_vlimit));
+      if (vtx_last) watch_waves++;
+    end
+
+  // Write CONTROL twice back to back, VLIMIT 40 and then VLIMIT 20, and reset the core for a few
+  // cycles 0 to 10 ns after the second write completes. The reference model keeps only the
+  // second value across the reset, and an all-unique draw closes its waves at 18 vertices.
+  task automatic control_pair_reset();
+    BusOp second;
+    bit [31:0] value;
+    real delay;
+    int hold;
+    deadline_ns = $realtime + 10000.0;
+    set_ready(0, ReadyAlways);
+    set_ready(1, ReadyAlways);
+    for (int step = 0; step <= 20; step++) begin
+      delay = 0.1 + 0.5 * step;
+      hold = 3 + step % 3;
+      watch_what = $sformatf("core reset of %0d core cycles %0.1f ns after two CONTROL writes", hold, delay);
+      control_write(64, 64);
+      wait_applied();
+      limits_settled();
+
+      // Drop the reset delay ns after the edge that ends the second write
+      @(negedge ahb_clk);
+      void'(bus_issue(1'b1, AddressControl, control_word(40, 64, 1'b1)));
+      second = bus_issue(1'b1, AddressControl, control_word(20, 64, 1'b1), 3'd2, 2'b10, 1'b1, 0, 1'b1);
+      limits_written(40, 64);
+      limits_written(20, 64);
+      control_value = control_word(20, 64, 1'b1);
+      for (int guard = 0; !second.done; guard++) begin
+        if (guard > 12) fail("CONTROL writes never complete");
+        @(posedge ahb_clk);
+        #0.01;
+      end
+      #(delay - 0.01);
+      core_reset_fall();
+      queue_draw(make_draw(120, PatternUnique, PartitionFull, 0, 1));
+      watch_vlimit = 20;
+      watch_waves = 0;
+      core_reset_rise(hold);
+      wait_drained(watch_what);
+      watch_vlimit = 0;
+      if (watch_waves != 7) fail($sformatf("bench: %s: %0d waves in the draw, expected 7", watch_what, watch_waves));
+      bus_expect(AddressControl, control_value, watch_what);
+      poll_until(AddressStatus, 0, 1'b1, value, watch_what);
+    end
+    note("two CONTROL writes before a core reset: 21 delays, every wave of the draw after the release built with VLIMIT 20");
   endtask
 
   // Test mode takes both resets straight from their pins. It also blocks the memory writes,
