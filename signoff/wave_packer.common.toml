@@ -1,4 +1,4 @@
-# Sign-off settings of both releases
+# Sign-off settings shared by every release
 
 # Scan chains are stitched after placement. In functional mode the scan
 # enable is low, and the scan outputs, tied low in the RTL, are not compared.
