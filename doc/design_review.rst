@@ -8,8 +8,9 @@ to SP10 that of the spare cells of release 1.2, whose plan was read against
 the checks that release 1.1 passes and against the time that a clean build
 takes. M1 to M4 are the review of release 1.3's metal-only change, read
 against the register file's reset and status copy, the spare ties and
-release 1.2's checks. Every
-fault found is listed below with a case that shows it, and the design
+release 1.2's checks. C1 is a fault of the crossing handshakes at a core
+reset, mended in release 1.4. Every fault found is listed below with a case
+that shows it, and the design
 described in the Wave Packer Design Specification and the Wave Packer
 Interface already contains each fix. A serious fault breaks the
 function or a target, and a minor one costs margin. A later change to the
@@ -72,8 +73,8 @@ Testbench runs are named by their ``+test`` argument.
      - serious
      - ``idx_ready``, ``vtx_valid`` and ``tri_valid`` are gated by the
        synchronized core reset, which asserts asynchronously.
-       ``ahb_hreadyout`` is 1 while ``ahb_rst_n`` is low and the master
-       drives IDLE.
+       ``ahb_hreadyout`` is 1 from the second ``ahb_clk`` edge after
+       ``ahb_rst_n`` falls, while the master drives IDLE.
      - ``+test=reset_core`` and ``+test=reset_ahb``, each reset asserted
        between edges in mid-traffic.
    * - R5
@@ -108,8 +109,10 @@ Testbench runs are named by their ``+test`` argument.
      - The held CONTROL copy has no reset and is reloaded only while the
        request and the synchronized acknowledge are both low. The core clamps
        the limits. A write out of range keeps the old value and gets an ERROR
-       response. After its reset the core requests a resend and holds
-       ``idx_ready`` low until the capture.
+       response. After its reset the core requests a resend, and
+       ``idx_ready`` stays low until the core has captured it. During the
+       reset the acknowledge follows the request without a capture, and a
+       request still up when the reset ends is not captured (C1).
      - ``+test=reset_ahb`` during a CONTROL update, ``+test=reset_core`` with
        programmed limits, and ``+test=registers`` with limits out of range.
    * - R8
@@ -245,8 +248,9 @@ Testbench runs are named by their ``+test`` argument.
      - serious
      - Both checks leave out the flops named as spares, report their number,
        and fail if a spare is on a clock net or a chain.
-     - ``make checks-1.2``: the floorplan and scan shift checks on release
-       1.2's final database, and ``make spare-checks-bad``, in which both fail
+     - ``make checks-1.2`` (commit 819cfba), and ``make checks`` from release
+       1.4 on: the floorplan and scan shift checks on the spare stage's final
+       database, and ``make spare-checks-bad``, in which both fail
        on a copy with a spare flop stitched into chain 3 and on one with a
        spare's CLK on a clock leaf.
    * - SP2
@@ -299,7 +303,9 @@ Testbench runs are named by their ``+test`` argument.
        after another.
      - runs/signoff.csv holds every release's rows after that target. Run
        r17: after each of its three runs with ``--record``, the file held
-       every release's rows, byte-identical to the committed file.
+       every release's rows, byte-identical to the committed file. The
+       target runs at commit 819cfba. From release 1.4 on, ``make signoff``
+       starts one run.
    * - SP6
      - The spare mix must serve a later change with the cells that the
        netlist uses and repair may use. A mix of NAND2 and inverters alone
@@ -386,7 +392,8 @@ Testbench runs are named by their ``+test`` argument.
      - Release 1.3's bench, runs ``reset_core`` and ``reset_ahb``: a core
        reset alone, an AHB reset alone and both together in the middle of
        a test, with a STATUS read in the first AHB cycle after each release.
-       Shown failing on release 1.1's sources (``make bench-1.3-bad``).
+       Shown failing on release 1.1's sources (``make bench-1.3-bad``,
+       commit 819cfba).
    * - M3
      - STATUS and BIST_STATUS are two transfers at least two AHB cycles
        apart, and the status copy is refreshed about every 6 to 8 AHB
@@ -396,8 +403,9 @@ Testbench runs are named by their ``+test`` argument.
      - medium
      - Each STATUS read is compared with the BIST_STATUS reads just before
        and just after it, and passes when it equals either.
-     - Release 1.3's bench on the RTL (``make function-1.3``, CI) and on
-       the netlists in sign-off's gate simulation (run r18).
+     - Release 1.3's bench on the RTL (``make function-1.3``, CI up to
+       commit 819cfba, and ``make function`` since) and on the netlists in
+       sign-off's gate simulation (run r18).
    * - M4
      - Release 1.2's spread check fails as soon as one spare input leaves
        its tie net, and its failing input (a quarter of the groups taken
@@ -411,4 +419,30 @@ Testbench runs are named by their ``+test`` argument.
        on a planned spare still tied, and on a moved spare.
      - ``make spares-1.3`` and its failing input ``make spares-1.3-bad``
        (one more spare taken off its tie net) in ``make checks-1.3``
-       (run r18); ``make spares`` stays in release 1.2's checks.
+       (run r18, commit 819cfba); ``make spares`` stays in release 1.2's
+       checks and in ``make checks``.
+   * - C1
+     - A core reset cleared the CONTROL acknowledge. A START written
+       during a core reset then ran a whole test after the release, a
+       CONTROL value written before a short core reset was used by the first
+       waves after it, and the core's capture could land on the AHB side's
+       reload of the held copy.
+     - serious
+     - The CONTROL acknowledge follows the synchronized request during a
+       core reset too, without a capture, and the core ignores a request that
+       is still up when its reset ends. A request raised before or during the
+       reset then completes without a capture, each request is acknowledged
+       once, and the AHB side reloads the held copy only after the core has
+       seen the request fall. After the release the AHB side resends the
+       value that CONTROL then holds. It drops a pending START while the synchronized
+       resend request is high and until CONTROL_APPLIED reads 1 after it,
+       and the core starts no test on its first capture after a reset. The
+       snapshot and status acknowledges are kept through a core reset until
+       their requests fall, and the core takes no snapshot and no status
+       copy while its reset is asserted.
+     - ``+test=reset_core``, and ``make handshake-sweep``, which sweeps the
+       handshakes across core periods of 1.111 to 3.33 ns, phases and core
+       resets in simulation. The same sweep finds that an AHB reset alone at
+       a core period of 3.33 ns can still let the core capture a cut request
+       while the copy is reloaded (``make handshake-sweep-slow-ahb-reset``,
+       a listed miss, not repaired).

@@ -16,15 +16,15 @@ from the views of the run that you integrate.
 Hand-off views
 --------------
 
-Every view is made from the final database, build/flow/final/wave_packer.odb, by
-``make handoff`` and lands in build/handoff/. Like every target of the flow,
-``make handoff`` first runs the flow stages again if a source is newer than the
-database. To make the views from the database as it stands, you mark the database
-and the GDS as old:
+Every view is made from the block's final database, the spare stage's
+build/spare/flow/final/wave_packer.odb, by ``make handoff`` and lands in
+build/handoff/. Like every target of the flow, ``make handoff`` first runs the
+flow stages again if a source is newer than the database. To make the views
+from the database as it stands, you mark the database and the GDS as old:
 
 .. code-block:: sh
 
-   make handoff -o build/flow/final/wave_packer.odb -o build/flow/final/wave_packer.gds
+   make handoff -o build/spare/flow/final/wave_packer.odb -o build/spare/flow/final/wave_packer.gds
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +98,12 @@ Clocks
 ------
 
 Each clock comes from its own input pin on the north edge, and you drive each from
-its own source. The two clocks need no phase or frequency relation, because every
-path between them goes through a synchronizer or a handshake. The block has no
+its own source. The two clocks need no phase relation, because every path
+between them goes through a synchronizer or a handshake. Keep the ``core_clk``
+period below about 1.6 ns whenever you can reset the AHB side alone, because
+an AHB reset cuts a CONTROL request short and the resend after it allows the
+core only that long to take the cut request (Wave Packer Design
+Specification, Clocking). The block has no
 clock output and no generated clock. Each clock has one tree inside the block,
 and the timing models include its insertion delay, so you balance your clock to
 the pin and not to the registers.
@@ -135,9 +139,10 @@ Resets
 
 ``core_rst_n`` resets the core domain and ``ahb_rst_n`` the AHB domain. Both are
 active low, asserted asynchronously and released through a two-flop synchronizer
-in their own domain, about two clock edges after the pin rises. You can release
-either pin at any time, without reference to its clock. The constraints bound each
-reset pin by one period of its own clock.
+in their own domain. The internal reset ends at the second clock edge after the pin
+rises, or at the third if the pin rises within the recovery time of the first. You
+can release either pin at any time, without reference to its clock. The
+constraints bound each reset pin by one period of its own clock.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -153,24 +158,36 @@ and both consumers together with the core: the source starts again at the first
 index of a draw, and each consumer discards a partly received wave.
 
 After the release the core asks the AHB side to send CONTROL again, which needs no
-software action. ``idx_ready`` stays 0 until the core has captured it, and the first
-index beat is taken only after ``idx_ready`` has risen. An index beat offered in
-the first cycle after the release is not taken.
+software action. The core first runs the value that CONTROL holds when the AHB side
+resends it, so the last value that you write before or during the reset is the one
+that the first waves use. ``idx_ready`` stays 0 until the core has captured it, and
+the first index beat is taken only after ``idx_ready`` has risen. An index beat
+offered in the first cycle after the release is not taken. A START written during
+the reset or before CONTROL_APPLIED reads 1 after it is aborted, so wait for
+CONTROL_APPLIED before you start a memory test after a core reset.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~
 
 While ``ahb_rst_n`` is low you must drive ``ahb_htrans`` to IDLE, and
-``ahb_hreadyout`` is 1. The registers return to their reset values, the counter
-registers read 0 until the next snapshot, and the AHB side sends CONTROL again, so
-the core uses the reset limits (VLIMIT 64, TLIMIT 64, ENABLE 1) from its next wave
-start. Traffic on the index port and both output channels continues, and a memory
-test that has started runs to its end.
+``ahb_hreadyout`` is 1 from the second ``ahb_clk`` edge after the pin falls. The
+registers return to their reset values, the counter registers read 0 until the
+next snapshot, and the AHB side sends CONTROL again, so the core uses the reset
+limits (VLIMIT 64, TLIMIT 64, ENABLE 1) from its next wave start. Traffic on the
+index port and both output channels continues, and a memory test that has started
+runs to its end.
 
 A transfer whose address phase is taken while the internal reset is still asserted,
 for example in the first cycle after ``ahb_rst_n`` rises, gets wait states until
 the reset ends, at most two, and is then performed normally. A write to CONTROL
 takes its own wait state after these.
+
+The address phase flops have no reset and load only while ``ahb_hready`` is 1. In a
+four-state simulation, drive ``ahb_hready`` to 1 for at least one ``ahb_clk`` edge
+while ``ahb_rst_n`` is low. With ``ahb_hready`` taken from ``ahb_hreadyout``, as on
+a bus with this slave alone, ``ahb_hreadyout`` and ``ahb_hresp`` otherwise stay
+unknown, although the hardware leaves any start state within two ``ahb_clk``
+cycles.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
@@ -631,75 +648,20 @@ about 390 core cycles. Input resumes afterwards if ENABLE is 1. A new START clea
 DONE, PASS and FAIL. A core reset aborts a waiting or running test, and
 BIST_STATUS then reads 0.
 
-Release 1.1
+Spare cells
 -----------
 
-Release 1.1 adds one read-only register, TRIANGLE_STALL_CYCLES at 0x044, which
-counts core cycles with ``tri_valid`` = 1 and ``tri_ready`` = 0, and ID.VERSION
-reads 0x02. Ports, pin places, port budgets, the other registers, the scan ports
-and the memory test are those of release 1.0, so your connections and your
-constraints stay as they are. Software that reads ID can tell the releases apart
-by VERSION.
-
-The block was changed by an ECO on release 1.0's final database (runs r11 and
-r12). Only the new counter, its two copies and the read path to ``ahb_hrdata``
-were placed and routed again, with nine scan enable buffers for the new scan
-flops, and every other cell stays where it was. ``make handoff`` writes release
-1.1's views into build/handoff_1.1/ beside release 1.0's in build/handoff/,
-with the same names. Take all of them together from the same build:
-
-* The LEF abstract, the pin table and the bump table are byte-identical to
-  release 1.0's, so your floorplan, pin connections and bump plan stay as
-  they are.
-* The timing models differ from release 1.0's on the ``ahb_hrdata`` outputs,
-  whose read path is new, and the netlist, SPEF and GDS differ where the ECO
-  placed and routed.
-* The scan chains hold 97 more flops (769 or 770 flops a chain on
-  ``core_clk`` and 404 on ``ahb_clk``), so your test program must be
-  regenerated from the new netlist.
-* The IR report gives 1.88% on VDD and 1.40% on VSS at 42.73 mW (an
-  estimate, run r12), against release 1.0's 1.87% and 1.40% at 42.65 mW.
-
-Release 1.1 is signed off at commit 20c5abc (run r13, with the release bars in
-both modes at SS, TT and FF). Take release 1.1's views for a new integration,
-and release 1.0's only where the block is already integrated and the new
-register is not needed.
-
-Release 1.2
------------
-
-Release 1.2 is release 1.1 with spare cells, so that a change after
-tape-out can be made in the metal layers alone. Its function, ports, pins,
-outline, clock trees and the place of every cell of release 1.1 are those
-of release 1.1, and ID.VERSION still reads 0x02. Your connections,
-constraints and test program stay as they are for release 1.1.
-
-The spares are 77 groups of 14 cells spread over the core, as the Wave
-Packer Design Specification, section Spare cells, describes: two
-inverters, a buffer, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2,
-the chains' scan flop, and a tie-high and a tie-low cell. Every logic cell
-has a complete group within 15 um. Each spare is named
-``spare_gNN_KIND_K`` and has ``dont_touch`` set, its inputs are held low by
-one of the group's two tie cells (``spare_gNN_tie_K``, on the nets
-``spare_gNN_tie_net_K``) and its output is open. ``make handoff`` writes
-release 1.2's views into build/handoff_1.2/, with the same names as those
-of the earlier releases, and adds the spare cell table
-``wave_packer_spares.csv``: every spare and tie cell with its cell, group,
-kind, place and orientation, generated from the final database by
-``scripts/handoff_spares.tcl``.
-
-* The LEF abstract, the pin table and the bump table are byte-identical to
-  release 1.1's.
-* The timing models, the netlist, the SPEF and the GDS differ from release
-  1.1's by the spares and their tie nets. The flow's timing moves by at
-  most 0.1 ps at SS and FF (run r17).
-* The scan chains are release 1.1's, so your test program stays as it is.
-* The IR report gives 1.88% on VDD and 1.40% on VSS at 42.74 mW (an
-  estimate, run r17).
-
-Release 1.2 is signed off at commit b501430 (run r16, with the release bars
-in both modes at SS, TT and FF), and run r17 wrote its views on the same
-clean build.
+The block carries spare cells, so that a change after tape-out can be made in the
+metal layers alone. They are 77 groups of 14 cells spread over the core, as the
+Wave Packer Design Specification, section Spare cells, describes: two inverters, a
+buffer, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, the chains' scan
+flop, and a tie-high and a tie-low cell. Every logic cell has a complete group
+within 15 um. Each spare is named ``spare_gNN_KIND_K`` and has ``dont_touch`` set,
+its inputs are held low by one of the group's two tie cells (``spare_gNN_tie_K``,
+on the nets ``spare_gNN_tie_net_K``) and its output is open. No spare is in use.
+``make handoff`` adds the spare cell table ``wave_packer_spares.csv`` to the views,
+with every spare and tie cell, its cell, group, kind, place and orientation,
+generated from the final database by ``scripts/handoff_spares.tcl``.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -715,8 +677,8 @@ that pin, and the via's lower enclosure is a new shape on M1, outside the
 cell's own drawing: a change with spares therefore always adds routing
 shapes on M1, one at each pin that it connects (release 1.3, run r18).
 
-Release 1.3 was the first change made this way (``eco/release_1_3``), and
-the steps below are corrected by what it found. To use spares you:
+The scripts of release 1.3's change in ``eco/release_1_3`` carry out each step,
+and the steps below include what that change found. To use spares you:
 
 #. Derive the change from the netlist: find the nets that already carry
    what the new logic needs, write the smallest set of spare gates that makes
@@ -760,8 +722,8 @@ the steps below are corrected by what it found. To use spares you:
    or another mapping and route again.
 #. Sign off the change with a configuration of its own whose ``[frozen]``
    table has ``keep = ["base_layers", "placement", "ports", "pins",
-   "pin_order", "outline", "clock_tree"]`` against release 1.2's final
-   database, and goals of no cell added, removed, moved or resized. With
+   "pin_order", "outline", "clock_tree"]`` against the final database that
+   you change, and goals of no cell added, removed, moved or resized. With
    ``base_layers`` kept, sign-off's ``frozen`` check fails on any change to
    the base layers against that database, and its pass is what proves the
    change metal-only. Its ``layers`` can hold the supply layers M8 and M9
@@ -770,51 +732,8 @@ the steps below are corrected by what it found. To use spares you:
    whose lower enclosure is a routing shape on M1, and sign-off counts it as
    an M1 change (16 changes in release 1.3, one a net, run r18). Keep M1 out
    of ``layers``, or expect it to fail, and show instead that every M1
-   change lies at a pin of a changed net, as ``make m1-change-1.3`` does.
-   Release 1.2's own sign-off cannot keep ``base_layers``, since its spares
-   are new cells on every layer.
-
-Release 1.3
------------
-
-Release 1.3 changes two things at the registers, both in the AHB read path:
-
-* ID.VERSION reads 0x03, so ID reads 0x5750_2003.
-* STATUS bit 3, MEMORY_TEST_BUSY, reads 1 exactly when BIST_STATUS.WAITING or
-  BIST_STATUS.RUNNING would read 1 in a read of BIST_STATUS at the same point.
-  Software can poll STATUS alone to learn whether a memory test is still
-  pending or running. After an AHB reset it reads 0 until BIST_STATUS shows a
-  test again; after a core reset alone its first reads can still give 1, as
-  BIST_STATUS.RUNNING does, until the AHB copy of the test state has been
-  refreshed a few AHB cycles later. The Wave Packer Interface, section
-  Registers, gives the fields.
-
-Ports, pins, port budgets, the other registers, the scan chains and the
-memory test are those of release 1.2. The change was made on release 1.2's
-final database with seven spares of group ``spare_g74`` and new wires on M2
-to M7 alone: no cell was added, removed, moved or resized, and the fill
-stays as it was. ``make handoff`` writes release 1.3's views into
-build/handoff_1.3/, with the same names as those of the earlier releases.
-
-* The LEF abstract, the pin table and the bump table equal release 1.2's,
-  header lines aside, so your floorplan, pin connections and bump plan stay
-  as they are.
-* The timing models differ from release 1.2's on ``ahb_hrdata[0]`` and
-  ``ahb_hrdata[3]``, whose read path now runs through the spares, and the
-  netlist, SPEF and GDS differ by the spares' connections and the 17
-  rerouted nets.
-* The scan chains are release 1.2's, since no spare flop is used, so your
-  test program stays as it is.
-* The spare cell table ``wave_packer_spares.csv`` gives every spare as free
-  or used, and for a used one the nets that it now drives and reads.
-* The IR report gives 1.88% on VDD and 1.40% on VSS at 42.74 mW (an
-  estimate, run r18), as release 1.2's.
-
-Release 1.3 is not signed off. Its sign-off (run r18) passed every check but
-``frozen``, which fails on layer M1 as the section Metal-only changes
-explains, with ``base_layers`` and every other kept item unchanged; the item
-stands in the pending list, so the verdict is SIGNOFF OPEN. Integrate
-release 1.2's views where a signed-off release is required.
+   change lies at a pin of a changed net, as ``scripts/m1_change_check.py``
+   does with the DEFs before and after the change and its plan.
 
 Estimates
 ---------

@@ -274,7 +274,12 @@ any cycle. The only exception to the holding rule is a core reset, which drops
 The data, header and last fields of an output channel are defined only while
 its valid is 1, and they can be unknown after reset. The handshake outputs
 (``idx_ready``, ``vtx_valid``, ``tri_valid``, ``ahb_hreadyout`` and
-``ahb_hresp``) are never unknown after reset.
+``ahb_hresp``) are never unknown after reset. In a four-state simulation, drive
+``ahb_hready`` to 1 for at least one ``ahb_clk`` edge while ``ahb_rst_n`` is
+low. The address phase flops and the wait counter have no reset and load only
+while ``ahb_hready`` is 1, so with ``ahb_hready`` taken from ``ahb_hreadyout``
+alone, ``ahb_hreadyout`` and ``ahb_hresp`` stay unknown. The hardware leaves
+any start state within two ``ahb_clk`` cycles.
 
 On the index port only the lanes below ``idx_count`` carry indices, and the
 other lanes are ignored. You must keep ``idx_count`` between 1 and 8.
@@ -410,10 +415,17 @@ ends with exactly one vertex beat that has ``vtx_draw_end`` = 1.
 Throughput and close latency
 ----------------------------
 
-With both outputs always ready, all-unique indices and one long draw, the
-packer accepts three beats in every four cycles, which is two triangles a
-cycle. The testbench measures this over the accepted beats of the draw as
-``FIGURE triangles_per_cycle``, which must be at least 2.0.
+With both outputs always ready, all-unique indices and one long draw at the
+reset limits, the packer accepts three beats in every four cycles, which is two
+triangles a cycle. The testbench reports this as ``FIGURE
+triangles_per_cycle``, the triangles of the draw divided by the core cycles
+from its first accepted beat to its last, both counted, and the figure must be
+at least 2.0. The same stream keeps 2.0 triangles a cycle whenever a wave holds
+five triangles or more, and gives 1.73 at VLIMIT 12 and TLIMIT 4, 1.36 at 9 and
+3, and 1.22 at VLIMIT 6 or TLIMIT 2. A stream of draws of two triangles, one
+beat each, gives 0.83 at the reset limits. These figures come from draws of 400
+triangles and from 100 such short draws, counted in the same way, in the bench
+runs ``test=small_limits`` and ``test=short_draws`` of run r19.
 
 Close latency runs from the edge at which the packer takes the beat that
 closes a wave to the edge at which that wave's first vertex beat is
@@ -448,9 +460,8 @@ the read-only registers are ignored.
    * - 0x000
      - ID
      - RO
-     - 0x5750_2003
-     - Identification and tag depth. Release 1.0 reads 0x5750_2001, and
-       releases 1.1 and 1.2 read 0x5750_2002.
+     - 0x5750_2004
+     - Identification and tag depth.
    * - 0x004
      - CONTROL
      - RW
@@ -460,7 +471,7 @@ the read-only registers are ignored.
      - STATUS
      - RO
      - core state
-     - Core state, a few cycles old.
+     - Core state, at most 9 ``ahb_clk`` plus 7 ``core_clk`` cycles old.
    * - 0x00C
      - BIST_CONTROL
      - WO
@@ -470,7 +481,7 @@ the read-only registers are ignored.
      - BIST_STATUS
      - RO
      - 0
-     - Memory test state and result.
+     - Memory test state and result, as old as STATUS.
    * - 0x014
      - SNAPSHOT
      - RW
@@ -525,8 +536,7 @@ the read-only registers are ignored.
      - TRIANGLE_STALL_CYCLES
      - RO
      - 0
-     - Snapshot of a counter. Release 1.1 on. In release 1.0 the address is
-       not in the map.
+     - Snapshot of a counter.
 
 Bits not listed in the field tables read 0 and ignore writes.
 
@@ -549,9 +559,23 @@ Bits not listed in the field tables read 0 and ignore writes.
        testbench take the reuse window from this field.
    * - 7:0
      - VERSION
+     - 0x04
+     - Version of the block, as listed below.
+
+.. list-table:: VERSION values
+   :header-rows: 1
+   :widths: 30 20
+
+   * - Release
+     - VERSION
+   * - 1.0
+     - 0x01
+   * - 1.1 and 1.2
+     - 0x02
+   * - 1.3
      - 0x03
-     - Version. 0x03 from release 1.3, 0x02 in releases 1.1 and 1.2, 0x01
-       in release 1.0.
+   * - 1.4
+     - 0x04
 
 .. list-table:: CONTROL (0x004)
    :header-rows: 1
@@ -588,24 +612,24 @@ Bits not listed in the field tables read 0 and ignore writes.
        empty, and no wave is waiting or draining.
    * - 1
      - CONTROL_APPLIED
-     - The core has captured the latest CONTROL value.
+     - The core has captured the latest CONTROL value. It also reads 0 for a
+       few AHB cycles after a START, which crosses to the core with CONTROL.
    * - 2
      - DRAW_OPEN
      - A beat without ``idx_last`` has been taken and its draw has not ended.
    * - 3
      - MEMORY_TEST_BUSY
      - 1 exactly when BIST_STATUS.WAITING or BIST_STATUS.RUNNING would read
-       1 in a read of BIST_STATUS at the same point. Release 1.3 on. Releases
-       1.0 to 1.2 read 0.
+       1 in a read of BIST_STATUS at the same point.
 
 Software can poll STATUS alone to learn whether a memory test is still
-pending or running. MEMORY_TEST_BUSY is derived from the same status copy
-as BIST_STATUS, so it follows BIST_STATUS through either reset alone. After
-an AHB reset it reads 0 until BIST_STATUS shows a test again. After a core
-reset alone the copy is refreshed a few AHB cycles later, so the first reads
-can still give 1, as BIST_STATUS.RUNNING does. STATUS and BIST_STATUS are two
-transfers, and the copy can be refreshed between them, so a STATUS read
-agrees with a BIST_STATUS read just before it or just after it.
+pending or running. MEMORY_TEST_BUSY is derived from the same status copy as
+BIST_STATUS, so it follows BIST_STATUS through either reset alone. After an
+AHB reset it reads 0 until BIST_STATUS shows a test again. The copy is not
+refreshed during a core reset (see `Core reset`_), so the first reads after a
+core reset alone can still give 1, as BIST_STATUS.RUNNING does. STATUS and
+BIST_STATUS are two transfers, and the copy can be refreshed between them, so
+a STATUS read agrees with a BIST_STATUS read just before it or just after it.
 
 .. list-table:: BIST_CONTROL (0x00C)
    :header-rows: 1
@@ -655,7 +679,7 @@ agrees with a BIST_STATUS read just before it or just after it.
      - A write of any value requests a counter snapshot.
    * - 0
      - BUSY (read)
-     - 1 from the request until the new snapshot can be read.
+     - 1 from the request until the newest requested snapshot can be read.
 
 Each counter register has a single field in bits 31:0, which holds the value of
 its counter at the last completed snapshot.
@@ -688,9 +712,8 @@ its counter at the last completed snapshot.
    * - BUFFER_WAIT_CYCLES
      - Core cycles in which packing waits for a free wave buffer.
    * - TRIANGLE_STALL_CYCLES
-     - Core cycles with ``tri_valid`` = 1 and ``tri_ready`` = 0. Release 1.1
-       on. OUTPUT_STALL_CYCLES keeps its meaning and still counts these
-       cycles too.
+     - Core cycles with ``tri_valid`` = 1 and ``tri_ready`` = 0.
+       OUTPUT_STALL_CYCLES counts these cycles too.
 
 CONTROL and ENABLE
 ------------------
@@ -705,13 +728,17 @@ two-cycle ERROR response after the wait state. The response drives
 
 Any other CONTROL write completes with OKAY after its wait state. It takes
 effect in the register at once, and reads return the new value. The core
-applies it later. ENABLE takes effect within a few core cycles, and the limits
-at the next wave start, never inside a wave. Every wave uses the limits of one
-CONTROL value, and a wave never uses an older value than the wave before it.
-CONTROL_APPLIED reads 1 when the core has captured the latest value. To know
-exactly which wave first uses new limits, write CONTROL while STATUS.IDLE is 1
-and no beat is offered, and wait for CONTROL_APPLIED before you send the next
-draw.
+applies it later. ENABLE takes effect within 1 ``ahb_clk`` plus 5 ``core_clk``
+cycles after the write completes, so after ENABLE = 0 no draw starts later
+than that, and after ENABLE = 1 ``idx_ready`` can rise by then. The limits take
+effect at the next wave start after the capture, never inside a wave. A write
+made while an earlier CONTROL request is still up, from a CONTROL write or a
+START, waits for that whole handshake, and the bound then counts from its end.
+Every wave uses the limits of one CONTROL value, and a wave never uses an
+older value than the wave before it. CONTROL_APPLIED reads 1 when the core has
+captured the latest value and no START is crossing with it. To know exactly
+which wave first uses new limits, write CONTROL while STATUS.IDLE is 1 and no
+beat is offered, and wait for CONTROL_APPLIED before you send the next draw.
 
 ENABLE = 0 stops input at the next draw boundary. An open draw is accepted up
 to and including its ``idx_last`` beat, and then ``idx_ready`` stays 0 until
@@ -720,13 +747,14 @@ ENABLE is 1 again. Nothing already taken is lost.
 Counters and snapshot
 ---------------------
 
-The counters are 32 bits wide, wrap around and count in the core domain.
-Release 1.0 has nine and release 1.1 ten. Only a core reset clears them. A
-SNAPSHOT write copies all of them at one core edge, and the counter registers
-change only when the copy becomes readable,
+The ten counters are 32 bits wide, wrap around and count in the core domain.
+Only a core reset clears them. A SNAPSHOT write copies all of them at one core
+edge, and the counter registers change only when the copy becomes readable,
 when BUSY falls. A read while BUSY is 1 therefore returns the previous
-snapshot. After an AHB reset the counter registers read 0 until the next
-snapshot.
+snapshot. The one exception is a SNAPSHOT written while BUSY is 1, which
+queues a second snapshot. The counter registers then take the first copy when
+it completes, while BUSY stays 1 until the second can be read. After an AHB
+reset the counter registers read 0 until the next snapshot.
 
 The copy edge is not visible at the ports. To compare the stall counters
 exactly, take the snapshot while no beat is offered, with both output channels
@@ -753,9 +781,10 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-flop
-synchronizer in their own domain, about two clock edges after the pin rises.
-When both are asserted together, as at power-up, the rules of both sections
-below apply.
+synchronizer in their own domain. The internal reset ends at the second clock
+edge after the pin rises, or at the third if the pin rises within the recovery
+time of the first. When both are asserted together, as at power-up, the rules
+of both sections below apply.
 
 Core reset
 ~~~~~~~~~~
@@ -768,7 +797,15 @@ When ``core_rst_n`` falls while ``ahb_rst_n`` stays high:
   channels, the counters and the memory test are cleared. Triangle numbering
   restarts at 0.
 * After release ``idx_ready`` stays 0 until the core has captured CONTROL
-  again. The AHB side resends it without any software action.
+  again. The AHB side resends it without any software action. The core first
+  runs the value that CONTROL holds when the AHB side resends it, and no value
+  sent before or during the reset is used after it.
+* CONTROL_APPLIED reads 0 from a few AHB cycles after the pin falls until the
+  core has captured the resend.
+* The status copy behind IDLE, DRAW_OPEN, MEMORY_TEST_BUSY and BIST_STATUS is
+  not refreshed while the internal reset is asserted, so these fields can
+  show the state from before the reset until at most 9 ``ahb_clk`` plus
+  7 ``core_clk`` cycles after it ends.
 * The AHB registers keep their values.
 
 The beats and waves in flight are lost. You must therefore reset the index
@@ -787,8 +824,9 @@ When ``ahb_rst_n`` falls while ``core_rst_n`` stays high:
 * STATUS and BIST_STATUS show the core state again once the status copy has
   been refreshed, so a test that has started reads as running.
 * While the pin is low, you must drive ``ahb_htrans`` to IDLE, as the
-  AHB-Lite reset rule requires, and ``ahb_hreadyout`` is 1. A transfer issued
-  anyway gets at most two wait states and is ignored.
+  AHB-Lite reset rule requires, and ``ahb_hreadyout`` is 1 from the second
+  ``ahb_clk`` edge after the pin falls. A transfer issued anyway gets at most
+  two wait states and is ignored.
 * A transfer whose address phase is taken while the internal reset is still
   asserted, for example in the first cycle after ``ahb_rst_n`` rises, gets
   wait states (``ahb_hreadyout`` = 0) until the internal reset ends, at most
@@ -841,13 +879,16 @@ meet on one vertex, register or resource.
      - A draw whose first beat is taken before the core applies ENABLE is
        accepted to its end. No draw starts after that.
    * - CONTROL written close to a core reset.
-     - The core ends up running the written value.
+     - The first waves after the release use the value that CONTROL holds
+       when the AHB side resends it.
    * - CONTROL written close to an AHB reset.
      - The write may be lost. CONTROL ends at its reset value, and the core
        runs the reset values from its next wave start after the resend.
    * - A snapshot in progress during a core reset.
-     - The snapshot completes and BUSY falls, but the counters it copies may
-       be partly cleared, so their values must not be checked.
+     - The snapshot completes, but the core takes no snapshot while its reset
+       is asserted, so BUSY can stay 1 until a few cycles after the core reset
+       ends. The counter registers then hold the counts either from before the
+       reset or from after it, never a mixture.
    * - A snapshot in progress during an AHB reset.
      - The snapshot is abandoned. BUSY and the counter registers read 0.
    * - BIST start while closed waves wait under back-pressure.
@@ -857,7 +898,13 @@ meet on one vertex, register or resource.
      - Beats are accepted up to and including ``idx_last``. The test starts
        after the last wave of that draw has been sent.
    * - BIST start, or a running test, during a core reset.
-     - The request or test is aborted, and BIST_STATUS reads 0 afterwards.
+     - A waiting or running test is aborted. A START written while
+       ``core_rst_n`` is low, or after it rises and before CONTROL_APPLIED
+       reads 1, is aborted too. Its write completes with OKAY and no test
+       runs. BIST_STATUS can show the request or the aborted test until at
+       most 16 ``ahb_clk`` plus 16 ``core_clk`` cycles after the write or the
+       end of the internal reset, whichever is later, and then reads 0. A
+       START written once CONTROL_APPLIED reads 1 runs normally.
    * - BIST start during an AHB reset.
      - A request that has not yet crossed to the core is lost. A test that
        has started runs to its end.
@@ -870,11 +917,21 @@ meet on one vertex, register or resource.
    * - AHB transfer while ``core_rst_n`` is low or in the first cycle after
        it rises.
      - Performed normally by the AHB registers. A CONTROL write reaches the
-       core after the release.
+       core after the release, and a START is aborted.
    * - Index beat offered in the first cycle after ``core_rst_n`` rises.
      - Not taken. ``idx_ready`` rises only after the CONTROL capture.
+   * - SNAPSHOT written while BUSY is 1.
+     - A second snapshot follows. The counter registers take the first copy
+       when it completes, and BUSY stays 1 until the second can be read. A
+       further write before the second is sent joins it.
+   * - START while a memory test is waiting or running.
+     - No second test starts. BIST_STATUS reads WAITING (0x1) for at most
+       16 ``ahb_clk`` plus 16 ``core_clk`` cycles after the write, and then
+       shows the first test again.
    * - Counter register read while BUSY is 1.
-     - Returns the previous snapshot.
+     - Returns the last completed snapshot.
    * - Beats of one wave on the two output channels.
      - The order between the channels is free, and either channel can run
-       ahead of the other.
+       ahead of the other. Either channel can send at least three whole waves
+       while the other is stalled, so a consumer must not hold one channel
+       until the other has sent more than that.

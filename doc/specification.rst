@@ -140,6 +140,12 @@ registers only, so the stall never waits for the late fit decision. The count
 of waiting waves therefore never exceeds three, and at most four waves live
 in the memories: three closed and one being filled.
 
+A wave is freed only when both readers have read it. A stalled channel
+therefore keeps its wave in the count, and the other channel can still send
+that wave and the two closed after it before stage A stalls. This is the
+depth of three whole waves by which the Wave Packer Interface lets one
+channel run ahead of the other.
+
 Drain
 ~~~~~
 
@@ -221,14 +227,10 @@ the reuse changes. This build uses 32, the smallest legal depth, chosen by
 trial synthesis (run r01) and placement (runs r02 and r03).
 
 The block was planned at about 48,000 standard cells. Every figure in this
-section is of release 1.0. Run r07 holds 55,764 logic cells in its final
-database, 16% over the estimate, and run r09, the release build, holds 55,853.
-Taps, fill and the memories are not counted. Release 1.1 adds its counter by an
-ECO on release 1.0's final database, and its run record gives the cells that
-the ECO adds and removes. Release 1.2 adds 1,078 spare cells and 154 tie
-cells for them (see `Spare cells`_), counted apart: they are in no logic cell
-count of this document, and release 1.2's logic cells are release 1.1's
-56,417.
+section is of release 1.0's RTL, which has nine counters. Run r07 holds 55,764
+logic cells in its final database, 16% over the estimate, and run r09, the
+release build, holds 55,853. Taps, fill and the memories are not counted, and
+neither are the spare cells and their tie cells (see `Spare cells`_).
 
 .. list-table::
    :header-rows: 1
@@ -341,30 +343,101 @@ only after the synchronized request or acknowledge arrives.
      - Four-phase request and acknowledge. The value is held in a copy
        without reset that is reloaded only while the request and the
        synchronized acknowledge are both low. The core captures it on the
-       synchronized request and clamps the limits into their ranges. The BIST start
-       travels with it as an event.
+       synchronized request and clamps the limits into their ranges. The
+       BIST start travels with it as an event. The core's acknowledge follows
+       the synchronized request during a core reset too, without a capture,
+       and a request still up when the reset ends is acknowledged without a
+       capture. A request raised before or during the reset is therefore
+       never captured after it, and each request is acknowledged once.
    * - Resend request
      - core to AHB
      - A level, set by a core reset until the next capture, through a
-       two-flop synchronizer.
+       two-flop synchronizer. While it is high, and until CONTROL_APPLIED
+       reads 1 after it, the AHB side drops any pending BIST start. The core
+       starts no test on its first capture after a reset.
    * - STATUS and BIST_STATUS
      - core to AHB
      - A free-running four-phase loop that copies the status bits into the
-       AHB domain, so STATUS is a few cycles old.
+       AHB domain. During a core reset the core takes no copy and lowers its
+       acknowledge only once the request has fallen, so the loop waits with
+       the request high and resumes after the release.
    * - Counter snapshot
      - AHB to core and back
-     - Four-phase. The core copies all nine counters at one edge into held
+     - Four-phase. The core copies all ten counters at one edge into held
        registers and acknowledges. The AHB side copies them on the
-       synchronized acknowledge and clears BUSY.
+       synchronized acknowledge and clears BUSY. During a core reset the core
+       takes no snapshot and keeps its acknowledge until the request has
+       fallen, so a request that it has taken is never taken again, and one
+       that waits is taken after the release.
    * - ``core_rst_n``, ``ahb_rst_n``
      - pin to domain
      - ``wpk_reset_sync``, two flops with asynchronous assertion and
        synchronous release, bypassed when ``test_mode`` is 1.
 
-Because the held CONTROL copy has no reset and never changes during a
-capture, a reset of either side can never give the core a mixture of an old
-and a new value. A four-phase handshake returns to idle from a reset of either
-side alone.
+No held copy changes while the other side can sample it. The AHB side
+reloads the CONTROL copy only after the core has dropped the acknowledge of
+the previous request, and it loads a held snapshot or status word only while
+the acknowledge is high, when the core no longer writes it. An AHB
+reset clears the AHB half of each handshake, and the core half returns to idle
+once it sees the request low. The CONTROL copy is not reloaded before the
+synchronized AHB reset ends, at least two AHB cycles later, and the core
+captures a request cut short by that reset within three core cycles. The two
+AHB cycles cover those three only while the ``core_clk`` period is below
+about 1.6 ns. With a slower core clock an AHB reset alone, a few ns after a
+CONTROL request, can let the core capture the cut request while the copy is
+reloaded. This is a known limit of the block, which runs ``core_clk`` at
+1.111 ns. During a core reset the CONTROL acknowledge follows the request
+without a capture, the core ignores a request that is still up when the reset
+ends, and the snapshot and status acknowledges fall only once their requests
+have fallen. Each handshake therefore completes once from the AHB side and no
+request is taken twice. A core reset can never give the core a mixture of an
+old and a new CONTROL value, nor give the AHB side a word that the core is
+still writing, and neither can an AHB reset while the ``core_clk`` period is
+below about 1.6 ns. After a core reset
+the CONTROL handshake runs once more as the resend, with the value that the
+register holds when it is sent.
+
+Crossing delays
+~~~~~~~~~~~~~~~
+
+A level that passes a ``wpk_sync`` is at its output from the second edge of
+the receiving clock after it changes, or from the third if it changes within
+the setup time of the first, and the flop that acts on it loads at the next
+edge. One crossing therefore takes at most three cycles of the receiving
+clock and a setup time. The bounds of the Wave Packer Interface add up these
+crossings, with the setup times rounded up into one more core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Bound
+     - Steps
+     - Total
+   * - ENABLE after a CONTROL write
+     - 1 AHB cycle to raise the request, 3 core cycles to pass the
+       synchronizer and load ``control_enable``, and 1 core cycle in which
+       ``idx_ready``, which comes from a flop, can still accept the first
+       beat of a draw
+     - 1 ``ahb_clk`` + 5 ``core_clk``
+   * - Age of the status copy
+     - A copy is replaced by the next one after five crossings: the
+       acknowledge of its own capture (3 AHB cycles to the load), the
+       request falling (3 core), the acknowledge falling and the request
+       rising again (3 AHB), the next capture (3 core) and its acknowledge
+       (3 AHB)
+     - 9 ``ahb_clk`` + 7 ``core_clk``
+   * - WAITING after a START
+     - The CONTROL handshake that carries the START (1 AHB cycle, 3 core, and
+       3 AHB back), then two status copies of at most 6 AHB and 6 core
+       cycles each, because BIST_STATUS shows WAITING until the second copy
+       after the handshake
+     - 16 ``ahb_clk`` + 16 ``core_clk``
+
+At 900 and 400 MHz these are 8.1, 30.3 and 57.8 ns. A request that finds the
+crossing busy waits for the earlier handshake to end first. For a START close to
+a core reset the WAITING bound counts from the end of the internal reset if that
+is later, because the status copies resume only then.
 
 Clock tree
 ~~~~~~~~~~
@@ -437,16 +510,21 @@ until the first CONTROL capture. The AHB registers are untouched.
 An AHB reset alone returns the registers to their reset values and starts a
 resend of CONTROL. The core keeps running with its captured values until the
 resend arrives, and a running memory test continues. While ``ahb_rst_n`` is
-low the master drives IDLE and ``ahb_hreadyout`` is high. The address phase
-of a transfer is recorded in flops without reset, so a transfer taken while
-the internal reset is still asserted after the pin rises is held with wait
-states and performed once the reset ends. A two-bit counter ends the wait
-after two cycles, which is the longest the synchronizer takes to release, so
-a transfer issued while the pin is low is dropped after two wait states.
+low the master drives IDLE. The address phase of a transfer is recorded in
+flops without reset, so a transfer taken while the internal reset is still
+asserted after the pin rises is held with wait states and performed once the
+reset ends. A two-bit counter ends the wait after two cycles, which is the
+longest the synchronizer takes to release, so a transfer issued while the pin
+is low is dropped after two wait states. The same counter lets
+``ahb_hreadyout`` rise by the second edge after the pin falls, whatever state
+these flops power up in.
 
 Because the datapath flops have no reset, the data fields of both output
 channels can be unknown until their first beat. The four-state reset
-simulation checks that no handshake output is unknown after reset.
+simulation checks that no handshake output is unknown after reset, with
+``ahb_hready`` held at 1. The address phase flops and the counter load only
+while ``ahb_hready`` is 1, so a four-state simulation in which ``ahb_hready``
+comes from ``ahb_hreadyout`` alone keeps them unknown.
 
 The index source and both consumers must be reset together with the core,
 because the beats and waves in flight are lost (see the Wave Packer Interface,
@@ -670,11 +748,11 @@ result is an estimate.
 Spare cells
 -----------
 
-From release 1.2 the block carries spare cells, so that a later change can be
-made in the metal layers alone. They are added by a stage of their own on
-release 1.1's final database (``spare/spare_cells.tcl``), and no cell of
-release 1.1 is moved, resized or removed. Every spare is named
-``spare_gNN_KIND_K`` after its group and kind, and has ``dont_touch`` set.
+The block carries spare cells, so that a later change can be made in the
+metal layers alone. They are added by a stage of their own on the flow's final
+database (``spare/spare_cells.tcl``), and no cell of that database is moved,
+resized or removed. Every spare is named ``spare_gNN_KIND_K`` after its group
+and kind, and has ``dont_touch`` set.
 
 Each group holds one full set of the mix below, 14 spares. The mix follows
 the netlist's own use of cell functions, among the cells that repair may use
@@ -773,9 +851,10 @@ group's window, and each marker at a spare or tie net is checked again in a
 on tile edges that the second look does not find are reported and left
 out. A round whose routing or check leaves a marker at a spare or tie net
 adds the marker's box, widened by 0.5 um, to the places that no spare
-takes and no tie wire crosses, and the stage starts again from release
-1.1's database, for at most three rounds. A later change that uses a spare takes its input pins off
-the tie net and leaves the tie in place for the other spares.
+takes and no tie wire crosses, and the stage starts again from the flow's
+final database, for at most three rounds. A later change that uses a spare
+takes its input pins off the tie net and leaves the tie in place for the
+other spares.
 
 The spare flop has CLK, D, SI and SE tied low and is on no clock tree and no
 scan chain. A flop on a clock leaf would load the tree and shift its skew, and
@@ -789,47 +868,7 @@ skew, and either stitch the flop into a chain of its clock between two
 neighbours, regenerating the test program, or tie SE low and leave SI tied
 and state the flop's test coverage.
 
-Release 1.3 uses seven spares of group ``spare_g74`` (both inverters, the
-NAND2, NOR2, AOI21, XOR2 and XNOR2) for ID.VERSION 0x03 and
-STATUS.MEMORY_TEST_BUSY, as the Wave Packer Integration Guide, section
-Release 1.3, describes. Their inputs left their tie nets, their outputs
-drive nets named ``rel13_*``, and they keep their names and ``dont_touch``.
-The spares left free in release 1.3 (``make spares-1.3``, run r18):
-
-.. list-table::
-   :header-rows: 1
-
-   * - kind
-     - free
-     - used
-   * - INV
-     - 152
-     - 2
-   * - BUF
-     - 77
-     - 0
-   * - NAND2, NOR2, AOI21, XOR2, XNOR2
-     - 76 each
-     - 1 each
-   * - OAI21, AOI22, OAI22
-     - 77 each
-     - 0
-   * - scan flop
-     - 77
-     - 0
-   * - tie-high and tie-low spares
-     - 77 each
-     - 0
-   * - all
-     - 1,071 of 1,078
-     - 7
-
-76 of the 77 groups are still complete. Group ``spare_g74`` is not, so the
-333 logic cells around it, from (52.5, 148.1) to (65.6, 155.1) um, have no
-complete group within 15 um: the nearest complete ones, ``spare_g68`` and
-``spare_g69``, lie up to 22.04 um away. A later change there can still use
-the free spares of ``spare_g74`` (its buffer, OAI21, AOI22, OAI22 and scan
-flop) or reach the next groups. Run r18 lists the cells.
+No spare is in use.
 
 Timing
 ------
