@@ -45,16 +45,19 @@ def main():
     ports = []  # every variable of the netlist's scope
     codes = {}
     scope = []
+    used = set()
     with source:
         for line in source:
             words = line.split()
+            if words[:1] == ["$var"]:
+                used.add(words[3])
             if words[:1] == ["$scope"]:
                 scope.append(words[2])
             elif words[:1] == ["$upscope"]:
                 scope.pop()
             elif words[:1] == ["$var"] and scope == want:
                 code, name = words[3], words[4]
-                ports.append(line)
+                ports.append(words)
                 if name in nets:
                     codes[name] = code
             elif words[:1] == ["$enddefinitions"]:
@@ -63,6 +66,28 @@ def main():
                 preamble.append(line)
         else:
             fail("%s has no $enddefinitions" % args.dump)
+
+        # Give a new code to each kept variable whose code starts with '#'
+        # OpenSTA's reader takes such a code, standing apart after a vector
+        # or real value, for a time step (it stops with "stoll").
+        remap = {}
+        fresh = 0
+        for words in ports:
+            if words[3].startswith("#") and words[3] not in remap:
+                while True:
+                    fresh += 1
+                    number, code = fresh, ""
+                    while number:
+                        number, digit = divmod(number, 93)
+                        code += chr(34 + digit)
+                    if code not in used and not code.startswith("#"):
+                        break
+                used.add(code)
+                remap[words[3]] = code
+        for words in ports:
+            words[3] = remap.get(words[3], words[3])
+        codes = {name: remap.get(code, code) for name, code in codes.items()}
+        print("ir-vcd: %d codes that start with '#' renamed" % len(remap))
 
         # Group the pins by instance
         instances = {}
@@ -85,7 +110,7 @@ def main():
             target.writelines(preamble)
             for name in want:
                 target.write("$scope module %s $end\n" % name)
-            target.writelines(ports)
+            target.writelines(" ".join(words) + "\n" for words in ports)
             for instance in sorted(instances):
                 target.write("$scope module %s $end\n" % instance)
                 for terminal, code in instances[instance]:
@@ -95,25 +120,25 @@ def main():
                 target.write("$upscope $end\n")
             target.write("$enddefinitions $end\n")
 
-            # Copy the value changes of the kept variables
-            # A vector or real value stands apart from its code, and OpenSTA's
-            # reader takes a code that starts with '#' there for a time step
-            # (it stops with "stoll"). The bench's own variables are not
-            # written in the header, so their changes are left out, and a kept
-            # one with such a code stops the run.
-            declared = set(line.split()[3] for line in ports)
+            # Copy the value changes of the kept variables, with their new codes
+            # The bench's own variables are not written in the header, so their
+            # changes are left out.
+            declared = set(words[3] for words in ports)
             dropped = 0
             for line in source:
                 if line[:1] in ("b", "B", "r", "R"):
                     words = line.split()
                     if len(words) != 2:
                         fail("cannot read the value change %r" % line.strip())
-                    if words[1] not in declared:
+                    code = remap.get(words[1], words[1])
+                    if code not in declared:
                         dropped += 1
                         continue
-                    if words[1].startswith("#"):
-                        fail("variable code %s of the netlist's scope starts with '#', which read_vcd takes for a time step"
-                             % words[1])
+                    line = "%s %s\n" % (words[0], code)
+                elif line[:1] in ("0", "1", "x", "X", "z", "Z") and remap:
+                    code = line[1:].strip()
+                    if code in remap:
+                        line = "%s%s\n" % (line[0], remap[code])
                 target.write(line)
     print("ir-vcd: left out %d value changes of the bench's own variables" % dropped)
     print("ir-vcd: wrote %s" % args.output)
