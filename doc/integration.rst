@@ -9,9 +9,11 @@ at 900 MHz and the AHB-Lite control port at 400 MHz, and it contains twelve
 ports and registers is defined in the Wave Packer Interface. This guide tells you
 what you need to place, connect, time and test the block in your chip.
 
-Figures are from run r09, the build of release 1.0 (commit 68e0f0e) that
-sign-off passed. They change with every run of the flow, and you should take them
-from the views of the run that you integrate.
+Each figure names the run that made it. Release 1.4 is a new layout, run
+r19, and its sign-off figures are in the README and in the record of run
+r19; figures that name run r09 are release 1.0's and show the size of each
+quantity only. They change with every run of the flow, and you should take
+them from the views of the run that you integrate.
 
 Hand-off views
 --------------
@@ -120,16 +122,16 @@ the pin and not to the registers.
    * - ``core_clk``
      - 900 MHz (1.111 ns)
      - 100 MHz (10 ns)
-     - 293.1 / 168.8
-     - 53.0 / 44.2
+     - 292.3 / 168.8
+     - 45.6 / 43.8
    * - ``ahb_clk``
      - 400 MHz (2.5 ns)
      - 100 MHz (10 ns)
-     - 194.1 / 109.2
-     - 10.5 / 10.2
+     - 190.0 / 107.7
+     - 15.2 / 13.7
 
 Insertion is the mean clock arrival at the registers, and skew is their spread,
-measured by ``make clock-tree`` on the final database of run r09 with extracted
+measured by ``make clock-tree`` on the final database of run r19 with extracted
 parasitics. The constraints apply 33 ps of setup and 8 ps of hold uncertainty to
 both clocks, and 5% derates on cells and nets (10% on the memories, whose model is
 typical only).
@@ -567,21 +569,19 @@ carries the current from the pads to the cell rails is described in the Bump Map
      - 68.02, 117.00 to 81.98, 133.00
      - 18
 
-At the peak workload the block draws 42.6 mW at TT (run r09). The peak workload is
-the all-unique random-index stream at full rate with both outputs always ready,
-which is the bench's ``+test=workload`` run, simulated on the hand-off netlist over
-its 2,683 ns throughput window. Of the 42.6 mW, 28.2 mW is what OpenROAD reports
-from that activity and the extracted parasitics for the cells, the nets and the
-leakage of the memories' model, and 14.4 mW is the twelve memories at 1.2 mW
-each. This is about 61 mA on each rail. Sign-off's own power run, on the same
-database in run r10, counts 41.6 mW, of which 16.15 mW is in the twelve
-memories: the specified 14.4 mW, 1.55 mW of their model's leakage and 0.21 mW of
-switching on the nets that they drive.
+At the peak workload the block draws 43.16 mW at TT (``make handoff``, run
+r19), of which the twelve memories take 15.95 mW. The peak workload is the
+all-unique random-index stream at full rate with both outputs always ready,
+which is the bench's ``+test=workload`` run, simulated on the hand-off netlist
+over its 2,683 ns throughput window. This is about 62 mA on each rail.
+Sign-off's own power run on the same database counts 42.06 mW, of which
+16.15 mW is in the twelve memories: the specified 14.4 mW, their model's
+leakage and the switching on the nets that they drive.
 
-Fed only at the bump pads, the worst static drop at this power in run r09 is 13.1 mV
-(1.87%) on VDD, at memory ``u_index_bank_1`` at the north end of the east column,
-and 9.8 mV (1.40%) on VSS, at the output buffer ``output10185`` on the east edge.
-The worst standard cells see 12.9 mV and 9.8 mV. The specification allows 3% per
+Fed only at the bump pads, the worst static drop at this power in run r19 is
+13.14 mV (1.88%) on VDD, at memory ``u_index_bank_1`` at the north end of the
+east column, and 9.95 mV (1.42%) on VSS, at a filler cell on the east edge.
+The worst standard cells see 12.71 mV and 9.95 mV. The specification allows 3% per
 rail at 1.25 times the peak power, which is 2.4% at this power. The power and the
 drop are estimates (see `Estimates`_). The report, the power report, the voltage at
 every supply pin and the drop map are in build/handoff/ir/.
@@ -598,15 +598,15 @@ the scan flops are stitched into eight chains by location after placement.
 
    * - Chains
      - Clock
-     - Flops (run r09)
+     - Flops (run r19)
      - Ports
    * - 0 to 6
      - ``core_clk``
-     - 760 or 761 each, 5,323 in all
+     - 769 or 770 each, 5,389 in all
      - ``scan_in[k]`` to ``scan_out[k]``
    * - 7
      - ``ahb_clk``
-     - 372
+     - 405
      - ``scan_in[7]`` to ``scan_out[7]``
 
 To shift, you set ``test_mode`` and ``scan_en`` to 1 and run both clocks at 10 ns
@@ -753,12 +753,11 @@ These figures rest on models rather than on the built block:
 Open items
 ----------
 
-* Release 1.0 is signed off (run r09, SIGNOFF PASS, and the release run on its
-  build). Nothing stands in the pending list.
-* The placed design holds 55,853 logic cells against the 48,000 of the first
-  estimate (run r09). The Wave Packer Design Specification, section Sizing, gives
-  the measured figure by unit.
-* The routed database misses setup by 9.2 ps on one path before the ECO, which
-  closes it with one threshold swap, and the skew of ``core_clk`` at SS is
-  53.0 ps against the plan's 55 ps. Neither fails a check, but both leave little
-  margin if you rebuild the block with changes.
+* Release 1.4 gave SIGNOFF PASS in run r19. Its setup at SS meets by 2.4 ps,
+  which leaves little margin if you rebuild the block with changes.
+* An AHB reset alone is safe for the CONTROL handshake only while the
+  ``core_clk`` period is below about 1.6 ns (see `Clocks`_). This stands in
+  the pending list as a listed miss of the project's handshake sweep.
+* The placed design holds 56,773 logic cells against the 48,000 of the first
+  estimate (run r19). The Wave Packer Design Specification, section Sizing,
+  gives the measured figure by unit for release 1.0's RTL.

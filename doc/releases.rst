@@ -6,7 +6,14 @@ commit that the installed ``signoff`` command has passed. Release 1.0 is the
 design from RTL to GDS. Release 1.1 adds a register by an ECO on release
 1.0's final database, and release 1.2 adds spare cells on release 1.1's final
 database. Release 1.3 changes two register fields in metal alone, with the
-spares of release 1.2.
+spares of release 1.2. Release 1.4 repairs the crossing handshakes at a core
+reset in the RTL and is a new layout from the RTL, which holds every earlier
+change, with spare cells added as in release 1.2.
+
+The stages of releases 1.1 to 1.3 run from a checkout of commit 819cfba,
+whose ``make signoff`` builds releases 1.0 to 1.3 in turn. From release 1.4
+on they take no part in the build, and their scripts, patches and sign-off
+configurations stay in the tree as they ran.
 
 Every run named here has a record of its own, listed in the table of runs.
 
@@ -312,7 +319,7 @@ has its own sign-off configuration, signoff/wave_packer_1_2.toml, with a
 ``[frozen]`` table against release 1.1's final database and goals for the
 spares and the tie nets. The Wave Packer Design Specification, section Spare
 cells, gives the mix and its reasons, and the Wave Packer Integration Guide,
-section Release 1.2, tells you how a later change uses the spares.
+section Spare cells, tells you how a later change uses the spares.
 
 Release 1.2 is commit b501430, and it is signed off. Run r16 cloned that
 commit into an empty folder and ran
@@ -531,7 +538,9 @@ Open items
 ~~~~~~~~~~
 
 * Release 1.3 is not signed off: ``frozen`` fails on layer M1, which the
-  release's requirement asks to keep. Every new connection to a cell pin
+  release's requirement asks to keep. Its row in signoff/pending stands at
+  commit 819cfba, with release 1.3's configuration, and left the list with
+  release 1.4. Every new connection to a cell pin
   lands a V1 via whose lower enclosure is a routing shape on M1, and every
   cell pin of ASAP7 is on M1, so no change with spares can keep M1. The item
   stands in signoff/pending with that reason. ``make m1-change-1.3`` shows
@@ -544,3 +553,85 @@ Open items
   checks pass.
 * The bench's reset cases for MEMORY_TEST_BUSY use one clock ratio and one
   alignment each.
+
+Release 1.4
+-----------
+
+Release 1.4 repairs what a core reset does to the crossing handshakes of the
+AHB registers. A START written while ``core_rst_n`` is low, or after it rises
+and before CONTROL_APPLIED reads 1, is now aborted; the first waves after a
+core reset run the value that CONTROL holds when the AHB side resends it; and
+no CONTROL, snapshot or status request is taken twice across a core reset.
+ID.VERSION reads 0x04. The Wave Packer Interface, sections Core reset and
+Requests that meet, and the Wave Packer Design Specification, section
+Clocking, give the rules.
+
+The repair changes the RTL, so release 1.4 is a new layout: the sources now
+hold release 1.1's and release 1.3's changes as well, and the flow builds
+them from synthesis to its final database, on which the spare stage of
+release 1.2 places its 77 groups. The signed-off database is the spare
+stage's, and signoff/wave_packer.toml judges it with the locked limits.
+
+Run r19 built release 1.4 in the working checkout, from an empty build
+folder and from sources equal to commit 869578b, and ran ``make signoff
+SIGNOFF_ARGS="-j 7 --record"`` on that build. Its ``signoff run`` ended::
+
+    SIGNOFF PASS wave_packer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project check of ``make checks`` passed and caught its failing input,
+and the sweep's AHB resets alone at a core period of 3.33 ns failed, as
+listed in signoff/pending. The release run, ``signoff run
+signoff/wave_packer.toml --release``, on the same build ended::
+
+    SIGNOFF PASS wave_packer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with its record check equal to the 31 rows that the ``--record`` run wrote to
+runs/signoff.csv. Release 1.4 is signed off. The figures are in the README and in the record
+of run r19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - target
+     - release 1.2 (r16)
+     - release 1.4 (r19)
+   * - setup in ``func`` at SS, TT, FF
+     - +7.8, +166.6, +228.6 ps
+     - +2.4, +172.7, +238.8 ps
+   * - hold in ``func`` at SS, TT, FF
+     - +16.6, +11.7, +6.1 ps
+     - +21.2, +15.2, +8.6 ps
+   * - ``core_clk`` skew at SS
+     - 52.9 ps
+     - 45.6 ps
+   * - logic cells (``make slvt``)
+     - 56,417
+     - 56,773
+   * - cell area, sign-off
+     - 7,808.3 um2
+     - 7,876.9 um2
+   * - wire length
+     - 463,397 um
+     - 464,143 um
+   * - power at the workload (an estimate)
+     - 41.67 mW
+     - 42.06 mW
+   * - static IR drop (an estimate)
+     - 1.93% VDD
+     - 1.93% VDD
+   * - spares
+     - 1,078 in 77 complete groups, farthest logic cell 14.78 um
+     - 1,078 in 77 complete groups, farthest logic cell 14.30 um
+
+Open items
+~~~~~~~~~~
+
+* An AHB reset alone is safe for the CONTROL handshake only while the
+  ``core_clk`` period is below about 1.6 ns. At 3.33 ns the sweep sees the
+  core capture a request cut short by the reset 0.119 ns after the AHB side
+  reloads the held copy. The fault predates release 1.4 and was not repaired.
+* Setup at SS meets by 2.4 ps.
+* ``make signoff`` did not run from a clean clone of a commit. It ran once,
+  in the working checkout from an empty build folder.
+

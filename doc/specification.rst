@@ -546,10 +546,10 @@ stitched by location after global placement.
      - Content
    * - 0 to 6
      - ``core_clk``
-     - Core flops, 760 or 761 a chain.
+     - Core flops, 769 or 770 a chain (run r19).
    * - 7
      - ``ahb_clk``
-     - AHB domain flops, 372.
+     - AHB domain flops, 405 (run r19).
 
 No chain ends on the first stage of a synchronizer. Shift runs at 100 MHz in
 the shift mode, with both clocks at 10 ns, ``scan_en`` = 1 and

@@ -216,3 +216,14 @@ flow's constraints. A dash means the stage was not reached.
      - 0 router, 0 DRC beyond the stock classes
      - 7,808.3 sign-off
      - r18_metal_only_1_3.rst
+   * - r19
+     - 869578b (build)
+     - 32
+     - release 1.4: the core reset repair as a new layout from the RTL, the flow to its final database (0 router violations, nothing for the timing ECO) and the spare stage (round 2 clean); ``make signoff`` with --record: SIGNOFF PASS, every project check passed; --release on the same build: SIGNOFF PASS
+     - +2.4 sign-off
+     - -
+     - +8.6 FF sign-off
+     - 0
+     - 0 router, 0 DRC beyond the stock classes
+     - 7,876.9 sign-off
+     - r19_core_reset_1_4.rst

@@ -1,26 +1,33 @@
 name,figure,value
 wave_packer,bench_close_latency_cycles,8
 wave_packer,bench_cycles,2399
+wave_packer,bench_triangle_stall_phases,4
 wave_packer,bench_triangles_per_cycle,2.001
 wave_packer,bench_triangles_per_cycle_degenerate,2.003
 wave_packer,bench_triangles_per_cycle_fan,2.003
 wave_packer,bench_triangles_per_cycle_mixed,2.003
 wave_packer,bench_triangles_per_cycle_pool,2.003
 wave_packer,bench_triangles_per_cycle_strip,2.003
+wave_packer,bench_triangles_per_cycle_two_triangle_draws,0.83
 wave_packer,bench_triangles_per_cycle_unique,2.003
-wave_packer,cell_area_um2,7602.14
+wave_packer,bench_triangles_per_cycle_v12_t4,1.732
+wave_packer,bench_triangles_per_cycle_v15_t5,2.01
+wave_packer,bench_triangles_per_cycle_v64_t2,1.223
+wave_packer,bench_triangles_per_cycle_v6_t64,1.223
+wave_packer,bench_triangles_per_cycle_v9_t3,1.356
+wave_packer,cell_area_um2,7876.9
 wave_packer,core_area_um2,17873
 wave_packer,die_area_um2,19071.6
-wave_packer,excepted_endpoints,3904
+wave_packer,excepted_endpoints,4228
 wave_packer,exceptions,9
-wave_packer,hold_slack_ns,0.007786
+wave_packer,hold_slack_ns,0.008634
 wave_packer,max_delays_ns,13.611
 wave_packer,period_ns,1.111
-wave_packer,power_mw,41.63
-wave_packer,setup_slack_ns,0.009472
-wave_packer,synth_cells,55007
-wave_packer,timed_endpoints,25632
-wave_packer,wire_length_um,452382
+wave_packer,power_mw,42.0648
+wave_packer,setup_slack_ns,0.002416
+wave_packer,synth_cells,55205
+wave_packer,timed_endpoints,26028
+wave_packer,wire_length_um,464143
 wave_packer_1_1,bench_close_latency_cycles,8
 wave_packer_1_1,bench_cycles,2399
 wave_packer_1_1,bench_triangle_stall_phases,4
