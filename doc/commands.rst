@@ -66,6 +66,14 @@ Each clean-clone rehearsal runs .ci/run with an empty HOME.
      - release 1.3's checks and documents
      - 12.5 minutes (751 s)
      - a 6-thread sign-off run with ``--release``
+   * - 869578b
+     - release 1.4's build, the handshake sweep and the unmended bench
+     - 11.7 minutes (702 s)
+     - run r19's 12-thread detailed routing, with CI at the lowest priority
+   * - 9782568
+     - release 1.4 signed off
+     - 5.2 minutes (309 s)
+     - none
 
 In the rehearsal of commit 8d148b2 the longest path was the flow. Synthesis
 took 7.7 minutes, global placement ended at 10.6 minutes, and

@@ -120,8 +120,9 @@ needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, Yo
 Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 The test command is `make ci`. `.ci/run` installs pytest and runs `make ci`,
-which took 11.7 minutes (702 s) in a clean-clone rehearsal of commit 869578b,
-beside the layout run's detailed routing.
+which took 5.2 minutes (309 s) in a clean-clone rehearsal of commit 9782568 on
+an idle machine, and 11.7 minutes (702 s) for commit 869578b beside the layout
+run's detailed routing.
 
 | command | what it does |
 |---|---|
