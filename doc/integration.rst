@@ -165,8 +165,11 @@ resends it, so the last value that you write before or during the reset is the o
 that the first waves use. ``idx_ready`` stays 0 until the core has captured it, and
 the first index beat is taken only after ``idx_ready`` has risen. An index beat
 offered in the first cycle after the release is not taken. A START written during
-the reset or before CONTROL_APPLIED reads 1 after it is aborted, so wait for
-CONTROL_APPLIED before you start a memory test after a core reset.
+the reset or before CONTROL_APPLIED reads 1 after it is aborted. CONTROL_APPLIED
+can still read 1 from before the reset for up to 1 ``core_clk`` plus 3 ``ahb_clk``
+cycles after ``core_rst_n`` falls, also after a short reset has ended. Before you
+start a memory test after a core reset, wait until CONTROL_APPLIED reads 1 in a
+read that ends at least that long after the pin fell.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~

@@ -800,8 +800,10 @@ When ``core_rst_n`` falls while ``ahb_rst_n`` stays high:
   again. The AHB side resends it without any software action. The core first
   runs the value that CONTROL holds when the AHB side resends it, and no value
   sent before or during the reset is used after it.
-* CONTROL_APPLIED reads 0 from a few AHB cycles after the pin falls until the
-  core has captured the resend.
+* A read of CONTROL_APPLIED that ends less than 1 ``core_clk`` plus
+  3 ``ahb_clk`` cycles after the pin falls can still return the 1 from before
+  the reset, also when a short reset has already ended. Later reads return 0
+  until the core has captured the resend.
 * The status copy behind IDLE, DRAW_OPEN, MEMORY_TEST_BUSY and BIST_STATUS is
   not refreshed while the internal reset is asserted, so these fields can
   show the state from before the reset until at most 9 ``ahb_clk`` plus
@@ -898,13 +900,15 @@ meet on one vertex, register or resource.
      - Beats are accepted up to and including ``idx_last``. The test starts
        after the last wave of that draw has been sent.
    * - BIST start, or a running test, during a core reset.
-     - A waiting or running test is aborted. A START written while
-       ``core_rst_n`` is low, or after it rises and before CONTROL_APPLIED
-       reads 1, is aborted too. Its write completes with OKAY and no test
-       runs. BIST_STATUS can show the request or the aborted test until at
-       most 16 ``ahb_clk`` plus 16 ``core_clk`` cycles after the write or the
-       end of the internal reset, whichever is later, and then reads 0. A
-       START written once CONTROL_APPLIED reads 1 runs normally.
+     - A waiting or running test is aborted. A START whose write completes
+       after ``core_rst_n`` falls is aborted too, if it completes less than
+       1 ``core_clk`` plus 3 ``ahb_clk`` cycles after the fall or before
+       CONTROL_APPLIED then reads 1. Its write completes with OKAY and no test
+       runs. A START written after a read of CONTROL_APPLIED = 1 that ended
+       at least that long after the fall runs normally. BIST_STATUS can show
+       the request or the aborted test until at most 16 ``ahb_clk`` plus
+       16 ``core_clk`` cycles after the write or the end of the internal
+       reset, whichever is later, and then reads 0.
    * - BIST start during an AHB reset.
      - A request that has not yet crossed to the core is lost. A test that
        has started runs to its end.

@@ -558,10 +558,12 @@ Release 1.4
 -----------
 
 Release 1.4 repairs what a core reset does to the crossing handshakes of the
-AHB registers. A START written while ``core_rst_n`` is low, or after it rises
-and before CONTROL_APPLIED reads 1, is now aborted; the first waves after a
-core reset run the value that CONTROL holds when the AHB side resends it; and
-no CONTROL, snapshot or status request is taken twice across a core reset.
+AHB registers. A START whose write completes after ``core_rst_n`` falls is
+now aborted if it completes less than 1 ``core_clk`` plus 3 ``ahb_clk``
+cycles after the fall or before CONTROL_APPLIED then reads 1. The first waves
+after a core reset run the value that CONTROL holds when the AHB side resends
+it, and no CONTROL, snapshot or status request is taken twice across a core
+reset.
 ID.VERSION reads 0x04. The Wave Packer Interface, sections Core reset and
 Requests that meet, and the Wave Packer Design Specification, section
 Clocking, give the rules.
@@ -631,6 +633,11 @@ Open items
   ``core_clk`` period is below about 1.6 ns. At 3.33 ns the sweep sees the
   core capture a request cut short by the reset 0.119 ns after the AHB side
   reloads the held copy. The fault predates release 1.4 and was not repaired.
+* A read of CONTROL_APPLIED that ends less than 1 ``core_clk`` plus
+  3 ``ahb_clk`` cycles after ``core_rst_n`` falls can still return the 1 from
+  before the reset, so a START written after it is aborted. The bound is
+  derived in the Wave Packer Design Specification, section Crossing delays,
+  and no committed test checks it.
 * Setup at SS meets by 2.4 ps.
 * ``make signoff`` did not run from a clean clone of a commit. It ran once,
   in the working checkout from an empty build folder.

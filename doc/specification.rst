@@ -405,7 +405,7 @@ the receiving clock after it changes, or from the third if it changes within
 the setup time of the first, and the flop that acts on it loads at the next
 edge. One crossing therefore takes at most three cycles of the receiving
 clock and a setup time. The bounds of the Wave Packer Interface add up these
-crossings, with the setup times rounded up into one more core cycle.
+crossings, with the setup times rounded up into one more cycle.
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +433,16 @@ crossings, with the setup times rounded up into one more core cycle.
        cycles each, because BIST_STATUS shows WAITING until the second copy
        after the handshake
      - 16 ``ahb_clk`` + 16 ``core_clk``
+   * - Stale CONTROL_APPLIED after ``core_rst_n`` falls
+     - 1 core cycle until the core sets the resend request
+       (``need_control``) at its first edge in reset, then 2 AHB cycles and a
+       setup time through the synchronizer to CONTROL_APPLIED, rounded up to
+       3 AHB cycles. A START that completes within this time is dropped, or
+       travels with the first request that the core captures after the reset,
+       on which the core starts no test
+     - 1 ``core_clk`` + 3 ``ahb_clk``
 
-At 900 and 400 MHz these are 8.1, 30.3 and 57.8 ns. A request that finds the
+At 900 and 400 MHz these are 8.1, 30.3, 57.8 and 8.6 ns. A request that finds the
 crossing busy waits for the earlier handshake to end first. For a START close to
 a core reset the WAITING bound counts from the end of the internal reset if that
 is later, because the status copies resume only then.

@@ -75,6 +75,11 @@ Release 1.4:
   The fault predates release 1.4 and was not repaired. At the block's 1.111 ns
   and at 1.43 ns the sweep passes. The specification and the integration guide
   state the limit.
+- After a short core reset, a read of CONTROL_APPLIED can still return the 1
+  from before it up to 1 `core_clk` plus 3 `ahb_clk` cycles after `core_rst_n`
+  fell, and a START written after such a read is aborted. The interface and
+  integration documents state this and the specification derives the bound.
+  No committed test checks the bound.
 - Setup at SS meets by +2.4 ps, the thinnest margin of any release.
 - `make signoff` was not run from a clean clone of a commit: run r19 built in
   the working checkout, from an empty build folder and from sources equal to
