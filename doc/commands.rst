@@ -74,6 +74,10 @@ Each clean-clone rehearsal runs .ci/run with an empty HOME.
      - release 1.4 signed off
      - 5.2 minutes (309 s)
      - none
+   * - 8097a0a
+     - release 1.4's documents on a stale CONTROL_APPLIED after a core reset
+     - 7.1 minutes (424 s)
+     - none
 
 In the rehearsal of commit 8d148b2 the longest path was the flow. Synthesis
 took 7.7 minutes, global placement ended at 10.6 minutes, and

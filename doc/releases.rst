@@ -591,6 +591,12 @@ with its record check equal to the 31 rows that the ``--record`` run wrote to
 runs/signoff.csv. Release 1.4 is signed off. The figures are in the README and in the record
 of run r19.
 
+Run r20 then ran ``make signoff SIGNOFF_ARGS="-j 7 --record"`` in a clean
+clone of commit 8097a0a, whose build sources equal 869578b's. It gave
+SIGNOFF PASS with every sign-off figure equal to r19's, every project check
+passed, and the release run on that build gave SIGNOFF PASS with its record
+check at 31 of 31.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 30 42
@@ -639,6 +645,4 @@ Open items
   derived in the Wave Packer Design Specification, section Crossing delays,
   and no committed test checks it.
 * Setup at SS meets by 2.4 ps.
-* ``make signoff`` did not run from a clean clone of a commit. It ran once,
-  in the working checkout from an empty build folder.
 

@@ -227,3 +227,14 @@ flow's constraints. A dash means the stage was not reached.
      - 0 router, 0 DRC beyond the stock classes
      - 7,876.9 sign-off
      - r19_core_reset_1_4.rst
+   * - r20
+     - 8097a0a
+     - 32
+     - release 1.4 from a clean clone: ``make signoff`` with --record: SIGNOFF PASS, every project check passed, every sign-off figure equal to r19's; --release on the same build: SIGNOFF PASS
+     - +2.4 sign-off
+     - -
+     - +8.6 FF sign-off
+     - 0
+     - 0 router, 0 DRC beyond the stock classes
+     - 7,876.9 sign-off
+     - r20_clean_clone_1_4.rst
