@@ -936,6 +936,6 @@ meet on one vertex, register or resource.
      - Returns the last completed snapshot.
    * - Beats of one wave on the two output channels.
      - The order between the channels is free, and either channel can run
-       ahead of the other. Either channel can send at least three whole waves
+       ahead of the other. Either channel can send at least two whole waves
        while the other is stalled, so a consumer must not hold one channel
        until the other has sent more than that.

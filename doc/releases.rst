@@ -644,5 +644,8 @@ Open items
   before the reset, so a START written after it is aborted. The bound is
   derived in the Wave Packer Design Specification, section Crossing delays,
   and no committed test checks it.
+* No committed test holds one output channel and counts the whole waves that
+  the other sends. The depth of two waves is derived in the Wave Packer Design
+  Specification, section Stall rule and wave count.
 * Setup at SS meets by 2.4 ps.
 

@@ -142,9 +142,10 @@ in the memories: three closed and one being filled.
 
 A wave is freed only when both readers have read it. A stalled channel
 therefore keeps its wave in the count, and the other channel can still send
-that wave and the two closed after it before stage A stalls. This is the
-depth of three whole waves by which the Wave Packer Interface lets one
-channel run ahead of the other.
+that wave and the one closed after it. A third closes only at a triangle that
+does not fit, because a draw end with a triangle stalls stage A while two
+waves wait. This is the depth of two whole waves by which the Wave Packer
+Interface lets one channel run ahead of the other.
 
 Drain
 ~~~~~

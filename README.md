@@ -82,6 +82,9 @@ Release 1.4:
   fell, and a START written after such a read is aborted. The interface and
   integration documents state this and the specification derives the bound.
   No committed test checks the bound.
+- No committed test holds one output channel and counts the whole waves that
+  the other sends. The depth of two waves in the interface is derived in the
+  specification, section Stall rule and wave count.
 - Setup at SS meets by +2.4 ps, the thinnest margin of any release.
 - The bench's core reset checks run one clock ratio; other ratios are covered
   by the unit sweep of the AHB register block alone, in zero-delay simulation.
