@@ -78,6 +78,10 @@ Each clean-clone rehearsal runs .ci/run with an empty HOME.
      - release 1.4's documents on a stale CONTROL_APPLIED after a core reset
      - 7.1 minutes (424 s)
      - none
+   * - 2f41547
+     - the run-ahead depth of the output channels in the documents
+     - 6.2 minutes (372 s)
+     - none, with CI at nice 5
 
 In the rehearsal of commit 8d148b2 the longest path was the flow. Synthesis
 took 7.7 minutes, global placement ended at 10.6 minutes, and

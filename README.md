@@ -127,7 +127,7 @@ needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, Yo
 Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 The test command is `make ci`. `.ci/run` installs pytest and runs `make ci`,
-which took 7.1 minutes (424 s) in a clean-clone rehearsal of commit 8097a0a on
+which took 6.2 minutes (372 s) in a clean-clone rehearsal of commit 2f41547 on
 an idle machine, with an empty HOME.
 
 | command | what it does |
